@@ -1,0 +1,118 @@
+module gmp_bank
+  import gmp_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic              grant_valid,
+  input  logic [7:0]        grant_addr,
+  input  logic [SLOT_W-1:0] grant_slot,
+  input  logic              grant_centroid,
+  input  logic              load_valid,
+  input  logic [2:0]        load_bank,
+  input  logic [7:0]        load_addr,
+  input  logic [63:0]       load_data,
+  output logic              read_valid,
+  output logic [SLOT_W-1:0] read_slot,
+  output logic              read_centroid,
+  output logic [63:0]       read_data
+);
+
+  localparam logic [2:0] BANK_INDEX = 3'(BANK);
+
+  logic              load_hit;
+  logic              access_q;
+  logic              write_q;
+  logic              grant_q;
+  logic [7:0]        address_q;
+  logic [SLOT_W-1:0] slot_q;
+  logic              centroid_q;
+  logic [63:0]       write_data_q;
+  logic              tag_valid_q;
+  logic [SLOT_W-1:0] tag_slot_q;
+  logic              tag_centroid_q;
+  logic [63:0]       sram_data;
+  logic              write_clk;
+  logic              read_clk;
+
+  assign load_hit = load_valid && (load_bank == BANK_INDEX);
+
+  // address register, the load has priority
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_q <= 1'b0;
+      write_q <= 1'b0;
+      grant_q <= 1'b0;
+    end else begin
+      access_q <= load_hit | grant_valid;
+      write_q <= load_hit;
+      grant_q <= grant_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    address_q <= load_hit ? load_addr : grant_addr;
+    slot_q <= grant_slot;
+    centroid_q <= grant_centroid;
+  end
+
+  // the write data stay off the grant path, so this gate is enabled by the registered load only
+  gmp_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (load_hit | !rst_n),
+    .test_enable(scan_en),
+    .gclk       (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_data_q <= load_data;
+  end
+
+  gmp_sram_bank u_sram (
+    .clk  (clk),
+    .ce   (access_q),
+    .we   (write_q),
+    .addr (address_q),
+    .wdata(write_data_q),
+    .rdata(sram_data)
+  );
+
+  // tag beside the access
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_valid_q <= 1'b0;
+    end else begin
+      tag_valid_q <= grant_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_slot_q <= slot_q;
+    tag_centroid_q <= centroid_q;
+  end
+
+  // read register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= tag_valid_q;
+    end
+  end
+
+  gmp_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (tag_valid_q | !rst_n),
+    .test_enable(scan_en),
+    .gclk       (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_slot <= tag_slot_q;
+    read_centroid <= tag_centroid_q;
+    read_data <= sram_data;
+  end
+
+endmodule

@@ -1,0 +1,100 @@
+module gmp_cfg_port (
+  input  logic        cfg_clk,
+  input  logic        cfg_rst_n,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        cfg_req,
+  input  logic        cfg_we,
+  input  logic [7:0]  cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+  output logic        access_valid,
+  output logic        access_we,
+  output logic [7:0]  access_addr,
+  output logic [31:0] access_wdata,
+  input  logic [31:0] access_rdata
+);
+
+  logic        request_q;
+  logic        request_synced;
+  logic        ack_core_q;
+  logic [31:0] read_data_core_q;
+  logic        ack_synced;
+  logic        core_running;
+
+  // request, cfg side
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      request_q <= 1'b0;
+    end else begin
+      request_q <= cfg_req;
+    end
+  end
+
+  // Direction, address and write data are taken once, on the rising request, and are held
+  // for the core side until the next request.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst_n && cfg_req && !request_q) begin
+      access_we <= cfg_we;
+      access_addr <= cfg_addr;
+      access_wdata <= cfg_wdata;
+    end
+  end
+
+  // access, core side
+  gmp_sync u_request_sync (
+    .clk  (core_clk),
+    .rst_n(core_rst_n),
+    .d    (request_q),
+    .q    (request_synced)
+  );
+
+  assign access_valid = core_rst_n && request_synced && !ack_core_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ack_core_q <= 1'b0;
+    end else if (access_valid) begin
+      ack_core_q <= 1'b1;
+    end else if (!request_synced) begin
+      ack_core_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (access_valid) begin
+      read_data_core_q <= access_rdata;
+    end
+  end
+
+  // acknowledge, cfg side
+  gmp_sync u_ack_sync (
+    .clk  (cfg_clk),
+    .rst_n(cfg_rst_n),
+    .d    (ack_core_q),
+    .q    (ack_synced)
+  );
+
+  gmp_sync u_core_reset_sync (
+    .clk  (cfg_clk),
+    .rst_n(cfg_rst_n),
+    .d    (core_rst_n),
+    .q    (core_running)
+  );
+
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      cfg_ack <= 1'b0;
+    end else begin
+      cfg_ack <= ack_synced && core_running;
+    end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst_n && ack_synced && core_running && !cfg_ack) begin
+      cfg_rdata <= read_data_core_q;
+    end
+  end
+
+endmodule

@@ -1,0 +1,423 @@
+module gmp_scheduler
+  import gmp_pkg::*;
+#(
+  parameter int G = GROUPS_IN_FLIGHT
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          enable,
+  input  logic                          group_valid,
+  input  logic [6:0]                    group_centroid,
+  input  logic [32*7-1:0]               group_neighbors,
+  input  logic                          group_last,
+  input  logic [1:0]                    group_tile,
+  output logic                          group_take,
+  input  logic                          tile_begin,
+  input  logic                          tile_begin_slot,
+  input  logic                          tile_done,
+  input  logic                          tile_done_slot,
+  input  logic [1:0]                    tile_done_num,
+  input  logic                          load_valid,
+  input  logic [2:0]                    load_bank,
+  output logic [1:0]                    slot_free,
+  output logic [7:0]                    grant_valid,
+  output logic [7:0][7:0]               grant_addr,
+  output logic [7:0][SLOT_W-1:0]        grant_slot,
+  output logic [7:0]                    grant_centroid,
+  input  logic [2:0][7:0][1:0]          rob_generation,
+  input  logic                          group_sent,
+  output logic                          finish_valid,
+  output logic [SLOT_W-1:0]             finish_slot,
+  output logic [2:0]                    finish_slice,
+  output logic [1:0]                    finish_rob_slot,
+  output logic [7:0]                    finish_stamp,
+  output logic [7:0]                    cycle_stamp,
+  output logic                          conflict,
+  output logic [3:0]                    in_flight,
+  output logic [1:0]                    tile_loaded,
+  output logic [1:0][1:0]               tile_num
+);
+
+  localparam int PAIRS = G * (G - 1) / 2;
+
+  function automatic int pair_index(int older_slot, int younger_slot);
+    return older_slot * G - older_slot * (older_slot + 1) / 2 + younger_slot - older_slot - 1;
+  endfunction
+
+  // group slots
+  logic [G-1:0]                 slot_clock;
+  logic [G-1:0]                 occupied;
+  logic [G-1:0][31:0]           pending;
+  logic [G-1:0][7:0][31:0]      bank_match;
+  logic [G-1:0][31:0][3:0]      neighbor_row;
+  logic [G-1:0][6:0]            slot_centroid;
+  logic [G-1:0][2:0]            slot_slice;
+  logic [G-1:0]                 slot_tile;
+  logic [G-1:0][1:0]            slot_rob;
+  logic [G-1:0]                 entry_free;
+
+  // admission
+  logic [G-1:0]                 free_slots;
+  logic [G-1:0]                 free_first;
+  logic [G-1:0]                 admit;
+  logic                         tile_ready;
+  logic [1:0]                   next_rob_slot;
+  logic [1:0]                   next_generation;
+
+  assign free_slots = ~occupied;
+  assign free_first = free_slots & (~free_slots + G'(1));
+  assign tile_ready = tile_loaded[group_tile[0]] & (tile_num[group_tile[0]] == group_tile);
+  assign group_take = enable & group_valid & (|free_slots) & tile_ready;
+  assign admit = {G{group_take}} & free_first;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_rob_slot <= '0;
+      next_generation <= '0;
+    end else if (group_take) begin
+      if (next_rob_slot == 2'd2) begin
+        next_rob_slot <= '0;
+        next_generation <= next_generation + 2'd1;
+      end else begin
+        next_rob_slot <= next_rob_slot + 2'd1;
+      end
+    end
+  end
+
+  // admission order
+  logic [PAIRS-1:0]             admitted_before;
+  logic [G-1:0][G-1:0]          older_than;
+
+  always_ff @(posedge clk) begin
+    for (int older_slot = 0; older_slot < G; older_slot++) begin
+      for (int younger_slot = older_slot + 1; younger_slot < G; younger_slot++) begin
+        if (admit[younger_slot]) begin
+          admitted_before[pair_index(older_slot, younger_slot)] <= 1'b1;
+        end else if (admit[older_slot]) begin
+          admitted_before[pair_index(older_slot, younger_slot)] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < G; g++) begin
+      for (int h = 0; h < G; h++) begin
+        if (h < g) begin
+          older_than[g][h] = admitted_before[pair_index(h, g)];
+        end else if (h > g) begin
+          older_than[g][h] = ~admitted_before[pair_index(g, h)];
+        end else begin
+          older_than[g][h] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // finish arbitration on registered state
+  logic [G-1:0]                 candidate;
+  logic [G-1:0]                 finisher;
+  logic                         finish_any;
+  logic [SLOT_W-1:0]            finisher_index;
+  logic [6:0]                   finisher_centroid;
+  logic [2:0]                   finisher_slice;
+  logic                         finisher_tile;
+  logic [1:0]                   finisher_rob;
+  logic [7:0]                   centroid_here;
+  logic                         centroid_grant;
+  logic                         final_read;
+
+  always_comb begin
+    for (int g = 0; g < G; g++) begin
+      candidate[g] = occupied[g] & ~|pending[g] & entry_free[g];
+    end
+    for (int g = 0; g < G; g++) begin
+      finisher[g] = candidate[g] & ~|(candidate & older_than[g]);
+    end
+  end
+
+  always_comb begin
+    finisher_index = '0;
+    finisher_centroid = '0;
+    finisher_slice = '0;
+    finisher_tile = 1'b0;
+    finisher_rob = '0;
+    for (int g = 0; g < G; g++) begin
+      finisher_index = finisher_index | ({SLOT_W{finisher[g]}} & SLOT_W'(g));
+      finisher_centroid = finisher_centroid | ({7{finisher[g]}} & slot_centroid[g]);
+      finisher_slice = finisher_slice | ({3{finisher[g]}} & slot_slice[g]);
+      finisher_tile = finisher_tile | (finisher[g] & slot_tile[g]);
+      finisher_rob = finisher_rob | ({2{finisher[g]}} & slot_rob[g]);
+    end
+  end
+
+  assign finish_any = |candidate;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      centroid_here[b] = finish_any & (finisher_centroid[2:0] == 3'(b));
+    end
+  end
+
+  // neighbor requests per slot and bank
+  logic [7:0]                   load_here;
+  logic [7:0][G-1:0]            request;
+  logic [G-1:0][7:0][31:0]      first_pending;
+  logic [G-1:0][7:0][3:0]       first_row;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      load_here[b] = load_valid & (load_bank == 3'(b));
+    end
+  end
+
+  always_comb begin : find_first
+    logic [31:0] masked;
+    logic [31:0] lower;
+    for (int g = 0; g < G; g++) begin
+      for (int b = 0; b < 8; b++) begin
+        masked = pending[g] & bank_match[g][b];
+        request[b][g] = |masked;
+
+        lower = masked << 1;
+        for (int step = 1; step < 32; step = step * 2) begin
+          lower = lower | (lower << step);
+        end
+        first_pending[g][b] = masked & ~lower;
+
+        first_row[g][b] = '0;
+        for (int j = 0; j < 32; j++) begin
+          first_row[g][b] = first_row[g][b] | ({4{first_pending[g][b][j]}} & neighbor_row[g][j]);
+        end
+      end
+    end
+  end
+
+  // bank grants
+  logic [7:0][G-1:0]            winner;
+  logic [7:0][G-1:0]            neighbor_grant;
+  logic [7:0][SLOT_W-1:0]       winner_index;
+  logic [7:0][3:0]              winner_row;
+  logic [7:0][2:0]              winner_slice;
+  logic [7:0]                   winner_tile;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      winner_index[b] = '0;
+      winner_row[b] = '0;
+      winner_slice[b] = '0;
+      winner_tile[b] = 1'b0;
+      for (int g = 0; g < G; g++) begin
+        winner[b][g] = request[b][g] & ~|(request[b] & older_than[g]);
+        neighbor_grant[b][g] = winner[b][g] & ~load_here[b] & ~centroid_here[b];
+        winner_index[b] = winner_index[b] | ({SLOT_W{winner[b][g]}} & SLOT_W'(g));
+        winner_row[b] = winner_row[b] | ({4{winner[b][g]}} & first_row[g][b]);
+        winner_slice[b] = winner_slice[b] | ({3{winner[b][g]}} & slot_slice[g]);
+        winner_tile[b] = winner_tile[b] | (winner[b][g] & slot_tile[g]);
+      end
+
+      grant_valid[b] = ~load_here[b] & (centroid_here[b] | (|request[b]));
+      grant_centroid[b] = ~load_here[b] & centroid_here[b];
+      if (centroid_here[b]) begin
+        grant_slot[b] = finisher_index;
+        grant_addr[b] = {finisher_tile, finisher_centroid[6:3], finisher_slice};
+      end else begin
+        grant_slot[b] = winner_index[b];
+        grant_addr[b] = {winner_tile[b], winner_row[b], winner_slice[b]};
+      end
+    end
+  end
+
+  assign centroid_grant = |grant_centroid;
+  assign final_read = centroid_grant & (finisher_slice == 3'd7);
+
+  // slot registers
+  for (genvar g = 0; g < G; g++) begin : slot
+    logic              held;
+    logic [31:0]       reads;
+    logic [7:0][31:0]  on_bank;
+    logic [31:0][3:0]  rows;
+    logic [6:0]        centroid;
+    logic [2:0]        slice;
+    logic              tile;
+    logic [1:0]        rob;
+    logic [1:0]        generation;
+    logic              free_entry;
+    logic [31:0]       cleared;
+    logic              advance;
+
+    gmp_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (held | admit[g] | !rst_n),
+      .test_enable (scan_en),
+      .gclk        (slot_clock[g])
+    );
+
+    always_comb begin
+      cleared = '0;
+      for (int b = 0; b < 8; b++) begin
+        cleared = cleared | ({32{neighbor_grant[b][g]}} & first_pending[g][b]);
+      end
+    end
+
+    assign advance = finisher[g] & centroid_grant;
+
+    always_ff @(posedge slot_clock[g]) begin
+      if (!rst_n) begin
+        held <= 1'b0;
+        reads <= '0;
+      end else if (admit[g]) begin
+        held <= 1'b1;
+        reads <= '1;
+      end else if (advance) begin
+        held <= slice != 3'd7;
+        reads <= {32{slice != 3'd7}};
+      end else begin
+        reads <= reads & ~cleared;
+      end
+    end
+
+    always_ff @(posedge slot_clock[g]) begin
+      if (admit[g]) begin
+        centroid <= group_centroid;
+        slice <= '0;
+        tile <= group_tile[0];
+        rob <= next_rob_slot;
+        generation <= next_generation;
+        for (int j = 0; j < 32; j++) begin
+          rows[j] <= group_neighbors[7*j+3 +: 4];
+          for (int b = 0; b < 8; b++) begin
+            on_bank[b][j] <= group_neighbors[7*j +: 3] == 3'(b);
+          end
+        end
+      end else if (advance) begin
+        slice <= slice + 3'd1;
+      end
+    end
+
+    // The reorder entry check is registered to keep it off the grant path. It may lag by one
+    // cycle because a slice drains no sooner than four cycles after it starts.
+    always_ff @(posedge slot_clock[g]) begin
+      free_entry <= rob_generation[rob][slice] == generation;
+    end
+
+    assign occupied[g] = held;
+    assign pending[g] = reads;
+    assign bank_match[g] = on_bank;
+    assign neighbor_row[g] = rows;
+    assign slot_centroid[g] = centroid;
+    assign slot_slice[g] = slice;
+    assign slot_tile[g] = tile;
+    assign slot_rob[g] = rob;
+    assign entry_free[g] = free_entry;
+  end
+
+  // tile slots
+  logic [1:0]                   tile_busy;
+  logic [1:0]                   last_admitted;
+  logic [1:0][2:0]              tile_groups;
+  logic [1:0]                   tile_release;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      tile_release[s] = last_admitted[s] & (tile_groups[s] == '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tile_busy <= '0;
+      tile_loaded <= '0;
+      last_admitted <= '0;
+      tile_groups <= '0;
+      tile_num[0] <= 2'd0;
+      tile_num[1] <= 2'd1;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (tile_release[s]) begin
+          tile_busy[s] <= 1'b0;
+          tile_loaded[s] <= 1'b0;
+          last_admitted[s] <= 1'b0;
+        end else begin
+          if (tile_begin & (tile_begin_slot == 1'(s))) begin
+            tile_busy[s] <= 1'b1;
+          end
+          if (tile_done & (tile_done_slot == 1'(s))) begin
+            tile_loaded[s] <= 1'b1;
+          end
+          if (group_take & group_last & (group_tile[0] == 1'(s))) begin
+            last_admitted[s] <= 1'b1;
+          end
+        end
+        if (tile_done & (tile_done_slot == 1'(s))) begin
+          tile_num[s] <= tile_done_num;
+        end
+        tile_groups[s] <= tile_groups[s] + 3'(group_take & (group_tile[0] == 1'(s))) - 3'(final_read & (finisher_tile == 1'(s)));
+      end
+    end
+  end
+
+  assign slot_free = ~tile_busy;
+
+  // counts and status
+  logic [7:0][G+1:0]            bank_wants;
+  logic                         conflict_now;
+
+  always_comb begin
+    conflict_now = 1'b0;
+    for (int b = 0; b < 8; b++) begin
+      bank_wants[b] = {request[b], centroid_here[b], load_here[b]};
+      conflict_now = conflict_now | (|(bank_wants[b] & (bank_wants[b] - 1'b1)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      conflict <= 1'b0;
+      cycle_stamp <= '0;
+      in_flight <= '0;
+    end else begin
+      conflict <= conflict_now;
+      cycle_stamp <= cycle_stamp + 8'd1;
+      in_flight <= in_flight + 4'(group_take) - 4'(group_sent);
+    end
+  end
+
+  // finish token to cycle 7
+  logic                         token_clock;
+  logic [7:1]                   token_valid;
+  logic [7:1][SLOT_W-1:0]       token_slot;
+  logic [7:1][2:0]              token_slice;
+  logic [7:1][1:0]              token_rob;
+  logic [7:1][7:0]              token_stamp;
+
+  gmp_clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (finish_any | (|token_valid) | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (token_clock)
+  );
+
+  always_ff @(posedge token_clock) begin
+    if (!rst_n) begin
+      token_valid <= '0;
+    end else begin
+      token_valid <= {token_valid[6:1], centroid_grant};
+    end
+  end
+
+  always_ff @(posedge token_clock) begin
+    token_slot <= {token_slot[6:1], finisher_index};
+    token_slice <= {token_slice[6:1], finisher_slice};
+    token_rob <= {token_rob[6:1], finisher_rob};
+    token_stamp <= {token_stamp[6:1], cycle_stamp};
+  end
+
+  assign finish_valid = token_valid[7];
+  assign finish_slot = token_slot[7];
+  assign finish_slice = token_slice[7];
+  assign finish_rob_slot = token_rob[7];
+  assign finish_stamp = token_stamp[7];
+
+endmodule
