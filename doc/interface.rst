@@ -274,9 +274,9 @@ The register port is a four-phase handshake on ``cfg_clk``.
 
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` must stay unchanged from the rise of
 ``cfg_req`` until ``cfg_ack`` is seen high. ``cfg_rdata`` is undefined outside the
-high phase of ``cfg_ack`` that ends a read. The access takes effect in the
-``core_clk`` domain about 3 cycles of ``cfg_clk`` after ``cfg_req`` rises, and a
-whole access takes about 6 cycles of ``cfg_clk``.
+high phase of ``cfg_ack`` that ends a read. The timing of ``cfg_ack`` is not
+specified beyond the order above, because it depends on the phase between the
+two clocks.
 
 Registers
 ---------
@@ -368,10 +368,10 @@ writes. Addresses not listed read 0 and ignore writes.
      - ``list_groups``
      - 0
      - complete groups waiting in the list buffer, 0 to 32
-   * - 18:16
+   * - 19:16
      - ``in_flight``
      - 0
-     - groups admitted and not yet completely sent, 0 to G
+     - groups admitted and not yet completely sent, 0 to G + 3
 
 ``enable`` controls group admission only. While it is 0, groups stay in the list
 buffer, admitted groups finish and are sent, and both write ports keep

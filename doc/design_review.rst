@@ -1,0 +1,131 @@
+Design review
+=============
+
+The architecture was reviewed against the requirements before design work by
+working concrete cases through it (DR rows), and read a second time after those
+fixes (R2 rows). Each row gives a fault that was shown with a failing case, the
+fix now in the specification, and the testbench runs (by their plusargs) or
+flow runs that cover it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - At G = 4, group 30 of a tile has all 33 indices on bank 0 and needs 264
+       cycles, while group 31, the last of the tile, avoids bank 0 and issues
+       its final read about 200 cycles earlier. The slot is released, point 0
+       of the next tile is written into bank 0, and group 30 reads the new
+       tile for its remaining slices without any error being seen.
+     - Each tile slot counts its admitted groups whose final read has not been
+       granted. The slot is released only when its tile's last group has been
+       admitted and the count is zero.
+     - ``+test=slot_release``
+   * - DR-2
+     - serious
+     - Groups 0 to 2 each read a single bank, and group 3, which shares reorder
+       slot 0 with group 0, is spread over the other banks. Group 3 finds entry
+       (0, 0) empty and fills it before group 0. Its slice then leaves as group
+       0's, or the buffer deadlocks. After a long ``out_ready`` stall groups n
+       and n + 3 both pass the empty test within the 12-cycle pipeline.
+     - Each reorder entry keeps a two-bit generation that advances on every
+       send. Group n may issue the centroid read of slice k only when entry
+       (n mod 3, k) holds floor(n / 3) mod 4. Freedom from deadlock is argued
+       over the oldest group not yet completely sent.
+     - ``+test=reorder``
+   * - DR-3
+     - serious
+     - The list buffer runs a whole tile ahead. The first group of tile T + 2
+       arrives while tiles T and T + 1 fill both slots and the last groups of
+       both have arrived. No tile then matches the rule that was to map the
+       group to a slot. With one-group tiles, a group maps to a slot that
+       still holds an older, fully loaded tile and is computed on it.
+     - Tiles are numbered modulo 4 at both ports. A group's tile is the count
+       of last-group flags before it and its slot that number mod 2. Each slot
+       records its tile number and a loaded bit, and admission requires both
+       to match.
+     - ``+test=tiles``
+   * - DR-4
+     - serious
+     - ``core_rst_n`` falls 0.3 ns into a cycle in which ``feat_valid`` and a
+       registered ``feat_ready`` are high. At the next edge the MLP engine
+       counts the word as taken, while the loader resets and drops it.
+       ``cfg_ack`` can likewise rise through its synchronizer 5 to 11 ns into a
+       core reset.
+     - ``feat_ready``, ``list_ready`` and ``out_valid`` are gated by the
+       synchronized core reset, and ``cfg_ack`` by the core reset synchronized
+       to ``cfg_clk``. The read-data register has no reset. The synchronized
+       resets change on clock edges only (R2-1).
+     - ``+test=core_reset``, ``+test=cfg_reset``
+   * - DR-5
+     - serious
+     - The reorder buffer is full with ``out_ready`` low when the core domain
+       alone is reset. The clock gates of the reorder slots stay closed, their
+       valid bits survive the synchronous reset, and a slice of the aborted
+       group is the first word sent after the reset.
+     - Every clock gate's enable includes the synchronized reset of its
+       domain.
+     - ``+test=core_reset``, ``+test=reorder`` (its long output stall)
+   * - DR-6
+     - serious
+     - Counted from the grant, the pipeline took 13 cycles instead of 12. The
+       latency monitors would then disagree with the specification, and the
+       spare cycle would make 14, over the limit.
+     - The latency is counted from the grant of the centroid read. Subtraction,
+       multiplier recoding and partial products share one stage, which gives
+       12. The spare cycle may be spent only on a placed-timing fix before RTL
+       freeze.
+     - the latency monitors, checked in every run, and the goal
+       ``bench_max_slice_latency`` of at most 13
+   * - DR-7
+     - minor
+     - The cell-area sum came to 7,420 um2, not the 7,700 um2 stated, and
+       about 6,000 hold buffers for the SRAM inputs and scan shift were
+       missing. Choosing G by placed count can then move G to 3 and the
+       throughput target to 50 cycles per group.
+     - The sum is corrected and includes the hold buffers. G is chosen from
+       the trial placement's cell count, and the sustained workload must meet
+       the target for that G.
+     - trial synthesis and placement counts in ``runs/``, and the figure of
+       ``+test=workload``
+   * - DR-8
+     - minor
+     - At G = 5, group h + 4 shares a reorder slot with group h + 1 and waits
+       until the head group h has been sent, so trees beyond four add little
+       throughput.
+     - Stated in the specification. G is judged by the cycles-per-group
+       figure as well as by the cell count.
+     - trial synthesis and placement counts in ``runs/``, and the figure of
+       ``+test=workload``
+   * - DR-9
+     - minor
+     - The first data of slice k + 1 reaches the running-maximum stage in the
+       same cycle in which the finishing stage reads slice k, with no slack.
+     - The running maximum loads, rather than merges, on the first data of a
+       slice.
+     - ``+test=workload``, ``+test=backpressure +seed=1``
+   * - R2-1
+     - serious
+     - The reset synchronizers asserted their outputs asynchronously, so
+       ``feat_ready`` and ``cfg_ack``, which they gate, could change between
+       clock edges and reach the partner's registers at a time that no clock
+       edge launched.
+     - Every internal reset is asserted and released on clock edges through
+       its two-flop synchronizer, so each port is gated by a reset that
+       changes only on the port's own clock.
+     - ``+test=cfg_reset``, ``+test=both_resets``
+   * - R2-2
+     - serious
+     - ``enable`` and ``idle`` had no definition. Between layers a scale-table
+       write could land while slices of the earlier layer were still being
+       requantized, so one group could be requantized with two sets of scales.
+     - ``enable`` controls admission only, and ``idle`` means that every
+       admitted group has been sent. A scale-table write is refused unless
+       ``enable`` is 0 and ``idle`` is 1.
+     - ``+test=registers``, ``+test=scale_change``

@@ -1,0 +1,679 @@
+Specification
+=============
+
+The block ``gmp`` groups the points of a 128-point tile around centroids. For
+each group it takes the channel-wise maximum of the features of 32 neighbor
+points, subtracts the features of the centroid point and requantizes the
+difference to INT8. It is one flat hard macro on ASAP7, clocked by ``core_clk``
+at 943 ps (1.06 GHz), and the NPU contains four instances of it, one for each
+set-abstraction engine. What is seen at the ports and in the registers is
+specified in Interface.
+
+Data flow
+---------
+
+The MLP engine writes the features of a tile into eight single-port banks on
+the west. Neighbor search writes the group lists into the list buffer, also on
+the west. The scheduler admits groups from the list buffer and reads their
+neighbors and centroid from the banks, one eight-channel slice at a time and at
+most one read per bank and cycle. Every read is tagged with the group slot that
+issued it and broadcast to the max trees, one tree for each group in flight.
+When the last read of a slice has passed its tree, the slice goes through the
+requantizer into the reorder buffer, which sends the groups out on the east in
+the order in which their lists arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Feature loader
+     - ``gmp_feat_loader``
+     - feature write port, tile numbering, one bank write per cycle
+   * - Feature banks
+     - ``gmp_bank`` (8)
+     - ``gmp_sram_bank`` with ``fakeram_256x64``, address register with
+       load priority, read register and tag
+   * - List buffer
+     - ``gmp_list_buffer``
+     - ``gmp_sram_list`` with ``fakeregfile_128x64``, 32 groups of four
+       words, group fetch into a staging register
+   * - Scheduler
+     - ``gmp_scheduler``
+     - group slots, tile slots, conflict-aware issue, finish arbitration,
+       reorder generations, finish token
+   * - Max trees
+     - ``gmp_max_tree`` (G)
+     - tag match, three levels of byte maxima, running maximum, centroid
+       slice
+   * - Requantizer
+     - ``gmp_requant``, ``gmp_requant_lane`` (8)
+     - subtraction, multiplication, shift and rounding, offset and
+       saturation
+   * - Scale table
+     - ``gmp_scale_table``
+     - m, s and z of 64 channels in flip-flops
+   * - Reorder buffer
+     - ``gmp_rob``
+     - three group slots of eight slices, group output port
+   * - Register port
+     - ``gmp_cfg_port``, ``gmp_regs``
+     - handshake on ``cfg_clk``, crossing to ``core_clk``, control, status
+       and counts
+   * - Wrappers
+     - ``gmp_clock_gate``, ``gmp_sync``, ``gmp_reset_sync``
+     - integrated clock gate, two-flop synchronizer, reset synchronizer
+
+G is ``GROUPS_IN_FLIGHT`` in ``gmp_pkg``. Tree g serves the group held in
+scheduler slot g.
+
+Memories and addressing
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Size (um)
+     - Address
+   * - Feature bank b
+     - ``fakeram_256x64``, one read/write port
+     - 8
+     - 16.72 x 42.00
+     - {tile slot, point[6:3], slice}
+   * - List buffer
+     - ``fakeregfile_128x64``, one read and one write port
+     - 1
+     - 8.36 x 33.60
+     - {group entry (5 bits), word (2 bits)}
+
+Point p of a tile is stored in bank p mod 8. Because a tile arrives point by
+point, the eight words of one point go to one bank in eight consecutive writes,
+and the loader moves on to the next bank with the next point. A load takes its
+bank in the cycle after the word is accepted. Because the loader presents the
+word in a register stage, the scheduler knows one cycle ahead which bank is
+taken and grants no read on it.
+
+The list buffer holds 32 groups. The list port writes one word per cycle, and
+the fetch side reads a group's four words into a staging register, from which
+the scheduler admits it. The two ports of the macro never contend. A read and a
+write of one address in the same cycle return the old word, which cannot happen
+for a group that is being fetched.
+
+Tile slots
+----------
+
+Each half of the bank address space is a tile slot. Tiles are numbered from 0
+after a core reset, modulo 4, and the loader writes tile t into slot t mod 2. A
+group's tile is the number of last-group flags seen at the list port before it,
+modulo 4, and its slot is that number mod 2.
+
+Each slot keeps three items of state:
+
+- the number of the tile it holds, set when the first word of a tile is
+  accepted,
+- a loaded bit, cleared at that word and set when word 1023 of the tile has
+  reached its bank,
+- a pending count of admitted groups of its tile that have not yet had their
+  final read granted.
+
+A group is admitted only when its slot holds its tile and the loaded bit is
+set. Numbering modulo 4 is enough because groups are admitted in list order.
+When a group of tile t reaches the head, every group of tile t - 2 has been
+admitted. Its slot therefore holds tile t - 2 or tile t and never an older
+tile with the same number.
+
+A slot is released when the last group of its tile has been admitted and its
+pending count is zero. Only then does the loader accept the first word of the
+next tile for that slot. The final read reaches its bank at least two cycles
+before that word can, and the old tile is thus never overwritten while a read
+of it is outstanding. A released slot keeps its tile number and loaded bit
+until the next tile begins, which does no harm because the next group for that
+slot carries a different tile number.
+
+Scheduling
+----------
+
+Each group slot of the scheduler holds one group's centroid and 32 neighbor
+indices, its current slice, a 32-bit mask of neighbor reads still pending for
+that slice, its sequence number and its tile slot. Groups are admitted at most
+one per cycle, in list order, while ``enable`` is set and a group slot is free.
+Age is the order of admission.
+
+Every cycle, for each bank that no load takes, the scheduler grants at most one
+read:
+
+1. the centroid read chosen by the finish arbitration, if its index maps to
+   that bank,
+2. otherwise, the pending neighbor read on that bank of the oldest group that
+   has one, the lowest neighbor position first.
+
+The reads of one group in one cycle all belong to its current slice. A read of
+point i of slice k is addressed to bank i mod 8 at {tile slot, i[6:3], k}.
+Repeated indices are read as often as they occur.
+
+The centroid read is the last read of a slice. The finish arbitration considers
+a group only when its pending mask is empty, which means that all 32 neighbor
+reads of the slice were granted in an earlier cycle, and when the reorder entry
+for the slice has the generation that the group expects. Among these groups it
+chooses the oldest. At most one centroid read is granted per cycle, so at most
+one slice finishes per cycle. The arbitration uses registered state only, which
+keeps it out of the bank grant path. In the cycle after the centroid read of
+slice k, slice k + 1 starts with a full pending mask. The centroid read of
+slice 7 is the group's final read. It frees the group slot and decrements the
+pending count of the group's tile slot.
+
+A group slot is free again before its group has been sent. Up to three groups
+that have finished reading can therefore wait in the reorder buffer while the
+group slots hold G further groups.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+The reorder buffer has three group slots of eight slice entries. The group with
+sequence number n uses slot n mod 3. Each entry (slot, slice) holds its data, a
+valid bit and a two-bit generation that advances each time the entry is sent.
+The buffer sends the slices of its head group in order and then moves to the
+next slot.
+
+Group n may be granted the centroid read of slice k only when entry
+(n mod 3, k) has generation floor(n / 3) mod 4, which is the case exactly when
+group n - 3 has sent slice k. An empty entry is not sufficient, because group
+n + 3 could then fill the entry before group n. The groups in flight that share
+one reorder slot are at most n, n + 3 and n + 6 for G up to 6. They expect
+distinct generations, and two bits suffice.
+
+The buffer cannot deadlock. Let n be the oldest group not yet completely sent.
+Because every older group has sent all its slices, entry (n mod 3, k) has been
+sent floor(n / 3) times for each k and has the generation that group n expects.
+As the oldest group, n wins every finish arbitration that it enters, and its
+neighbor reads yield only to loads and to centroid reads of other groups. Both
+are bounded. Only groups n + 1 and n + 2 can finish slices while n is unsent,
+because every later group waits for a slice of n or of one of those two. The
+slices of n therefore reach the buffer, and they leave as soon as ``out_ready``
+allows. Group n + 1 is then the oldest.
+
+Back-pressure from the group output reaches the scheduler only through this
+rule. Nothing after the grant stalls.
+
+Pipeline and slice latency
+--------------------------
+
+Cycle 0 is the cycle in which the scheduler grants a read. The slice latency is
+the number of ``core_clk`` cycles from the grant of a slice's centroid read to
+the cycle in which the slice is written into the reorder buffer. It is fixed at
+12, one below the limit of 13.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 0
+     - grant, bank address register and tag loaded at the end of the cycle
+   * - 1
+     - address register to the SRAM pins (setup 50 ps, estimate)
+   * - 2
+     - SRAM clock to data (218 ps, estimate) into the read register beside the
+       bank
+   * - 3
+     - broadcast, tag match, maximum of bank pairs
+   * - 4
+     - second level of maxima
+   * - 5
+     - third level of maxima
+   * - 6
+     - running maximum, centroid capture
+   * - 7
+     - finishing tree selected, scale table read for the slice
+   * - 8
+     - d = max - centroid (9 bits), multiplier recoding and partial products
+   * - 9
+     - partial products reduced to the 25-bit product
+   * - 10
+     - arithmetic shift by s, rounding half to even
+   * - 11
+     - addition of z, saturation to INT8
+   * - 12
+     - reorder buffer write
+
+All byte maxima are signed. The running maximum loads rather than merges on the
+first data of a slice, because that data reaches cycle 6 in the same cycle in
+which cycle 7 reads the finished slice. The requantizer computes
+p = d x m (signed, 25 bits), q = p >> s rounded half to even with no rounding
+when s = 0, and saturates q + z to the range -128 to 127.
+
+The finish token (group slot, slice, reorder slot and the grant's cycle stamp)
+travels through the scheduler in step with the data and selects the finishing
+tree in cycle 7. The block measures every slice's latency itself, as the
+difference between the cycle stamp at the reorder buffer write and the stamp
+carried with the slice, and keeps the minimum and maximum for the ``LATENCY``
+register.
+
+The spare cycle may be spent only on a fix for placed timing before RTL freeze.
+``SLICE_LATENCY`` in ``gmp_pkg``, the latency field of ``PARAMS`` and the fixed
+value of the reference model then change together, and this specification
+states the new value.
+
+High-fanout pipeline registers (the read valids and tags, which reach every
+tree, and the finish token, which reaches every tree and requantizer lane) may
+be duplicated from placed timing. Duplicates do not change the latency. Each is
+listed, with the worst slack through it, in the clone list.
+
+Throughput
+----------
+
+The sustained rate is at most 44 cycles per group for G of 4 or more, and at
+most 50 cycles per group for G = 3 (see Throughput budget). The workload for
+this figure is a stream of tiles of 32 groups with uniformly random neighbor
+and centroid indices, the next tile loading at one word per cycle, and the
+output always ready. The testbench run ``+test=workload`` prints the figure
+(``FIGURE cycles_per_group``) from the steady state of that run.
+
+Groups in flight
+----------------
+
+G may be 3 to 6. It is set once, after the first synthesis and trial
+placement, to the value whose placed cell count, hold and clock buffers
+included, comes nearest 50,000, provided that ``+test=workload`` meets the
+throughput target for that value. The trial counts are kept in ``runs/``.
+Above 4, each added tree brings little throughput, because group h + 4 shares a
+reorder slot with group h + 1 and waits until the head group h has been sent.
+The chosen G can be read from ``PARAMS``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period, functional
+     - Period, shift
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 943 ps
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - ``cfg_clk``
+     - 5 ns, asynchronous to ``core_clk``
+     - 10 ns
+     - 150 ps
+     - 8 ps
+
+``core_clk`` is the NPU clock that the MLP engine also uses. Timing is signed
+off at SS, 0.63 V and 100 C with 5% on-chip variation, and hold also at FF. The
+clock gates are ``gmp_clock_gate`` instances placed near the root of the
+``core_clk`` tree (see Idle power). Every gate's enable includes the
+synchronized reset of its domain, so that a reset reaches gated state.
+
+Resets
+------
+
+``core_rst_n`` resets the ``core_clk`` domain and ``cfg_rst_n`` the register
+port's ``cfg_clk`` side. What each does at the ports is given in Interface,
+section Resets. Inside the block each reset input passes through its own
+``gmp_reset_sync``, two plain flip-flops that sample the input. The internal
+reset is thus both asserted and released on rising edges of its own clock.
+Every port is gated by a reset that changes only on the port's own clock.
+``feat_ready``, ``list_ready`` and ``out_valid`` are gated by the internal core
+reset, so no transfer completes after the edge on which it takes effect.
+``cfg_ack`` is gated by the internal register-port reset and by a copy of the
+internal core reset synchronized to ``cfg_clk``.
+
+Every other flip-flop resets synchronously or not at all, because the scan
+flip-flops of ASAP7 have no asynchronous reset. The scale table and the
+read-data registers of the register port have no reset. A core reset clears
+the whole core state at its first reset edge, since every clock gate opens
+while reset is asserted. No control output is unknown after either reset, and
+a four-state simulation in ``make signoff`` checks this.
+
+Both resets must stay low for at least 25 ns and at least 32 cycles of
+``core_clk``, with both clocks running. The derivation is given under Reset
+length.
+
+Register-port crossing
+----------------------
+
+The register port is the only crossing between the clocks. ``gmp_cfg_port``
+registers ``cfg_req`` on ``cfg_clk`` and passes it to ``core_clk`` through a
+``gmp_sync``. When the synchronized request is high and no acknowledge is
+outstanding, the core side carries out one access, captures any read data in a
+register without reset and raises its acknowledge. That acknowledge returns
+through a second ``gmp_sync``, and ``cfg_ack`` is a ``cfg_clk`` register fed
+from it. The core acknowledge falls when the synchronized request has fallen.
+``cfg_rdata`` is a ``cfg_clk`` register loaded from the core read-data register
+when the synchronized acknowledge rises.
+
+Address, direction, write data and read data cross without synchronizers. The
+handshake holds each of them stable from before the control signal that
+qualifies it changes until after the other side has used it, which is at least
+one ``core_clk`` period. Their paths are therefore bounded by a maximum delay
+of one ``core_clk`` period (943 ps) in each direction, with clock latency
+ignored, and are not checked for hold. The core reset reaches ``cfg_clk``
+through a third ``gmp_sync`` for the ``cfg_ack`` gating.
+
+Test
+----
+
+The modes are functional and scan shift. Every flip-flop except those of the
+two reset synchronizers is a scan flip-flop on one of 16 chains, whose lengths
+differ by at most one. A chain that passes from ``cfg_clk`` flip-flops to
+``core_clk`` flip-flops does so through a lockup latch on ``cfg_clk``, which
+holds the last bit for half a shift cycle to avoid a hold race between the two
+clock trees.
+
+``test_mode`` = 1 holds both internal resets inactive. ``scan_en`` = 1 selects
+the scan inputs and forces every clock gate open through its test enable. In
+shift both are held at 1 by case analysis and both clocks run at 10 ns
+(100 MHz). ``scan_in`` and ``scan_out`` stand in the RTL with ``scan_out``
+tied low until scan insertion. A simulation that shifts through every chain is
+part of ``make signoff``.
+
+Floorplan
+---------
+
+The core is planned at 205 x 128 um, a 1.6 to 1 rectangle with its long edges
+north and south, at 52% utilization (see Area). The outline is fixed at RTL
+freeze from the measured cell area.
+
+.. code-block:: text
+
+             north: core_clk, resets          cfg_* in the east half
+     +-------------------------------------------------------------+
+     | scheduler     trees 0 .. G/2-1 along the row    scale table |
+     |                                                 requantizer |
+     | feat  B0 >ch< B1 B2 >ch< B3 B4 >ch< B5 B6 >ch< B7           |
+     | regs                                            reorder     |
+     | list buffer   trees G/2 .. G-1 along the row    buffer      |
+     +-------------------------------------------------------------+
+     west: feat_*, list_*       south: scan_*         east: out_*
+
+The eight banks form one row across the middle of the core, aligned to the west
+behind a strip that holds the feature input registers. They stand in facing
+pairs. The left bank of a pair is mirrored (FN) and the right one upright (N),
+so the signal pins of both, which lie on one long edge of the macro, open onto
+the channel between them. Each channel holds the address and read registers of
+its two banks, their hold buffers and the first-level maximum of every tree for
+that pair. The trees run along the row in a north band and a south band, so
+each bank's data travels only into its own channel before it is reduced, and
+the reduced slices travel east to the requantizer and reorder buffer. The list
+buffer sits in the south-west corner near the list port, and the scheduler in
+the north-west corner.
+
+Macros are placed in N or FN only, on the row grid, with the halos given under
+Halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - west
+     - ``feat_*`` in the north half, ``list_*`` in the south half toward the
+       list buffer
+     - 132
+     - M4
+   * - east
+     - ``out_*``
+     - 67
+     - M4
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n`` near the
+       middle, ``cfg_*`` in the east half
+     - 79
+     - M5
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 34
+     - M5
+
+Power grid and layers
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - supply rails along the standard-cell rows
+   * - M2 to M7
+     - signal routing
+   * - M4
+     - west and east pins, supply pins of the macros
+   * - M5
+     - north and south pins, vertical straps that cross the M4 supply pins of
+       the banks
+   * - M6
+     - horizontal straps
+   * - M8, M9
+     - supply mesh, the M9 straps being the supply pins of the block
+
+The M5 and M6 straps connect the rails and the macros to the M8 and M9 mesh
+and leave the tracks between them to signals.
+
+The static drop on each rail (VDD and VSS separately) must stay within 2% of
+the supply, 12.6 mV at the slow corner's 0.63 V. The analysis takes 3 mW for
+each feature bank and 2 mW for the list buffer, 26 mW or about 41 mA in all,
+with the standard-cell power of the routed design on the workload. Because the
+macro figures are assumptions, the drop is an estimate. ``make signoff``
+measures it.
+
+Idle power
+----------
+
+With no groups pending, the standard-cell power must be at most 12% of its
+value at full load, both taken with the activity of ``+test=workload`` in the
+windows that the run marks. Leakage at 100 C is included. At idle the clock
+network dominates, and the clock gates therefore stand near the root of the
+``core_clk`` tree, where they switch off whole subtrees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock gate
+     - Count at G = 4
+     - Open while
+   * - each max tree
+     - 4
+     - a read of its group is in the tree pipeline
+   * - each scheduler group slot
+     - 4
+     - the slot holds a group
+   * - each reorder slot
+     - 3
+     - one of its entries is written or sent
+   * - each eight channels of the scale table
+     - 8
+     - one of those channels is written
+   * - requantizer pipeline
+     - 1
+     - a slice is in cycles 7 to 12
+   * - each bank read register
+     - 8
+     - a read returns from the bank
+
+The loader, the list buffer, the admission and tile-slot state, the register
+port and the reset synchronizers stay clocked. The figure comes from the power
+analysis of the routed design in ``make signoff``.
+
+Vt mix
+------
+
+LVT cells are used freely. SLVT cells may make up at most 32% of all cells,
+because their leakage at 100 C counts against the idle figure. The share is
+counted on the final netlist in ``make signoff``.
+
+Sizes and margins
+-----------------
+
+Figures marked as estimates rest on the typical-only timing view of the SRAM
+macros or on the assumed macro power. The routed design's figures come from
+``make signoff``.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area each (um2)
+     - Area (um2)
+   * - scan flip-flops (SDFHx1)
+     - 9,500
+     - 0.36
+     - 3,420
+   * - other standard cells
+     - 40,000
+     - 0.10
+     - 4,000
+   * - hold buffers (HB1xp67)
+     - 6,000
+     - 0.06
+     - 360
+   * - feature banks
+     - 8
+     - 702.24
+     - 5,618
+   * - list buffer
+     - 1
+     - 280.90
+     - 281
+   * - total
+     -
+     -
+     - 13,679
+
+The cells add to 7,780 um2. The first sum (7,700 um2) had the flip-flops and
+other cells wrong by 280 um2 and left out the hold buffers (DR-7 in Design
+review). At 52% utilization the core needs 26,306 um2, which at 1.6 to 1 gives
+205.2 x 128.2 um, rounded to 205 x 128 um (26,240 um2, 52.1%). The same
+estimate counts 55,500 cells at G = 4, above the planned 50,000, so the trial
+placement may move G to 3 (see Groups in flight).
+
+Hold buffers
+~~~~~~~~~~~~
+
+The SRAM view gives a hold time of 50 ps at its inputs and is used unchanged
+at FF (estimate). With the hold uncertainty of 8 ps and up to 30 ps of clock
+skew allowed between a register and the macro's clock pin, a scan flip-flop
+with about 35 ps from clock to output at FF leaves about 53 ps to make up. A
+hold buffer (HB1xp67) gives about 12 ps at FF, so an input can need five. A
+bank has 74 inputs besides its clock (8 address, 64 data, write and chip
+enable), and the list buffer 80 that are not tied (7 and 7 address, two
+enables, 64 data). The macros may thus need 8 x 74 x 5 + 80 x 5 = 3,360 hold
+buffers. Scan shift adds about one for every four chain links, about 2,400.
+The total of about 6,000 is an estimate.
+
+Halos
+~~~~~
+
+Every macro has a halo of four rows (1.08 um) on each edge. The standard-cell
+rows stop at the halo, so it holds no cells and leaves the pin edge free for
+the wires that reach the M4 pins at their 0.288 um pitch. Back-to-back banks
+stand 2.16 um apart, the two halos.
+
+The hold buffers of the macro inputs sit in the rows just outside the halo on
+the pin edge. A bank may need 74 x 5 = 370 of them, 21.6 um2, which fill
+0.73 um (three rows) along its 42 um edge at 70% density. The list buffer may
+need 400 along its 33.6 um edge, 0.99 um or four rows. A channel between two
+facing banks is therefore at least 2 x (1.08 + 0.81) = 3.8 um wide before its
+registers and first-level maxima are added, and it is planned at 10 um.
+
+Reset length
+~~~~~~~~~~~~
+
+A two-flop synchronizer changes its output one to two periods after its input
+changes. The internal reset of a domain can therefore be one period of its
+clock shorter than the pulse on its pin. With T_cfg = 5 ns and T_core the
+``core_clk`` period, the pulse needs the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ``cfg_rst_n``
+     - ``core_rst_n``
+   * - assertion against release in the reset synchronizer
+     - T_cfg
+     - T_core
+   * - first reset edge, which clears the request or the core state
+     - T_cfg
+     - T_core
+   * - cleared request reaches the core side, core acknowledge falls
+     - 3 T_core
+     -
+   * - low acknowledge reaches the ``cfg_clk`` side before the reset ends
+     - 2 T_cfg
+     - T_cfg
+   * - total
+     - 4 T_cfg + 3 T_core
+     - T_cfg + 2 T_core
+   * - at T_core = 943 ps
+     - 22.8 ns
+     - 6.9 ns
+
+For ``cfg_rst_n`` the low acknowledge must arrive before the reset ends, or
+``cfg_ack`` would rise afterwards without a request. For ``core_rst_n`` the
+synchronized copy of the core reset holds ``cfg_ack`` low and must last until
+the cleared core acknowledge has crossed. Both paths share the synchronizer
+delay, and only one further ``cfg_clk`` period counts. The core pipeline needs
+no cycles of its own, because it clears at the first reset edge.
+
+Both resets get one minimum of at least 25 ns and at least 32 cycles of
+``core_clk``. 25 ns covers 4 T_cfg + 3 T_core for a ``core_clk`` period up to
+1.67 ns, and 32 cycles cover it from 0.69 ns, so the pair holds at any period,
+including a slowed ``core_clk``. At 943 ps the 32 cycles (30.2 ns) govern, with
+7.4 ns of margin.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+Because the limit of 13 cycles leaves no room for an extra stage, the two long
+paths are balanced inside the 12 cycles. A cycle gives 913 ps after the setup
+uncertainty, before on-chip variation. The SRAM access takes two cycles. Cycle
+1 carries the address register to the macro pins against a setup of 50 ps
+(estimate). In cycle 2 the macro's clock to data of 218 ps (estimate) leaves
+about 695 ps for the wire to the read register and its setup, and the register
+stands beside the bank for that reason. The broadcast of 512 bits then takes
+its own cycle together with the tag match and the first level of maxima in the
+channel. Each further tree level, the running maximum and the selection of the
+finishing tree get one cycle each. The multiply is split into partial products
+(with the subtraction and recoding) and reduction, and rounding and saturation
+get one cycle each. The reorder buffer write is cycle 12.
+
+Throughput budget
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - G of 4 or more
+     - G = 3
+   * - 264 reads per group (33 for each of 8 slices) on 8 banks
+     - 33
+     - 33
+   * - tile load, 1024 bank cycles per 32 groups on 8 banks
+     - 4
+     - 4
+   * - allowance for bank conflicts and one finish per cycle
+     - 7
+     - 13
+   * - cycles per group
+     - 44
+     - 50
+
+The allowance is what remains of the target. The conflicts that the scheduler
+actually meets are counted in ``CONFLICTS``, and ``+test=workload`` measures
+the resulting figure.
