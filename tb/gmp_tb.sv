@@ -1,0 +1,1202 @@
+module gmp_tb;
+
+  import gmp_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [7:0] CONTROL = 8'h40;
+  localparam logic [7:0] STATUS = 8'h41;
+  localparam logic [7:0] GROUPS = 8'h42;
+  localparam logic [7:0] TILES = 8'h43;
+  localparam logic [7:0] CONFLICTS = 8'h44;
+  localparam logic [7:0] LATENCY = 8'h45;
+  localparam logic [7:0] PARAMS = 8'h46;
+
+  localparam logic [31:0] SCALE_MASK = 32'hFF1F_FFFF;
+  localparam logic [31:0] STATUS_RESET = 32'h0000_0041;
+  localparam logic [31:0] LATENCY_RESET = 32'h0000_00FF;
+
+  localparam real CFG_PERIOD = 5.0;
+  localparam real CFG_OFFSET = 1.337;
+  localparam real CFG_DRIVE = 0.5;
+  localparam int CFG_TIMEOUT = 400;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  logic core_clk;
+  logic core_rst_n;
+  logic cfg_clk;
+  logic cfg_rst_n;
+  logic feat_valid;
+  wire feat_ready;
+  logic [63:0] feat_data;
+  logic list_valid;
+  wire list_ready;
+  logic [63:0] list_data;
+  wire out_valid;
+  logic out_ready;
+  wire [63:0] out_data;
+  wire out_last;
+  logic cfg_req;
+  logic cfg_we;
+  logic [7:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  wire cfg_ack;
+  wire [31:0] cfg_rdata;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  gmp dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .feat_valid(feat_valid),
+    .feat_ready(feat_ready),
+    .feat_data(feat_data),
+    .list_valid(list_valid),
+    .list_ready(list_ready),
+    .list_data(list_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_last(out_last),
+    .cfg_req(cfg_req),
+    .cfg_we(cfg_we),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  real core_period;
+  real core_drive;
+  real reset_min;
+  string test;
+  int unsigned seed;
+  int unsigned groups_in_flight;
+
+  gmp_reference model;
+  group_t list_plan[$];
+
+  int feat_pos;
+  int feat_limit;
+  int feat_gap;
+  int list_pos;
+  int list_limit;
+  int list_gap;
+  int ready_mode;
+
+  int unsigned tiles_since_clear;
+  int unsigned groups_since_clear;
+  int unsigned groups_received;
+  realtime group_done[$];
+
+  bit checking;
+  bit cfg_busy;
+  bit cfg_outstanding;
+  bit background_reads;
+
+  // the first $error ends a Verilator run, so the verdict is printed ahead of it
+  function automatic void fail(string reason);
+    $display("%0.3f ns: %s", $realtime, reason);
+    $display("BENCH FAIL");
+    $error("%s", reason);
+    $finish;
+  endfunction
+
+  // clocks
+
+  task automatic run_core_clock();
+    real high;
+    high = $floor(core_period * 500.0) / 1000.0;
+    forever begin
+      #(core_period - high) core_clk = 1'b1;
+      #(high) core_clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_cfg_clock();
+    #(CFG_OFFSET);
+    forever begin
+      cfg_clk = 1'b1;
+      #(CFG_PERIOD / 2.0) cfg_clk = 1'b0;
+      #(CFG_PERIOD / 2.0);
+    end
+  endtask
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // stimulus plan
+
+  function automatic int unsigned new_tile();
+    int unsigned tile;
+    tile = model.tiles();
+    for (int w = 0; w < TILE_WORDS; w++)
+      model.feature.push_back({$urandom, $urandom});
+    feat_limit = model.feature.size();
+    return tile;
+  endfunction
+
+  function automatic void add_group(group_t group);
+    list_plan.push_back(group);
+    list_limit = list_plan.size() * GROUP_WORDS;
+  endfunction
+
+  function automatic logic [6:0] point_on_bank(int bank);
+    return {4'($urandom_range(0, 15)), 3'(bank)};
+  endfunction
+
+  function automatic group_t random_group(int unsigned tile, bit last);
+    group_t group;
+    group.tile = tile;
+    group.last = last;
+    group.centroid = 7'($urandom_range(0, 127));
+    for (int n = 0; n < NEIGHBORS; n++)
+      group.neighbor[n] = 7'($urandom_range(0, 127));
+    return group;
+  endfunction
+
+  function automatic group_t bank_group(int unsigned tile, bit last, int bank);
+    group_t group;
+    group.tile = tile;
+    group.last = last;
+    group.centroid = point_on_bank(bank);
+    for (int n = 0; n < NEIGHBORS; n++)
+      group.neighbor[n] = point_on_bank(bank);
+    return group;
+  endfunction
+
+  // every index on a bank outside the mask
+  function automatic group_t spread_group(int unsigned tile, bit last, logic [7:0] avoid);
+    group_t group;
+    int bank;
+    group.tile = tile;
+    group.last = last;
+    for (int n = 0; n <= NEIGHBORS; n++) begin
+      do
+        bank = $urandom_range(0, 7);
+      while (avoid[bank]);
+      if (n == NEIGHBORS)
+        group.centroid = point_on_bank(bank);
+      else
+        group.neighbor[n] = point_on_bank(bank);
+    end
+    return group;
+  endfunction
+
+  function automatic void random_tile(int groups);
+    int unsigned tile;
+    tile = new_tile();
+    for (int g = 0; g < groups; g++)
+      add_group(random_group(tile, g == groups - 1));
+  endfunction
+
+  // a core reset drops every word in the block, so the stimulus starts again
+  function automatic void restart_plan();
+    model.reset();
+    list_plan.delete();
+    feat_pos = 0;
+    feat_limit = 0;
+    list_pos = 0;
+    list_limit = 0;
+    tiles_since_clear = 0;
+    groups_since_clear = 0;
+  endfunction
+
+  function automatic bit traffic_done();
+    return feat_pos >= feat_limit && list_pos >= list_limit && !model.busy();
+  endfunction
+
+  // write ports
+
+  task automatic drive_features();
+    bit taken;
+    bit offer;
+    forever begin
+      @(posedge core_clk);
+      taken = feat_valid && feat_ready && core_rst_n;
+      if (taken) begin
+        feat_pos++;
+        if (feat_pos % TILE_WORDS == 0)
+          tiles_since_clear++;
+      end
+      #(core_drive);
+      if (feat_valid && !taken)
+        offer = feat_pos < feat_limit;
+      else
+        offer = feat_pos < feat_limit && $urandom_range(0, 99) >= feat_gap;
+      feat_valid = offer;
+      feat_data = offer ? model.feature[feat_pos] : {$urandom, $urandom};
+    end
+  endtask
+
+  task automatic drive_lists();
+    bit taken;
+    bit offer;
+    forever begin
+      @(posedge core_clk);
+      taken = list_valid && list_ready && core_rst_n;
+      if (taken) begin
+        list_pos++;
+        if (list_pos % GROUP_WORDS == 0)
+          model.add_group(list_plan[list_pos / GROUP_WORDS - 1]);
+      end
+      #(core_drive);
+      if (list_valid && !taken)
+        offer = list_pos < list_limit;
+      else
+        offer = list_pos < list_limit && $urandom_range(0, 99) >= list_gap;
+      list_valid = offer;
+      list_data = offer ? list_word(list_plan[list_pos / GROUP_WORDS], list_pos % GROUP_WORDS) : {$urandom, $urandom};
+    end
+  endtask
+
+  task automatic drive_ready();
+    int stall;
+    stall = 0;
+    forever begin
+      @(posedge core_clk);
+      #(core_drive);
+      if (ready_mode == READY_ALWAYS) begin
+        out_ready = 1'b1;
+      end else if (ready_mode == READY_LOW) begin
+        out_ready = 1'b0;
+      end else if (stall > 0) begin
+        stall--;
+        out_ready = 1'b0;
+      end else if ($urandom_range(0, 999) < 3) begin
+        stall = $urandom_range(100, 700);
+        out_ready = 1'b0;
+      end else if ($urandom_range(0, 99) < 10) begin
+        stall = $urandom_range(1, 12);
+        out_ready = 1'b0;
+      end else begin
+        out_ready = $urandom_range(0, 99) < 75;
+      end
+    end
+  endtask
+
+  // output check
+
+  logic seen_valid;
+  logic seen_ready;
+  logic seen_rst_n;
+  logic seen_last;
+  logic [63:0] seen_data;
+
+  always @(posedge core_clk) begin : output_monitor
+    string reason;
+    if (checking && core_rst_n) begin
+      if (seen_rst_n && seen_valid && !seen_ready)
+        if (out_valid !== 1'b1 || out_data !== seen_data || out_last !== seen_last)
+          fail("out_valid fell or out_data changed before the word was taken");
+      if (out_valid === 1'b1 && out_ready) begin
+        reason = model.check(out_data, out_last);
+        if (reason != "")
+          fail(reason);
+        if (out_last) begin
+          groups_received++;
+          groups_since_clear++;
+          group_done.push_back($realtime);
+        end
+      end
+    end
+    seen_valid = out_valid;
+    seen_ready = out_ready;
+    seen_rst_n = core_rst_n;
+    seen_last = out_last;
+    seen_data = out_data;
+  end
+
+  // reset windows, counted in edges from each change of a reset input
+
+  int core_low_edges;
+  int core_high_edges;
+  bit core_reset_held;
+
+  always @(posedge core_clk) begin : core_reset_monitor
+    if (!core_rst_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+    end else if (core_high_edges < 1000) begin
+      core_high_edges++;
+    end
+    core_reset_held = !core_rst_n && core_low_edges >= 4;
+    if (core_low_edges >= 4 && (!core_rst_n || core_high_edges <= 2))
+      if (feat_ready !== 1'b0 || list_ready !== 1'b0 || out_valid !== 1'b0)
+        fail($sformatf("ready or valid high during a core reset (feat_ready %b, list_ready %b, out_valid %b)", feat_ready, list_ready, out_valid));
+    if (core_rst_n && core_low_edges >= 4 && core_high_edges == 4)
+      if (feat_ready !== 1'b1 || list_ready !== 1'b1)
+        fail($sformatf("write ports not ready in the first cycle after a core reset (feat_ready %b, list_ready %b)", feat_ready, list_ready));
+    if (core_rst_n && core_high_edges > 4)
+      core_low_edges = 0;
+  end
+
+  int cfg_low_edges;
+  int cfg_high_edges;
+  int core_reset_cfg_edges;
+  logic seen_ack;
+
+  always @(posedge cfg_clk) begin : cfg_monitor
+    if (!cfg_rst_n) begin
+      cfg_low_edges++;
+      cfg_high_edges = 0;
+    end else if (cfg_high_edges < 1000) begin
+      cfg_high_edges++;
+    end
+    if (cfg_low_edges >= 4 && (!cfg_rst_n || cfg_high_edges <= 2))
+      if (cfg_ack !== 1'b0)
+        fail("cfg_ack high during a register port reset");
+    if (cfg_rst_n && cfg_high_edges > 4)
+      cfg_low_edges = 0;
+    core_reset_cfg_edges = core_reset_held ? core_reset_cfg_edges + 1 : 0;
+    if (core_reset_cfg_edges >= 4 && cfg_ack !== 1'b0)
+      fail("cfg_ack high during a core reset");
+    if (checking && cfg_ack === 1'b1 && seen_ack !== 1'b1 && !cfg_outstanding)
+      fail("cfg_ack rose with no access requested");
+    seen_ack = cfg_ack;
+  end
+
+  // register port
+
+  task automatic cfg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit done);
+    int cycles;
+    done = 1'b0;
+    read_data = '0;
+    while (cfg_busy)
+      @(posedge cfg_clk);
+    cfg_busy = 1'b1;
+    @(posedge cfg_clk);
+    #(CFG_DRIVE);
+    if (cfg_rst_n) begin
+      cfg_we = write;
+      cfg_addr = address;
+      cfg_wdata = data;
+      cfg_req = 1'b1;
+      cfg_outstanding = 1'b1;
+
+      cycles = 0;
+      forever begin
+        @(posedge cfg_clk);
+        if (!cfg_rst_n)
+          break;
+        if (cfg_ack === 1'b1) begin
+          read_data = cfg_rdata;
+          done = 1'b1;
+          break;
+        end
+        if (++cycles > CFG_TIMEOUT)
+          fail($sformatf("no cfg_ack for the access to 0x%02h", address));
+      end
+
+      #(CFG_DRIVE);
+      cfg_req = 1'b0;
+      cycles = 0;
+      while (cfg_rst_n) begin
+        @(posedge cfg_clk);
+        if (cfg_ack !== 1'b1)
+          break;
+        if (++cycles > CFG_TIMEOUT)
+          fail($sformatf("cfg_ack stays high after the access to 0x%02h", address));
+      end
+      if (cfg_rst_n)
+        cfg_outstanding = 1'b0;
+      cfg_we = 1'($urandom);
+      cfg_addr = 8'($urandom);
+      cfg_wdata = $urandom;
+    end
+    cfg_busy = 1'b0;
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    bit done;
+    cfg_access(1'b0, address, 32'h0, value, done);
+    if (!done)
+      fail($sformatf("read of 0x%02h abandoned", address));
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] unused;
+    bit done;
+    cfg_access(1'b1, address, value, unused, done);
+    if (!done)
+      fail($sformatf("write of 0x%02h abandoned", address));
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s (0x%02h) reads %h, expected %h under mask %h", name, address, value, expected, mask));
+  endtask
+
+  function automatic logic [31:0] random_scale();
+    logic [15:0] m;
+    logic [4:0] s;
+    int top;
+    case ($urandom_range(0, 9))
+      0: begin
+        s = 5'd0;
+        m = 16'($urandom_range(0, 2));
+      end
+      1: begin
+        s = 5'($urandom_range(0, 31));
+        m = 16'($urandom);
+      end
+      default: begin
+        s = 5'($urandom_range(1, 16));
+        top = 3 << s;
+        m = 16'($urandom_range(0, top > 65535 ? 65535 : top));
+      end
+    endcase
+    return {8'($urandom), 3'($urandom), s, m};
+  endfunction
+
+  // a write that the block must take updates the model's copy
+  task automatic scale_write(int channel, logic [31:0] value, bit taken);
+    reg_write(8'(channel), value);
+    if (taken)
+      model.scale[channel] = value & SCALE_MASK;
+  endtask
+
+  task automatic load_scales();
+    for (int c = 0; c < CHANNELS; c++)
+      scale_write(c, random_scale(), 1'b1);
+  endtask
+
+  task automatic read_back_scales();
+    for (int c = 0; c < CHANNELS; c++)
+      reg_expect(8'(c), model.scale[c], 32'hFFFF_FFFF, $sformatf("SCALE[%0d]", c));
+  endtask
+
+  task automatic run_background_reads();
+    logic [31:0] value;
+    bit done;
+    int channel;
+    while (background_reads) begin
+      channel = $urandom_range(0, CHANNELS);
+      if (channel == CHANNELS) begin
+        cfg_access(1'b0, PARAMS, 32'h0, value, done);
+        if (done && value[11:8] != SLICE_LATENCY)
+          fail($sformatf("PARAMS reads %h", value));
+      end else begin
+        cfg_access(1'b0, 8'(channel), 32'h0, value, done);
+        if (done && value !== model.scale[channel])
+          fail($sformatf("SCALE[%0d] reads %h, expected %h", channel, value, model.scale[channel]));
+      end
+      repeat ($urandom_range(0, 3))
+        @(posedge cfg_clk);
+    end
+  endtask
+
+  task automatic wait_status(logic [31:0] expected, logic [31:0] mask, int limit, string what);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(STATUS, value);
+      if (++polls > limit)
+        fail($sformatf("STATUS %h never showed %s", value, what));
+    end while ((value & mask) !== (expected & mask));
+  endtask
+
+  // hand-worked requantizer cases: ties, negative ties, saturation, s = 0 and s = 31
+  task automatic check_requantizer();
+    int cases[13][5] = '{
+      '{3, 1, 1, 0, 2},
+      '{5, 1, 1, 0, 2},
+      '{-3, 1, 1, 0, -2},
+      '{-5, 1, 1, 0, -2},
+      '{1, 1, 1, 0, 0},
+      '{-1, 1, 1, 0, 0},
+      '{7, 3, 2, 0, 5},
+      '{-6, 3, 2, 0, -4},
+      '{10, 32768, 16, -3, 2},
+      '{255, 65535, 0, 0, 127},
+      '{-255, 65535, 31, -128, -128},
+      '{100, 1, 0, 100, 127},
+      '{-255, 65535, 24, 1, 0}
+    };
+    logic [7:0] y;
+    foreach (cases[i]) begin
+      y = requantize(cases[i][0], scale_word(16'(cases[i][1]), 5'(cases[i][2]), 8'(cases[i][3])));
+      if ($signed(y) != cases[i][4])
+        fail($sformatf("model: d %0d m %0d s %0d z %0d gives %0d, expected %0d",
+                       cases[i][0], cases[i][1], cases[i][2], cases[i][3], $signed(y), cases[i][4]));
+    end
+  endtask
+
+  // run frame
+
+  task automatic drain(int limit);
+    int cycles;
+    cycles = 0;
+    while (!traffic_done()) begin
+      @(posedge core_clk);
+      if (++cycles > limit)
+        fail($sformatf("traffic stalled: feature words %0d of %0d, list words %0d of %0d, %0d groups not received",
+                       feat_pos, feat_limit, list_pos, list_limit, model.pending.size()));
+    end
+  endtask
+
+  task automatic final_checks();
+    logic [31:0] value;
+    core_cycles(20);
+    reg_expect(STATUS, 32'h1, 32'h000F_3F01, "STATUS after the last group");
+    reg_expect(GROUPS, groups_since_clear, 32'hFFFF_FFFF, "GROUPS");
+    reg_expect(TILES, tiles_since_clear, 32'hFFFF_FFFF, "TILES");
+    if (groups_since_clear > 0)
+      reg_expect(LATENCY, {16'h0, 8'(SLICE_LATENCY), 8'(SLICE_LATENCY)}, 32'hFFFF_FFFF, "LATENCY");
+    else
+      reg_expect(LATENCY, LATENCY_RESET, 32'hFFFF_FFFF, "LATENCY");
+    reg_read(PARAMS, value);
+    if (value[11:8] != SLICE_LATENCY || value[3:0] != groups_in_flight)
+      fail($sformatf("PARAMS reads %h", value));
+    $display("%s: %0d groups checked at %0d groups in flight", test, groups_received, groups_in_flight);
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    #(2.0 * reset_min);
+    cfg_rst_n = 1'b1;
+    #(3.1) core_rst_n = 1'b1;
+    core_cycles(8);
+    checking = 1'b1;
+  endtask
+
+  task automatic start(bit set_enable);
+    logic [31:0] value;
+    reg_read(PARAMS, value);
+    groups_in_flight = value[3:0];
+    if (value[11:8] != SLICE_LATENCY || groups_in_flight < 3 || groups_in_flight > 6 || (value & ~32'h0000_0F0F) != 0)
+      fail($sformatf("PARAMS reads %h", value));
+    load_scales();
+    if (set_enable)
+      reg_write(CONTROL, 32'h1);
+  endtask
+
+  task automatic pulse_core_reset(real length);
+    core_rst_n = 1'b0;
+    restart_plan();
+    #(length);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic after_core_reset();
+    wait (core_rst_n);
+    core_cycles(3);
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    int tiles;
+    int first;
+    int last;
+    real cycles;
+    real idle_start;
+    logic [31:0] value;
+    tiles = 5;
+    ready_mode = READY_ALWAYS;
+    for (int t = 0; t < tiles; t++)
+      random_tile(32);
+    start(1'b1);
+    drain(30000);
+
+    // tiles 1 to 3 run while the next tile loads
+    first = 31;
+    last = 4 * 32 - 1;
+    cycles = (group_done[last] - group_done[first]) / core_period;
+    $display("FIGURE cycles_per_group %0.2f", cycles / (last - first));
+    $display("FIGURE full_start_ns %0.3f", group_done[first]);
+    $display("FIGURE full_end_ns %0.3f", group_done[last]);
+
+    core_cycles(50);
+    idle_start = $realtime;
+    #(2200.0);
+    $display("FIGURE idle_start_ns %0.3f", idle_start);
+    $display("FIGURE idle_end_ns %0.3f", $realtime);
+
+    reg_read(LATENCY, value);
+    $display("FIGURE max_slice_latency %0d", value[15:8]);
+    reg_read(CONFLICTS, value);
+    if (value == 0)
+      fail("CONFLICTS is 0 after random groups");
+    final_checks();
+  endtask
+
+  task automatic test_backpressure();
+    ready_mode = READY_RANDOM;
+    feat_gap = 30;
+    list_gap = 40;
+    for (int t = 0; t < 4; t++)
+      random_tile($urandom_range(1, 32));
+    start(1'b1);
+    repeat (2) begin
+      feat_gap = $urandom_range(5, 60);
+      list_gap = $urandom_range(5, 80);
+      core_cycles(2000);
+    end
+    drain(60000);
+    final_checks();
+  endtask
+
+  task automatic test_slot_release();
+    int unsigned tile;
+    group_t group;
+    ready_mode = READY_ALWAYS;
+    for (int t = 0; t < 2; t++) begin
+      tile = new_tile();
+      for (int g = 0; g < 30; g++)
+        add_group(random_group(tile, 1'b0));
+
+      // padded group on bank 0, then the tile's last group off bank 0
+      group.tile = tile;
+      group.last = 1'b0;
+      group.centroid = point_on_bank(0);
+      for (int n = 0; n < NEIGHBORS; n++)
+        group.neighbor[n] = 7'(8 * (n % 16));
+      add_group(group);
+      add_group(spread_group(tile, 1'b1, 8'h01));
+    end
+    random_tile(4);
+    random_tile(4);
+    start(1'b1);
+    drain(30000);
+    final_checks();
+  endtask
+
+  task automatic test_reorder();
+    int unsigned tile;
+    int bank;
+    ready_mode = READY_ALWAYS;
+
+    // groups 4i to 4i+2 on one bank each, group 4i+3 on the other banks
+    tile = new_tile();
+    for (int g = 0; g < 32; g++) begin
+      bank = (3 * (g / 4) + g % 4) % 8;
+      if (g % 4 != 3)
+        add_group(bank_group(tile, g == 31, bank));
+      else
+        add_group(spread_group(tile, g == 31, 8'h1 << ((bank + 5) % 8) | 8'h1 << ((bank + 6) % 8) | 8'h1 << ((bank + 7) % 8)));
+    end
+    random_tile(32);
+
+    ready_mode = READY_LOW;
+    start(1'b1);
+    core_cycles(1500);
+    ready_mode = READY_ALWAYS;
+    while (groups_received < 40)
+      @(posedge core_clk);
+    ready_mode = READY_LOW;
+    core_cycles(2000);
+    ready_mode = READY_RANDOM;
+    drain(30000);
+    final_checks();
+  endtask
+
+  task automatic test_tiles();
+    logic [31:0] expected;
+    ready_mode = READY_RANDOM;
+    random_tile(32);
+    random_tile(1);
+    random_tile(1);
+    random_tile(1);
+    random_tile(1);
+    random_tile(32);
+    random_tile(32);
+    start(1'b0);
+
+    // list buffer full and both slots loaded while enable is 0
+    while (feat_pos < 2 * TILE_WORDS || list_pos < 128)
+      @(posedge core_clk);
+    core_cycles(100);
+    if (list_pos != 128)
+      fail($sformatf("the list port took %0d words into a 128-word buffer", list_pos));
+    if (feat_pos != 2 * TILE_WORDS)
+      fail("the feature port took tile 2 while both slots hold tiles in use");
+    expected = 32'h1 | 32'h4 | 32'h8 | (32'd1 << 6) | (32'd32 << 8);
+    reg_expect(STATUS, expected, 32'hFFFF_FFFF, "STATUS with a full list buffer");
+    reg_expect(TILES, 2, 32'hFFFF_FFFF, "TILES");
+    if (list_ready !== 1'b0 || feat_ready !== 1'b0)
+      fail("a write port is ready with its buffer full");
+
+    reg_write(CONTROL, 32'h1);
+    drain(30000);
+    final_checks();
+  endtask
+
+  // tile 1 and most lists wait until enable, so that every port is busy together
+  function automatic void plan_two_tiles();
+    random_tile(8);
+    random_tile(24);
+    feat_limit = TILE_WORDS;
+    list_limit = 8 * GROUP_WORDS;
+  endfunction
+
+  function automatic void release_plan();
+    feat_limit = model.feature.size();
+    list_limit = list_plan.size() * GROUP_WORDS;
+  endfunction
+
+  task automatic wait_ports_busy();
+    while (feat_pos < TILE_WORDS + 100 || groups_since_clear == 0)
+      @(posedge core_clk);
+    for (int cycle = 0; cycle < 1000; cycle++) begin
+      @(posedge core_clk);
+      if (feat_valid && feat_ready && list_valid && list_ready && out_valid)
+        break;
+    end
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] value;
+    int channel;
+    ready_mode = READY_RANDOM;
+    list_gap = 70;
+    plan_two_tiles();
+    start(1'b1);
+    release_plan();
+
+    for (int round = 0; round < 3; round++) begin
+      wait_ports_busy();
+      channel = $urandom_range(0, CHANNELS - 1);
+
+      if (round == 0) begin
+        // a read under way across the reset
+        fork
+          reg_expect(8'(channel), model.scale[channel], 32'hFFFF_FFFF, "SCALE read across a core reset");
+        join_none
+        #(0.3);
+        pulse_core_reset(40.0);
+        plan_two_tiles();
+        wait (!cfg_busy);
+        reg_write(CONTROL, 32'h1);
+      end else if (round == 1) begin
+        // a request raised during the reset is served after it
+        #($urandom_range(1, 900) / 1000.0 * core_period);
+        fork
+          pulse_core_reset(40.0);
+        join_none
+        #(10.0);
+        plan_two_tiles();
+        reg_write(CONTROL, 32'h1);
+        if (!core_rst_n)
+          fail("the register write was served during a core reset");
+      end else begin
+        // every port offered in the first cycle after the reset
+        #($urandom_range(1, 900) / 1000.0 * core_period);
+        pulse_core_reset(reset_min);
+        plan_two_tiles();
+        after_core_reset();
+        reg_write(CONTROL, 32'h1);
+      end
+      after_core_reset();
+      reg_expect(CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after a core reset");
+      release_plan();
+    end
+    drain(30000);
+    final_checks();
+
+    // core reset with the reorder buffer full and out_ready low
+    random_tile(12);
+    ready_mode = READY_LOW;
+    core_cycles(3000);
+    reg_read(STATUS, value);
+    if (value[0] || value[19:16] == 0)
+      fail($sformatf("STATUS %h with a stalled output: groups should be in flight", value));
+    @(posedge core_clk);
+    #(0.3);
+    pulse_core_reset(40.0);
+    after_core_reset();
+    ready_mode = READY_ALWAYS;
+    core_cycles(300);
+    if (groups_since_clear != 0)
+      fail("a group was sent after the core reset");
+    random_tile(4);
+    reg_write(CONTROL, 32'h1);
+    drain(30000);
+    final_checks();
+  endtask
+
+  task automatic test_cfg_reset();
+    logic [31:0] value;
+    int channel;
+    bit write;
+    ready_mode = READY_RANDOM;
+    feat_gap = 10;
+    list_gap = 20;
+    random_tile(10);
+    random_tile(10);
+    random_tile(10);
+    start(1'b1);
+
+    for (int phase = 0; phase < 7; phase++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        write = kind == 1;
+        channel = $urandom_range(0, CHANNELS - 1);
+        wait (!cfg_busy);
+        cfg_busy = 1'b1;
+        @(posedge cfg_clk);
+        #(CFG_DRIVE);
+        cfg_we = write;
+        cfg_addr = write ? CONTROL : 8'(channel);
+        cfg_wdata = write ? 32'h1 : 32'h0;
+        cfg_req = 1'b1;
+        cfg_outstanding = 1'b1;
+
+        // phases 0 to 3 are cycles of the request crossing, 4 to 6 the rest of the handshake
+        if (phase < 4) begin
+          repeat (phase)
+            @(posedge cfg_clk);
+        end else begin
+          while (cfg_ack !== 1'b1)
+            @(posedge cfg_clk);
+          if (phase >= 5) begin
+            #(CFG_DRIVE);
+            cfg_req = 1'b0;
+          end
+          if (phase == 6)
+            while (cfg_ack !== 1'b0)
+              @(posedge cfg_clk);
+        end
+        #($urandom_range(1, 4000) / 1000.0);
+        cfg_rst_n = 1'b0;
+        @(posedge cfg_clk);
+        #(CFG_DRIVE);
+        cfg_req = 1'b0;
+        #(reset_min);
+        cfg_rst_n = 1'b1;
+        cfg_outstanding = 1'b0;
+        @(posedge cfg_clk);
+        cfg_busy = 1'b0;
+
+        // request in the first cycle after the reset ends
+        reg_expect(8'(channel), model.scale[channel], 32'hFFFF_FFFF, "SCALE after a register port reset");
+        reg_expect(CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after a register port reset");
+      end
+    end
+    drain(30000);
+    final_checks();
+  endtask
+
+  task automatic test_both_resets();
+    int kind;
+    bit core_hit;
+    bit cfg_hit;
+    ready_mode = READY_RANDOM;
+    feat_gap = 10;
+    list_gap = 20;
+    random_tile($urandom_range(2, 6));
+    start(1'b1);
+
+    for (int round = 0; round < 6; round++) begin
+      kind = round % 3;
+      core_hit = kind != 2;
+      cfg_hit = kind != 1;
+      if (traffic_done())
+        random_tile($urandom_range(2, 6));
+      background_reads = 1'b1;
+      fork
+        run_background_reads();
+      join_none
+      core_cycles($urandom_range(100, 2500));
+      #($urandom_range(1, 4999) / 1000.0);
+
+      if (core_hit)
+        core_rst_n = 1'b0;
+      if (cfg_hit)
+        cfg_rst_n = 1'b0;
+      if (core_hit)
+        restart_plan();
+      background_reads = 1'b0;
+      if (core_hit)
+        random_tile($urandom_range(2, 5));
+      #(reset_min);
+      core_rst_n = 1'b1;
+      cfg_rst_n = 1'b1;
+      if (cfg_hit)
+        cfg_outstanding = 1'b0;
+      wait (!cfg_busy);
+
+      if (core_hit) begin
+        reg_expect(CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after a core reset");
+        reg_expect(STATUS, STATUS_RESET, 32'hFFFF_00FF, "STATUS after a core reset");
+        reg_expect(GROUPS, 32'h0, 32'hFFFF_FFFF, "GROUPS after a core reset");
+        reg_expect(TILES, 32'h0, 32'hFFFF_FFFF, "TILES after a core reset");
+        reg_expect(LATENCY, LATENCY_RESET, 32'hFFFF_FFFF, "LATENCY after a core reset");
+        reg_write(CONTROL, 32'h1);
+      end else begin
+        reg_expect(CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after a register port reset");
+      end
+      drain(30000);
+    end
+    final_checks();
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] kept;
+    int channel;
+    int polls;
+    int admitted;
+    ready_mode = READY_ALWAYS;
+
+    // reset values
+    reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS at reset");
+    reg_expect(CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL at reset");
+    reg_expect(GROUPS, 32'h0, 32'hFFFF_FFFF, "GROUPS at reset");
+    reg_expect(TILES, 32'h0, 32'hFFFF_FFFF, "TILES at reset");
+    reg_expect(CONFLICTS, 32'h0, 32'hFFFF_FFFF, "CONFLICTS at reset");
+    reg_expect(LATENCY, LATENCY_RESET, 32'hFFFF_FFFF, "LATENCY at reset");
+    start(1'b0);
+    read_back_scales();
+
+    // read-only and unused addresses
+    reg_read(PARAMS, kept);
+    for (int address = 8'h41; address <= 8'h46; address++)
+      reg_write(8'(address), $urandom);
+    reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS after a write");
+    reg_expect(GROUPS, 32'h0, 32'hFFFF_FFFF, "GROUPS after a write");
+    reg_expect(TILES, 32'h0, 32'hFFFF_FFFF, "TILES after a write");
+    reg_expect(CONFLICTS, 32'h0, 32'hFFFF_FFFF, "CONFLICTS after a write");
+    reg_expect(LATENCY, LATENCY_RESET, 32'hFFFF_FFFF, "LATENCY after a write");
+    reg_expect(PARAMS, kept, 32'hFFFF_FFFF, "PARAMS after a write");
+    for (int i = 0; i < 5; i++) begin
+      value = {24'h0, 8'h47 + 8'(i * 37)};
+      reg_write(value[7:0], 32'hFFFF_FFFF);
+      reg_expect(value[7:0], 32'h0, 32'hFFFF_FFFF, $sformatf("unused address 0x%02h", value[7:0]));
+    end
+    read_back_scales();
+
+    // CONTROL bits, clear reads 0
+    reg_write(CONTROL, 32'hFFFF_FFFD);
+    reg_expect(CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL with reserved bits written");
+    reg_write(CONTROL, 32'h3);
+    reg_expect(CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after clear");
+
+    // refusal while enabled
+    channel = $urandom_range(0, CHANNELS - 1);
+    scale_write(channel, ~model.scale[channel], 1'b0);
+    reg_expect(8'(channel), model.scale[channel], 32'hFFFF_FFFF, "SCALE after a refused write");
+    reg_expect(STATUS, STATUS_RESET | 32'h2, 32'hFFFF_FFFF, "STATUS after a refused write");
+    reg_write(CONTROL, 32'h2);
+    reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS after clear");
+    reg_expect(CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after disable");
+
+    // two loaded tiles and a full list buffer with admission stopped
+    random_tile(16);
+    random_tile(16);
+    random_tile(8);
+    feat_limit = 2 * TILE_WORDS;
+    while (feat_pos < 2 * TILE_WORDS || list_pos < 128)
+      @(posedge core_clk);
+    core_cycles(10);
+    reg_expect(STATUS, 32'h1 | 32'h4 | 32'h8 | (32'd1 << 6) | (32'd32 << 8), 32'hFFFF_FFFF, "STATUS with two tiles loaded");
+    reg_expect(TILES, 32'd2, 32'hFFFF_FFFF, "TILES");
+    if (groups_received != 0)
+      fail("a group was sent while enable is 0");
+
+    // enable with the output stalled, then stop admission with groups in flight
+    ready_mode = READY_LOW;
+    reg_write(CONTROL, 32'h1);
+    polls = 0;
+    do begin
+      reg_read(STATUS, value);
+      if (++polls > 100)
+        fail($sformatf("STATUS %h: no group in flight after enable", value));
+    end while (value[19:16] == 0);
+    reg_write(CONTROL, 32'h0);
+    channel = $urandom_range(0, CHANNELS - 1);
+    scale_write(channel, ~model.scale[channel], 1'b0);
+    reg_read(STATUS, value);
+    if (!value[1] || value[0])
+      fail($sformatf("STATUS %h: a scale write with groups in flight was not refused", value));
+    reg_expect(8'(channel), model.scale[channel], 32'hFFFF_FFFF, "SCALE after a write refused while busy");
+    ready_mode = READY_RANDOM;
+    feat_limit = model.feature.size();
+    wait_status(32'h1, 32'h1, 400, "idle after enable was cleared");
+    admitted = groups_received;
+    reg_read(STATUS, value);
+    if (value[19:16] != 0 || value[13:8] != (list_pos / GROUP_WORDS) - admitted)
+      fail($sformatf("STATUS %h after %0d groups sent of %0d received", value, admitted, list_pos / GROUP_WORDS));
+    if (list_pos < list_limit && list_pos / GROUP_WORDS - admitted < 32)
+      fail("the list port stopped with room in the buffer while enable is 0");
+    core_cycles(500);
+    if (groups_received != admitted)
+      fail("a group was admitted while enable is 0");
+
+    // idle and disabled, so the write is taken and refused stays set
+    scale_write(channel, random_scale(), 1'b1);
+    reg_expect(8'(channel), model.scale[channel], 32'hFFFF_FFFF, "SCALE written while idle");
+    reg_expect(STATUS, 32'h3, 32'h3, "STATUS refused is sticky");
+    reg_write(CONTROL, 32'h1);
+    drain(30000);
+
+    // counts and clear
+    reg_read(CONFLICTS, value);
+    if (value == 0)
+      fail("CONFLICTS is 0 after random groups");
+    final_checks();
+    reg_write(CONTROL, 32'h3);
+    groups_since_clear = 0;
+    tiles_since_clear = 0;
+    reg_expect(CONFLICTS, 32'h0, 32'hFFFF_FFFF, "CONFLICTS after clear");
+    reg_expect(STATUS, 32'h1, 32'h000F_3F03, "STATUS after clear");
+    final_checks();
+  endtask
+
+  task automatic test_scale_change();
+    logic [31:0] value;
+    int unsigned tile_a;
+    int unsigned tile_b;
+    int layer_groups;
+    int channel;
+    layer_groups = 12;
+    ready_mode = READY_RANDOM;
+    tile_a = new_tile();
+    for (int g = 0; g < layer_groups; g++)
+      add_group(random_group(tile_a, g == layer_groups - 1));
+    tile_b = new_tile();
+    for (int g = 0; g < layer_groups; g++)
+      add_group(random_group(tile_b, g == layer_groups - 1));
+    feat_limit = TILE_WORDS;
+    start(1'b1);
+
+    // the last group of layer A is admitted, layer B waits in the list buffer
+    wait_status(32'(layer_groups) << 8, 32'h0000_3F00, 400, "layer B alone in the list buffer");
+    ready_mode = READY_LOW;
+    reg_write(CONTROL, 32'h0);
+    feat_limit = 2 * TILE_WORDS;
+    channel = $urandom_range(0, CHANNELS - 1);
+    scale_write(channel, ~model.scale[channel], 1'b0);
+    reg_expect(STATUS, 32'h2, 32'h3, "STATUS after a scale write while layer A drains");
+    ready_mode = READY_RANDOM;
+
+    wait_status(32'h1, 32'h1, 1000, "idle after layer A");
+    if (groups_received != layer_groups)
+      fail($sformatf("idle with %0d of %0d groups of layer A sent", groups_received, layer_groups));
+    reg_read(STATUS, value);
+    if (value[13:8] != layer_groups || value[19:16] != 0)
+      fail($sformatf("STATUS %h: layer B should wait in the list buffer", value));
+    while (feat_pos < 2 * TILE_WORDS)
+      @(posedge core_clk);
+    core_cycles(10);
+    reg_write(CONTROL, 32'h2);
+    groups_since_clear = 0;
+    tiles_since_clear = 0;
+
+    load_scales();
+    reg_expect(STATUS, 32'h1, 32'h3, "STATUS after the table for layer B");
+    reg_write(CONTROL, 32'h1);
+    drain(30000);
+    final_checks();
+  endtask
+
+  // main
+
+  initial begin
+    core_clk = 1'b0;
+    cfg_clk = 1'b0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    feat_valid = 1'b0;
+    feat_data = '0;
+    list_valid = 1'b0;
+    list_data = '0;
+    out_ready = 1'b0;
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    cfg_addr = '0;
+    cfg_wdata = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    checking = 1'b0;
+    cfg_busy = 1'b0;
+    cfg_outstanding = 1'b0;
+    background_reads = 1'b0;
+    feat_pos = 0;
+    feat_limit = 0;
+    feat_gap = 0;
+    list_pos = 0;
+    list_limit = 0;
+    list_gap = 0;
+    ready_mode = READY_ALWAYS;
+    tiles_since_clear = 0;
+    groups_since_clear = 0;
+    groups_received = 0;
+    core_low_edges = 0;
+    core_high_edges = 0;
+    core_reset_held = 1'b0;
+    cfg_low_edges = 0;
+    cfg_high_edges = 0;
+    core_reset_cfg_edges = 0;
+    seen_valid = 1'b0;
+    seen_ready = 1'b0;
+    seen_rst_n = 1'b0;
+    seen_last = 1'b0;
+    seen_data = '0;
+    seen_ack = 1'b0;
+    model = new();
+
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 0.943;
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    void'($urandom(seed));
+    core_drive = core_period / 8.0;
+    reset_min = 32.0 * core_period > 25.0 ? 32.0 * core_period : 25.0;
+
+    fork
+      run_core_clock();
+      run_cfg_clock();
+      drive_features();
+      drive_lists();
+      drive_ready();
+    join_none
+
+    // watchdog
+    fork
+      begin
+        #(100000.0);
+        fail($sformatf("watchdog: test %s did not finish", test));
+      end
+    join_none
+
+    check_requantizer();
+    power_up();
+    case (test)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "slot_release": test_slot_release();
+      "reorder": test_reorder();
+      "tiles": test_tiles();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "both_resets": test_both_resets();
+      "registers": test_registers();
+      "scale_change": test_scale_change();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
