@@ -273,8 +273,9 @@ The register port is a four-phase handshake on ``cfg_clk``.
 4. The block lowers ``cfg_ack``. The next access may start on the following edge.
 
 ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` must stay unchanged from the rise of
-``cfg_req`` until ``cfg_ack`` is seen high. ``cfg_rdata`` is undefined outside the
-high phase of ``cfg_ack`` that ends a read. The timing of ``cfg_ack`` is not
+``cfg_req`` until ``cfg_ack`` is seen high. ``cfg_rdata`` changes only at the edge at
+which ``cfg_ack`` rises, and holds the data of a read until the next access is
+acknowledged. After a write it holds an undefined value. The timing of ``cfg_ack`` is not
 specified beyond the order above, because it depends on the phase between the
 two clocks.
 

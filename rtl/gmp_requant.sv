@@ -27,8 +27,8 @@ module gmp_requant
   logic                 pipe_clk;
   logic [63:0]          selected_max;
   logic [63:0]          selected_centroid;
-  logic [63:0]          max_q;
-  logic [63:0]          centroid_q;
+  logic [7:0][8:0]      difference;
+  logic [7:0][8:0]      difference_q;
   logic [7:0][15:0]     m_q;
   logic [7:0][4:0]      s_q;
   logic [7:0][7:0]      z_q;
@@ -56,10 +56,18 @@ module gmp_requant
     end
   end
 
+  // difference to the centroid
+  // The subtraction sits in stage 7 behind the tree select, so stage 8 holds only the
+  // partial products.
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      difference[lane] = {selected_max[8*lane+7], selected_max[8*lane +: 8]} - {selected_centroid[8*lane+7], selected_centroid[8*lane +: 8]};
+    end
+  end
+
   // stage 7 register
   always_ff @(posedge pipe_clk) begin
-    max_q <= selected_max;
-    centroid_q <= selected_centroid;
+    difference_q <= difference;
     m_q <= slice_m;
     s_q <= slice_s;
     z_q <= slice_z;
@@ -88,8 +96,7 @@ module gmp_requant
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     gmp_requant_lane u_lane (
       .clk           (pipe_clk),
-      .max_value     (max_q[8*lane +: 8]),
-      .centroid_value(centroid_q[8*lane +: 8]),
+      .difference    (difference_q[lane]),
       .scale_m       (m_q[lane]),
       .scale_s       (s_q[lane]),
       .scale_z       (z_q[lane]),

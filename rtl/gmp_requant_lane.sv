@@ -1,14 +1,12 @@
 module gmp_requant_lane (
   input  logic        clk,
-  input  logic [7:0]  max_value,
-  input  logic [7:0]  centroid_value,
+  input  logic [8:0]  difference,
   input  logic [15:0] scale_m,
   input  logic [4:0]  scale_s,
   input  logic [7:0]  scale_z,
   output logic [7:0]  result
 );
 
-  logic signed [8:0]  difference;
   logic signed [9:0]  multiplier_low;
   logic signed [9:0]  multiplier_high;
   logic signed [16:0] product_low_q;
@@ -37,14 +35,13 @@ module gmp_requant_lane (
   logic [9:0]         sum;
   logic               overflow;
 
-  // stage 8: difference and two partial products
-  assign difference = {max_value[7], max_value} - {centroid_value[7], centroid_value};
+  // stage 8: two partial products
   assign multiplier_low = {2'b00, scale_m[7:0]};
   assign multiplier_high = {2'b00, scale_m[15:8]};
 
   always_ff @(posedge clk) begin
-    product_low_q <= difference * multiplier_low;
-    product_high_q <= difference * multiplier_high;
+    product_low_q <= $signed(difference) * multiplier_low;
+    product_high_q <= $signed(difference) * multiplier_high;
     shift_8_q <= scale_s;
     offset_8_q <= scale_z;
   end
