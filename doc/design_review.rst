@@ -77,9 +77,9 @@ flow runs that cover it.
      - Counted from the grant, the pipeline took 13 cycles instead of 12. The
        latency monitors would then disagree with the specification, and the
        spare cycle would make 14, over the limit.
-     - The latency is counted from the grant of the centroid read. Subtraction,
-       multiplier recoding and partial products share one stage, which gives
-       12. The spare cycle may be spent only on a placed-timing fix before RTL
+     - The latency is counted from the grant of the centroid read, and the
+       subtraction shares a stage with the selection of the finishing tree,
+       which gives 12. The spare cycle may be spent only on a placed-timing fix before RTL
        freeze.
      - the latency monitors, checked in every run, and the goal
        ``bench_max_slice_latency`` of at most 13

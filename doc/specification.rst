@@ -228,9 +228,10 @@ the cycle in which the slice is written into the reorder buffer. It is fixed at
    * - 6
      - running maximum, centroid capture
    * - 7
-     - finishing tree selected, scale table read for the slice
+     - finishing tree selected, scale table read for the slice,
+       d = max - centroid (9 bits)
    * - 8
-     - d = max - centroid (9 bits), multiplier recoding and partial products
+     - partial products of d and the two bytes of m
    * - 9
      - partial products reduced to the 25-bit product
    * - 10
@@ -648,9 +649,9 @@ about 695 ps for the wire to the read register and its setup, and the register
 stands beside the bank for that reason. The broadcast of 512 bits then takes
 its own cycle together with the tag match and the first level of maxima in the
 channel. Each further tree level, the running maximum and the selection of the
-finishing tree get one cycle each. The multiply is split into partial products
-(with the subtraction and recoding) and reduction, and rounding and saturation
-get one cycle each. The reorder buffer write is cycle 12.
+finishing tree get one cycle each, and the subtraction shares cycle 7 with the
+selection. The multiply is split into two partial products and their
+reduction, and rounding and saturation get one cycle each. The reorder buffer write is cycle 12.
 
 Throughput budget
 ~~~~~~~~~~~~~~~~~
