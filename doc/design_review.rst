@@ -3,7 +3,8 @@ Design review
 
 The architecture was reviewed against the requirements before design work by
 working concrete cases through it (DR rows), and read a second time after those
-fixes (R2 rows). Each row gives a fault that was shown with a failing case, the
+fixes (R2 rows). Architecture changes made later are reviewed the same way (R3
+rows). Each row gives a fault that was shown with a failing case, the
 fix now in the specification, and the testbench runs (by their plusargs) or
 flow runs that cover it.
 
@@ -129,3 +130,18 @@ flow runs that cover it.
        admitted group has been sent. A scale-table write is refused unless
        ``enable`` is 0 and ``idle`` is 1.
      - ``+test=registers``, ``+test=scale_change``
+   * - R3-1
+     - serious
+     - With every neighbor index read as often as it occurs and the oldest
+       slot first on every bank, ``+test=workload`` measured 48.2 to 50.0
+       cycles per group at G = 4 (52.2 to 53.4 at G = 3), against 44 and 50.
+       A cycle model of the scheduler showed that most idle bank cycles fall
+       where every slot's remaining reads of its slice lie on other banks, and
+       that other grant orders, an earlier start of the next slice or a larger
+       reorder buffer recover less than two cycles.
+     - Repeated neighbor indices of a group are read once, found by a 16-cycle
+       scan of the staged group before admission. The slot with the fewest
+       pending reads comes first on a bank, and the oldest reading slot once
+       eight or fewer remain. A finish candidate whose centroid bank is loaded
+       in that cycle is passed over. G = 4 then measures 41.5 to 42.5.
+     - ``+test=workload``

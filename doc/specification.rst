@@ -33,8 +33,8 @@ the order in which their lists arrived.
      - feature write port, tile numbering, one bank write per cycle
    * - Feature banks
      - ``gmp_bank`` (8)
-     - ``gmp_sram_bank`` with ``fakeram_256x64``, address register with
-       load priority, read register and tag
+     - ``gmp_sram_bank`` with ``fakeram_256x64``, address mux with load
+       priority, read register and tag
    * - List buffer
      - ``gmp_list_buffer``
      - ``gmp_sram_list`` with ``fakeregfile_128x64``, 32 groups of four
@@ -138,33 +138,53 @@ Scheduling
 ----------
 
 Each group slot of the scheduler holds one group's centroid and 32 neighbor
-indices, its current slice, a 32-bit mask of neighbor reads still pending for
-that slice, its sequence number and its tile slot. Groups are admitted at most
-one per cycle, in list order, while ``enable`` is set and a group slot is free.
-Age is the order of admission.
+indices, a mask of the neighbors it reads, its current slice, a 32-bit mask of
+neighbor reads still pending for that slice, its sequence number and its tile
+slot. Age is the order of admission.
+
+A neighbor index that equals an earlier neighbor index of the same group is
+not read, because it cannot change the maximum. The scheduler finds these
+repeats in the staged group with two comparisons per cycle against all 32
+indices, which takes 16 cycles from the cycle in which the group is staged. A
+group is admitted when the scan is complete, ``enable`` is set, a group slot is
+free and its tile is loaded, at most one group per cycle and in list order.
+Every slice of the group starts with the mask of distinct neighbors, so a slice
+takes at most 33 reads, and a group whose 32 indices are all different takes
+exactly 33.
 
 Every cycle, for each bank that no load takes, the scheduler grants at most one
 read:
 
 1. the centroid read chosen by the finish arbitration, if its index maps to
    that bank,
-2. otherwise, the pending neighbor read on that bank of the oldest group that
-   has one, the lowest neighbor position first.
+2. otherwise, the pending neighbor read on that bank of the slot that comes
+   first in the bank priority, the lowest neighbor position first.
+
+The bank priority is set by the number of pending reads of each slot. The
+counts and the priority derived from them are both registered, so the priority
+of a cycle reflects the pending masks of two cycles earlier. The oldest slot
+that holds a group comes first once at most eight reads of its current slice
+are pending. Otherwise the slot with fewer pending reads comes first, and the
+older slot on equal counts. Slices that are nearly done thus finish early and
+the next slices bring reads to every bank, while the oldest group cannot be
+held back in the tail of a slice.
 
 The reads of one group in one cycle all belong to its current slice. A read of
-point i of slice k is addressed to bank i mod 8 at {tile slot, i[6:3], k}.
-Repeated indices are read as often as they occur.
+point i of slice k is addressed to bank i mod 8 at {tile slot, i[6:3], k}. The
+scheduler registers each bank's grant as the chosen slot and neighbor position,
+or as the centroid read, and forms the address from these in the next cycle,
+in which it is applied to the SRAM pins.
 
 The centroid read is the last read of a slice. The finish arbitration considers
-a group only when its pending mask is empty, which means that all 32 neighbor
-reads of the slice were granted in an earlier cycle, and when the reorder entry
-for the slice has the generation that the group expects. Among these groups it
-chooses the oldest. At most one centroid read is granted per cycle, so at most
+a group only when its pending mask is empty, which means that all its neighbor
+reads of the slice were granted in an earlier cycle, when the reorder entry for
+the slice has the generation that the group expects, and when no load takes the
+bank of its centroid in that cycle. Among these groups it chooses the oldest. At most one centroid read is granted per cycle, so at most
 one slice finishes per cycle. The arbitration uses registered state only, which
 keeps it out of the bank grant path. In the cycle after the centroid read of
-slice k, slice k + 1 starts with a full pending mask. The centroid read of
-slice 7 is the group's final read. It frees the group slot and decrements the
-pending count of the group's tile slot.
+slice k, slice k + 1 starts with the mask of distinct neighbors. The centroid
+read of slice 7 is the group's final read. It frees the group slot and
+decrements the pending count of the group's tile slot.
 
 A group slot is free again before its group has been sent. Up to three groups
 that have finished reading can therefore wait in the reorder buffer while the
@@ -189,12 +209,16 @@ distinct generations, and two bits suffice.
 The buffer cannot deadlock. Let n be the oldest group not yet completely sent.
 Because every older group has sent all its slices, entry (n mod 3, k) has been
 sent floor(n / 3) times for each k and has the generation that group n expects.
-As the oldest group, n wins every finish arbitration that it enters, and its
-neighbor reads yield only to loads and to centroid reads of other groups. Both
-are bounded. Only groups n + 1 and n + 2 can finish slices while n is unsent,
-because every later group waits for a slice of n or of one of those two. The
-slices of n therefore reach the buffer, and they leave as soon as ``out_ready``
-allows. Group n + 1 is then the oldest.
+As the oldest group, n wins every finish arbitration that it enters. While n is
+unsent, groups n + 1 and n + 2 can finish at most their eight slices each,
+group n + 3 only the slices that n has already sent, and every later group
+none, because it waits for a slice of a group that is sent after n. A younger
+slot can pass n in the bank priority only with fewer pending reads, and its
+count rises again only when it starts a new slice, so the younger groups take a
+bounded number of reads ahead of n. Once at most eight reads of its slice
+remain, n yields only to loads and to centroid reads of other groups, and both
+are bounded. The slices of n therefore reach the buffer, and they leave as soon
+as ``out_ready`` allows. Group n + 1 is then the oldest.
 
 Back-pressure from the group output reaches the scheduler only through this
 rule. Nothing after the grant stalls.
@@ -213,9 +237,11 @@ the cycle in which the slice is written into the reorder buffer. It is fixed at
    * - Cycle
      - Stage
    * - 0
-     - grant, bank address register and tag loaded at the end of the cycle
+     - grant, registered in the scheduler as group slot, neighbor position and
+       centroid flag for each bank
    * - 1
-     - address register to the SRAM pins (setup 50 ps, estimate)
+     - address formed from the registered grant and applied to the SRAM pins
+       (setup 50 ps, estimate)
    * - 2
      - SRAM clock to data (218 ps, estimate) into the read register beside the
        bank
@@ -643,8 +669,8 @@ Latency budget
 Because the limit of 13 cycles leaves no room for an extra stage, the two long
 paths are balanced inside the 12 cycles. A cycle gives 913 ps after the setup
 uncertainty, before on-chip variation. The SRAM access takes two cycles. Cycle
-1 carries the address register to the macro pins against a setup of 50 ps
-(estimate). In cycle 2 the macro's clock to data of 218 ps (estimate) leaves
+1 forms the address from the registered grant and carries it to the macro pins
+against a setup of 50 ps (estimate). In cycle 2 the macro's clock to data of 218 ps (estimate) leaves
 about 695 ps for the wire to the read register and its setup, and the register
 stands beside the bank for that reason. The broadcast of 512 bits then takes
 its own cycle together with the tag match and the first level of maxima in the
@@ -662,7 +688,7 @@ Throughput budget
    * - Term
      - G of 4 or more
      - G = 3
-   * - 264 reads per group (33 for each of 8 slices) on 8 banks
+   * - at most 264 reads per group (33 for each of 8 slices) on 8 banks
      - 33
      - 33
    * - tile load, 1024 bank cycles per 32 groups on 8 banks
@@ -675,6 +701,10 @@ Throughput budget
      - 44
      - 50
 
-The allowance is what remains of the target. The conflicts that the scheduler
+The allowance is what remains of the target. Repeated neighbor indices are
+read once, so a group of the sustained workload, whose indices are drawn
+uniformly from 128 points with repeats, needs fewer than 264 reads, and the
+figure depends on that. A group whose 32 neighbors are all different takes the
+full 264. The conflicts that the scheduler
 actually meets are counted in ``CONFLICTS``, and ``+test=workload`` measures
 the resulting figure.

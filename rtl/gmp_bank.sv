@@ -23,12 +23,8 @@ module gmp_bank
   localparam logic [2:0] BANK_INDEX = 3'(BANK);
 
   logic              load_hit;
-  logic              access_q;
-  logic              write_q;
-  logic              grant_q;
-  logic [7:0]        address_q;
-  logic [SLOT_W-1:0] slot_q;
-  logic              centroid_q;
+  logic              load_q;
+  logic [7:0]        load_address_q;
   logic [63:0]       write_data_q;
   logic              tag_valid_q;
   logic [SLOT_W-1:0] tag_slot_q;
@@ -39,26 +35,15 @@ module gmp_bank
 
   assign load_hit = load_valid && (load_bank == BANK_INDEX);
 
-  // address register, the load has priority
+  // load register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      access_q <= 1'b0;
-      write_q <= 1'b0;
-      grant_q <= 1'b0;
+      load_q <= 1'b0;
     end else begin
-      access_q <= load_hit | grant_valid;
-      write_q <= load_hit;
-      grant_q <= grant_valid;
+      load_q <= load_hit;
     end
   end
 
-  always_ff @(posedge clk) begin
-    address_q <= load_hit ? load_addr : grant_addr;
-    slot_q <= grant_slot;
-    centroid_q <= grant_centroid;
-  end
-
-  // the write data stay off the grant path, so this gate is enabled by the registered load only
   gmp_clock_gate u_write_gate (
     .clk        (clk),
     .enable     (load_hit | !rst_n),
@@ -67,14 +52,17 @@ module gmp_bank
   );
 
   always_ff @(posedge write_clk) begin
+    load_address_q <= load_addr;
     write_data_q <= load_data;
   end
 
+  // The grant arrives registered from the scheduler, so the address mux works in the cycle
+  // that drives the SRAM pins. The scheduler never grants a bank in its load cycle.
   gmp_sram_bank u_sram (
     .clk  (clk),
-    .ce   (access_q),
-    .we   (write_q),
-    .addr (address_q),
+    .ce   (load_q | grant_valid),
+    .we   (load_q),
+    .addr (load_q ? load_address_q : grant_addr),
     .wdata(write_data_q),
     .rdata(sram_data)
   );
@@ -84,13 +72,13 @@ module gmp_bank
     if (!rst_n) begin
       tag_valid_q <= 1'b0;
     end else begin
-      tag_valid_q <= grant_q;
+      tag_valid_q <= grant_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_slot_q <= slot_q;
-    tag_centroid_q <= centroid_q;
+    tag_slot_q <= grant_slot;
+    tag_centroid_q <= grant_centroid;
   end
 
   // read register

@@ -20,7 +20,7 @@ module gmp_regs
   input  logic            result_valid,
   input  logic [7:0]      result_stamp,
   input  logic [7:0]      cycle_stamp,
-  input  logic [2:0]      in_flight,
+  input  logic [3:0]      in_flight,
   input  logic [1:0]      tile_loaded,
   input  logic [1:0][1:0] tile_num,
   input  logic [5:0]      list_groups
@@ -50,7 +50,7 @@ module gmp_regs
   assign write = access_valid && access_we;
   assign scale_access = (access_addr[7:6] == 2'b00);
   assign clear = write && (access_addr == CONTROL) && access_wdata[1];
-  assign idle = (in_flight == 3'd0);
+  assign idle = (in_flight == 4'd0);
 
   // scale table
   assign scale_write_enable = write && scale_access && !enable && idle;
@@ -127,7 +127,7 @@ module gmp_regs
     end else begin
       case (access_addr)
         CONTROL: access_rdata = {31'd0, enable};
-        STATUS: access_rdata = {13'd0, in_flight, 2'd0, list_groups, tile_num[1], tile_num[0], tile_loaded, refused_q, idle};
+        STATUS: access_rdata = {12'd0, in_flight, 2'd0, list_groups, tile_num[1], tile_num[0], tile_loaded, refused_q, idle};
         GROUPS: access_rdata = groups_q;
         TILES: access_rdata = tiles_q;
         CONFLICTS: access_rdata = conflicts_q;

@@ -57,6 +57,39 @@ module gmp_scheduler
   logic [G-1:0][1:0]            slot_rob;
   logic [G-1:0]                 entry_free;
 
+  // repeated neighbors of the staged group
+  logic [3:0]                   scan_step;
+  logic                         scan_done;
+  logic [31:0]                  unique_mask;
+  logic [6:0]                   probe_low;
+  logic [6:0]                   probe_high;
+  logic [31:0]                  repeated;
+
+  assign probe_low = group_neighbors[7*scan_step +: 7];
+  assign probe_high = group_neighbors[7*(scan_step+16) +: 7];
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      repeated[j] = ((5'(j) > {1'b0, scan_step}) & (group_neighbors[7*j +: 7] == probe_low)) |
+                    ((5'(j) > {1'b1, scan_step}) & (group_neighbors[7*j +: 7] == probe_high));
+    end
+  end
+
+  // A repeated index needs no second read, since the maximum is the same. The scan takes
+  // 16 cycles and the staged group waits for it, because a slot reuses the mask for all
+  // eight slices.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !group_valid || group_take) begin
+      scan_step <= '0;
+      scan_done <= 1'b0;
+      unique_mask <= '1;
+    end else if (!scan_done) begin
+      scan_step <= scan_step + 4'd1;
+      scan_done <= scan_step == 4'd15;
+      unique_mask <= unique_mask & ~repeated;
+    end
+  end
+
   // admission
   logic [G-1:0]                 free_slots;
   logic [G-1:0]                 free_first;
@@ -68,7 +101,7 @@ module gmp_scheduler
   assign free_slots = ~occupied;
   assign free_first = free_slots & (~free_slots + G'(1));
   assign tile_ready = tile_loaded[group_tile[0]] & (tile_num[group_tile[0]] == group_tile);
-  assign group_take = enable & group_valid & (|free_slots) & tile_ready;
+  assign group_take = enable & group_valid & scan_done & (|free_slots) & tile_ready;
   assign admit = {G{group_take}} & free_first;
 
   always_ff @(posedge clk) begin
@@ -115,6 +148,15 @@ module gmp_scheduler
     end
   end
 
+  // banks taken by a load
+  logic [7:0]                   load_here;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      load_here[b] = load_valid & (load_bank == 3'(b));
+    end
+  end
+
   // finish arbitration on registered state
   logic [G-1:0]                 candidate;
   logic [G-1:0]                 finisher;
@@ -130,7 +172,7 @@ module gmp_scheduler
 
   always_comb begin
     for (int g = 0; g < G; g++) begin
-      candidate[g] = occupied[g] & ~|pending[g] & entry_free[g];
+      candidate[g] = occupied[g] & ~|pending[g] & entry_free[g] & ~load_here[slot_centroid[g][2:0]];
     end
     for (int g = 0; g < G; g++) begin
       finisher[g] = candidate[g] & ~|(candidate & older_than[g]);
@@ -161,16 +203,9 @@ module gmp_scheduler
   end
 
   // neighbor requests per slot and bank
-  logic [7:0]                   load_here;
   logic [7:0][G-1:0]            request;
   logic [G-1:0][7:0][31:0]      first_pending;
-  logic [G-1:0][7:0][3:0]       first_row;
-
-  always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      load_here[b] = load_valid & (load_bank == 3'(b));
-    end
-  end
+  logic [G-1:0][7:0][4:0]       first_index;
 
   always_comb begin : find_first
     logic [31:0] masked;
@@ -186,9 +221,72 @@ module gmp_scheduler
         end
         first_pending[g][b] = masked & ~lower;
 
-        first_row[g][b] = '0;
+        first_index[g][b] = '0;
         for (int j = 0; j < 32; j++) begin
-          first_row[g][b] = first_row[g][b] | ({4{first_pending[g][b][j]}} & neighbor_row[g][j]);
+          first_index[g][b] = first_index[g][b] | ({5{first_pending[g][b][j]}} & 5'(j));
+        end
+      end
+    end
+  end
+
+  // bank priority from pending counts
+  logic [G-1:0][1:0][4:0]       half_count;
+  logic [G-1:0][1:0][4:0]       half_count_q;
+  logic [G-1:0][5:0]            remaining;
+  logic [G-1:0]                 oldest_reader;
+  logic [G-1:0]                 urgent;
+  logic [G-1:0][G-1:0]          beaten_by;
+
+  always_comb begin : count_halves
+    logic [15:0][1:0] sum2;
+    logic [7:0][2:0]  sum4;
+    logic [3:0][3:0]  sum8;
+    for (int g = 0; g < G; g++) begin
+      for (int i = 0; i < 16; i++) begin
+        sum2[i] = 2'(pending[g][2*i]) + 2'(pending[g][2*i+1]);
+      end
+      for (int i = 0; i < 8; i++) begin
+        sum4[i] = 3'(sum2[2*i]) + 3'(sum2[2*i+1]);
+      end
+      for (int i = 0; i < 4; i++) begin
+        sum8[i] = 4'(sum4[2*i]) + 4'(sum4[2*i+1]);
+      end
+      for (int i = 0; i < 2; i++) begin
+        half_count[g][i] = 5'(sum8[2*i]) + 5'(sum8[2*i+1]);
+      end
+    end
+  end
+
+  // the count is split over two cycles to keep the adder tree short
+  always_ff @(posedge clk) begin
+    half_count_q <= half_count;
+  end
+
+  always_comb begin
+    for (int g = 0; g < G; g++) begin
+      remaining[g] = 6'(half_count_q[g][0]) + 6'(half_count_q[g][1]);
+    end
+  end
+
+  // The oldest slot still reading wins every bank once at most eight reads of its slice
+  // remain, which bounds its wait. Otherwise the slot closest to the end of its slice wins,
+  // the older one on a tie, so that slices finish early and new reads reach every bank.
+  always_comb begin
+    for (int g = 0; g < G; g++) begin
+      oldest_reader[g] = occupied[g] & ~|(occupied & older_than[g]);
+      urgent[g] = oldest_reader[g] & (remaining[g] <= 6'd8);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < G; g++) begin
+      for (int h = 0; h < G; h++) begin
+        if (h == g) begin
+          beaten_by[g][h] <= 1'b0;
+        end else begin
+          beaten_by[g][h] <= urgent[h] |
+                             (~urgent[g] & ((remaining[h] < remaining[g]) |
+                                            ((remaining[h] == remaining[g]) & older_than[g][h])));
         end
       end
     end
@@ -197,45 +295,79 @@ module gmp_scheduler
   // bank grants
   logic [7:0][G-1:0]            winner;
   logic [7:0][G-1:0]            neighbor_grant;
-  logic [7:0][SLOT_W-1:0]       winner_index;
-  logic [7:0][3:0]              winner_row;
-  logic [7:0][2:0]              winner_slice;
-  logic [7:0]                   winner_tile;
+  logic [7:0][G-1:0]            owner;
+  logic [7:0][4:0]              winner_index;
+  logic [7:0]                   request_any;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       winner_index[b] = '0;
-      winner_row[b] = '0;
-      winner_slice[b] = '0;
-      winner_tile[b] = 1'b0;
       for (int g = 0; g < G; g++) begin
-        winner[b][g] = request[b][g] & ~|(request[b] & older_than[g]);
+        winner[b][g] = request[b][g] & ~|(request[b] & beaten_by[g]);
         neighbor_grant[b][g] = winner[b][g] & ~load_here[b] & ~centroid_here[b];
-        winner_index[b] = winner_index[b] | ({SLOT_W{winner[b][g]}} & SLOT_W'(g));
-        winner_row[b] = winner_row[b] | ({4{winner[b][g]}} & first_row[g][b]);
-        winner_slice[b] = winner_slice[b] | ({3{winner[b][g]}} & slot_slice[g]);
-        winner_tile[b] = winner_tile[b] | (winner[b][g] & slot_tile[g]);
+        winner_index[b] = winner_index[b] | ({5{winner[b][g]}} & first_index[g][b]);
       end
-
-      grant_valid[b] = ~load_here[b] & (centroid_here[b] | (|request[b]));
-      grant_centroid[b] = ~load_here[b] & centroid_here[b];
-      if (centroid_here[b]) begin
-        grant_slot[b] = finisher_index;
-        grant_addr[b] = {finisher_tile, finisher_centroid[6:3], finisher_slice};
-      end else begin
-        grant_slot[b] = winner_index[b];
-        grant_addr[b] = {winner_tile[b], winner_row[b], winner_slice[b]};
-      end
+      owner[b] = centroid_here[b] ? finisher : winner[b];
+      request_any[b] = |request[b];
     end
   end
 
-  assign centroid_grant = |grant_centroid;
+  assign centroid_grant = finish_any;
   assign final_read = centroid_grant & (finisher_slice == 3'd7);
+
+  // The grant is registered as a choice of slot and neighbor, and the address is formed in
+  // the next cycle, which otherwise carries only wires to the SRAM pins.
+  logic [7:0]                   grant_valid_q;
+  logic [7:0]                   grant_centroid_q;
+  logic [7:0][G-1:0]            owner_q;
+  logic [7:0][4:0]              index_q;
+  logic [7:0]                   centroid_address_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid_q <= '0;
+      grant_centroid_q <= '0;
+    end else begin
+      grant_valid_q <= centroid_here | (~load_here & request_any);
+      grant_centroid_q <= centroid_here;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    owner_q <= owner;
+    index_q <= winner_index;
+    centroid_address_q <= {finisher_tile, finisher_centroid[6:3], finisher_slice};
+  end
+
+  // address in cycle 1
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      logic [3:0]        row;
+      logic [2:0]        slice;
+      logic              tile;
+      logic [SLOT_W-1:0] index;
+      row = '0;
+      slice = '0;
+      tile = 1'b0;
+      index = '0;
+      for (int g = 0; g < G; g++) begin
+        row = row | ({4{owner_q[b][g]}} & neighbor_row[g][index_q[b]]);
+        slice = slice | ({3{owner_q[b][g]}} & slot_slice[g]);
+        tile = tile | (owner_q[b][g] & slot_tile[g]);
+        index = index | ({SLOT_W{owner_q[b][g]}} & SLOT_W'(g));
+      end
+      grant_valid[b] = grant_valid_q[b];
+      grant_centroid[b] = grant_centroid_q[b];
+      grant_slot[b] = index;
+      grant_addr[b] = grant_centroid_q[b] ? centroid_address_q : {tile, row, slice};
+    end
+  end
 
   // slot registers
   for (genvar g = 0; g < G; g++) begin : slot
     logic              held;
     logic [31:0]       reads;
+    logic [31:0]       distinct;
     logic [7:0][31:0]  on_bank;
     logic [31:0][3:0]  rows;
     logic [6:0]        centroid;
@@ -263,24 +395,22 @@ module gmp_scheduler
 
     assign advance = finisher[g] & centroid_grant;
 
+    // A slot that is admitted or starts a slice has no pending reads, so its new mask is
+    // merged in without a select, which keeps the grant off the mux controls.
     always_ff @(posedge slot_clock[g]) begin
       if (!rst_n) begin
         held <= 1'b0;
         reads <= '0;
-      end else if (admit[g]) begin
-        held <= 1'b1;
-        reads <= '1;
-      end else if (advance) begin
-        held <= slice != 3'd7;
-        reads <= {32{slice != 3'd7}};
       end else begin
-        reads <= reads & ~cleared;
+        held <= admit[g] | (held & ~(advance & (slice == 3'd7)));
+        reads <= (reads & ~cleared) | ({32{admit[g]}} & unique_mask) | ({32{advance & (slice != 3'd7)}} & distinct);
       end
     end
 
     always_ff @(posedge slot_clock[g]) begin
       if (admit[g]) begin
         centroid <= group_centroid;
+        distinct <= unique_mask;
         slice <= '0;
         tile <= group_tile[0];
         rob <= next_rob_slot;
