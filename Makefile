@@ -22,6 +22,11 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_,$(sub
              $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
 FAST_LIBS := $(subst _SS_,_FF_,$(filter-out $(LIB_DIR)/fake%,$(SLOW_LIBS))) \
              $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+TYPICAL_LIBS := $(subst _SS_,_TT_,$(filter-out $(LIB_DIR)/fake%,$(SLOW_LIBS))) \
+                $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
+LIBS_slow = $(SLOW_LIBS)
+LIBS_typical = $(TYPICAL_LIBS)
+LIBS_fast = $(FAST_LIBS)
 TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -33,6 +38,8 @@ BOUNDED_PORTS := core_rst_n scan_en test_mode scan_in* scan_out*
 FLOW_FILES := $(sort $(wildcard flow/*))
 ORFS_WORK := $(abspath $(BUILD)/orfs)
 RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
@@ -41,13 +48,19 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR := $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: all ci flow-ci synth floorplan place equivalence early check-floorplan check-floorplan-fails \
-        picture cts route final FORCE
+        picture cts clock-report route final views signoff FORCE
 .DELETE_ON_ERROR:
 
 all: flow-ci
 
-ci: flow-ci
-	signoff run signoff/$(TOP).toml --only lock,design,bench
+# The function checks of the sign-off command run beside the flow and the own checks.
+ci:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-signoff ci-flow
+
+ci-signoff:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
+
+ci-flow: flow-ci equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails
 
 flow-ci: synth floorplan place equivalence early check-floorplan check-floorplan-fails
 
@@ -59,8 +72,14 @@ $(BUILD)/stamps/floorplan: $(BUILD)/synth/$(TOP).v FORCE
 	@scripts/stamp.sh $@ $< $(SDC_FUNC) $(FLOW_FILES) scripts/write_def.tcl scripts/check_logs.sh -- $(ORFS)
 $(BUILD)/stamps/place: $(BUILD)/floorplan/$(TOP).def FORCE
 	@scripts/stamp.sh $@ $< $(SDC_FUNC) $(FLOW_FILES) scripts/place_report.tcl scripts/check_logs.sh -- $(ORFS)
+$(BUILD)/stamps/cts: $(BUILD)/place/$(TOP).def FORCE
+	@scripts/stamp.sh $@ $< $(SDC_FUNC) $(FLOW_FILES) scripts/check_logs.sh -- $(ORFS)
+$(BUILD)/stamps/route: $(BUILD)/cts/clones.txt FORCE
+	@scripts/stamp.sh $@ $(RESULTS)/4_cts.odb $(FLOW_FILES) -- $(ORFS)
+$(BUILD)/stamps/final: $(BUILD)/route/done FORCE
+	@scripts/stamp.sh $@ $(RESULTS)/5_route.odb $(FLOW_FILES) -- $(ORFS)
 $(BUILD)/stamps/equivalence: $(BUILD)/place/$(TOP).def FORCE
-	@scripts/stamp.sh $@ $(BUILD)/place/$(TOP)_no_scan.v $(RTL) $(EQUIV_TOOL_FILES)
+	@scripts/stamp.sh $@ $(BUILD)/place/$(TOP)_no_scan.v $(BUILD)/synth/$(TOP).v $(RTL) scripts/remove_port.tcl $(EQUIV_TOOL_FILES)
 $(BUILD)/stamps/early: $(BUILD)/place/$(TOP).def FORCE
 	@scripts/stamp.sh $@ $< $(SDC_FUNC) $(SDC_SHIFT) signoff/$(TOP).toml signoff/$(TOP).limits.toml
 $(BUILD)/stamps/check: $(BUILD)/place/$(TOP).def FORCE
@@ -94,10 +113,10 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/stamps/place
 	  PLATFORM_DIR=$(PLATFORM_DIR) BOUNDED_PORTS="$(BOUNDED_PORTS)" $(PNR) scripts/place_report.tcl > $(@D)/report.log
 	cat $(@D)/summary.txt
 
-# equivalence of the placed netlist with the RTL
+# equivalence of the placed netlist with the RTL, through the synthesized netlist
 equivalence: $(BUILD)/equivalence/done
 $(BUILD)/equivalence/done: $(BUILD)/stamps/equivalence
-	$(call run_equivalence,$(BUILD)/equivalence/work,$(BUILD)/place/$(TOP)_no_scan.v)
+	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/stages,$(BUILD)/place/$(TOP)_no_scan.v)
 	touch $@
 
 # constraints and taps on the placed design
@@ -115,6 +134,7 @@ $(BUILD)/check/done: $(BUILD)/stamps/check
 
 # the check must fail on a floorplan with a turned bank and a misplaced pin
 check-floorplan-fails:
+	mkdir -p $(BUILD)/check
 	! DEF=tests/cases/turned_bank.def LEFS="$(TECH_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(BUILD)/check/turned_bank.log 2>&1
 	grep -q 'orientation R180' $(BUILD)/check/turned_bank.log
@@ -126,10 +146,170 @@ doc/images/placed.png: $(BUILD)/place/$(TOP).def scripts/picture.tcl
 	DEF=$(BUILD)/place/$(TOP).def LEFS="$(TECH_LEFS)" IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl
 
-# later stages
-cts:
+# clock tree, with the register copies ahead of it and timing repair after it
+cts: $(BUILD)/cts/clones.txt
+$(BUILD)/cts/clones.txt: $(BUILD)/stamps/cts
+	mkdir -p $(@D)
 	$(ORFS) do-cts
-route: cts
+	scripts/check_logs.sh $(ORFS_LOGS) 4_
+	cp $(ORFS_REPORTS)/clones.txt $@
+	awk 'NR > 1 { n++; if (min == "" || $$4 < min) min = $$4 } END { print n " copies, worst slack " min " ps" }' $@
+
+# insertion delay and skew over every register of the tree, gated ones included
+clock-report: $(BUILD)/cts/clock.txt
+$(BUILD)/cts/clock.txt: $(BUILD)/cts/clones.txt scripts/clock_report.tcl
+	$(foreach corner,slow typical fast,\
+	  DATABASE=$(RESULTS)/4_cts.odb SDC=$(abspath $(SDC_FUNC)) CORNER=$(corner) \
+	    LIBS="$(LIBS_$(corner))" \
+	    PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) BOUNDED_PORTS="$(BOUNDED_PORTS)" \
+	    OUTPUT=$(abspath $(@D)/clock_$(corner).txt) \
+	    $(PNR) scripts/clock_report.tcl > $(@D)/clock_$(corner).log &&) true
+	cat $(@D)/clock_slow.txt $(@D)/clock_typical.txt $(@D)/clock_fast.txt > $@
+	cat $@
+
+# global and detailed routing on M2 to M7, and fill cells
+route: $(BUILD)/route/done
+$(BUILD)/route/done: $(BUILD)/stamps/route
+	mkdir -p $(@D)
 	$(ORFS) do-route
-final: route
-	$(ORFS) do-final
+	scripts/check_logs.sh $(ORFS_LOGS) 5_
+	grep -h -E 'Overflow|GRT-9010|Total wirelength' $(ORFS_LOGS)/5_1_grt.log | tail -4
+	touch $@
+
+# final report at both corners, GDS, DEF and netlist
+final: $(BUILD)/final/$(TOP).gds
+$(BUILD)/final/$(TOP).gds: $(BUILD)/stamps/final
+	mkdir -p $(@D)
+	$(ORFS) do-final do-gds
+	scripts/check_logs.sh $(ORFS_LOGS) 6_
+	cp $(RESULTS)/6_final.def $(@D)/$(TOP).def
+	cp $(RESULTS)/6_final.v $(@D)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(@D)/$(TOP).spef
+	cp $(ORFS_REPORTS)/final_summary.txt $(ORFS_REPORTS)/clones_final.txt $(@D)/
+	cp $(RESULTS)/6_final.gds $@
+	cat $(@D)/final_summary.txt
+
+# hand-off views
+# The timing views are written one corner to a session, from an SDC without the driving
+# cells, which would otherwise add the input buffer's delay to every arc.
+VIEWS := $(BUILD)/views
+views: $(VIEWS)/$(TOP)_fast.lib
+$(VIEWS)/$(TOP)_fast.lib: $(BUILD)/final/$(TOP).gds scripts/views.tcl $(SDC_FUNC)
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(VIEWS)/
+	cp $(SDC_FUNC) $(VIEWS)/$(TOP).sdc
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS)/$(TOP)_model.sdc
+	$(foreach corner,slow fast,\
+	  DATABASE=$(RESULTS)/6_final.odb SDC=$(abspath $(VIEWS)/$(TOP)_model.sdc) SPEF=$(abspath $(VIEWS)/$(TOP).spef) \
+	    LIBS="$(LIBS_$(corner))" CORNER=$(corner) OUT=$(abspath $(VIEWS)) \
+	    PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(PNR) scripts/views.tcl > $(VIEWS)/$(corner).log &&) true
+	ls -l $(VIEWS)
+
+# full sign-off of a fresh checkout, built to GDS
+signoff:
+	rm -rf $(BUILD)/checkout
+	git clone --quiet . $(BUILD)/checkout
+	$(MAKE) -C $(BUILD)/checkout final
+	cd $(BUILD)/checkout && signoff run signoff/$(TOP).toml --out $(abspath $(BUILD)/signoff/full) -j $(NUM_CORES)
+
+# picture of the routed design
+picture: doc/images/layout.png
+doc/images/layout.png: $(BUILD)/final/$(TOP).gds scripts/picture.tcl
+	DEF=$(BUILD)/final/$(TOP).def LEFS="$(TECH_LEFS)" IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit scripts/picture.tcl
+
+# checks
+
+# the equivalence check must fail on the placed netlist with the driver of one port inverted
+equivalence-fails: $(BUILD)/equivalence/done
+	tclsh scripts/change_gate.tcl $(BUILD)/place/$(TOP)_no_scan.v $(BUILD)/equivalence/changed.v feat_ready
+	$(call run_equivalence_fails,$(BUILD)/equivalence,$(BUILD)/equivalence/changed.v)
+
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+MEMORY_MODELS := models/fakeram_256x64.sv models/fakeregfile_128x64.sv
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+
+.PHONY: ci-signoff ci-flow equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails slvt-share slvt-share-fails \
+        idle-power idle-power-fails
+
+# scan shift through every chain of a netlist and the chain report of its stitch
+SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
+SCAN_REPORT ?= $(ORFS_WORK)/reports/asap7/$(TOP)/base/scan_chains.txt
+scan-sim: $(BUILD)/place/$(TOP).def
+	rm -rf $(BUILD)/scan/pass
+	tclsh scripts/scan_bench.tcl $(SCAN_REPORT) $(SCAN_NETLIST) $(CELL_MODELS) $(BUILD)/scan/pass
+	$(call run_scan_sim,$(BUILD)/scan/pass,$(MEMORY_MODELS) tb/gmp_scan_tb.sv) || (tail -20 $(BUILD)/scan/pass/sim.log; false)
+	grep -q 'scan shift passed' $(BUILD)/scan/pass/sim.log
+	grep -c '^chain' $(BUILD)/scan/pass/sim.log
+
+# the same bench must fail with the scan input of one flip-flop in chain 5 tied low
+scan-sim-broken: $(BUILD)/place/$(TOP).def
+	rm -rf $(BUILD)/scan/broken
+	tclsh scripts/scan_break.tcl $(SCAN_REPORT) $(SCAN_NETLIST) $(BUILD)/scan/broken/$(TOP).v 5
+	tclsh scripts/scan_bench.tcl $(SCAN_REPORT) $(BUILD)/scan/broken/$(TOP).v $(CELL_MODELS) $(BUILD)/scan/broken
+	! $(call run_scan_sim,$(BUILD)/scan/broken,$(MEMORY_MODELS) tb/gmp_scan_tb.sv)
+	grep 'scan shift failed' $(BUILD)/scan/broken/sim.log
+
+# four-state simulation of the RTL: no control output is unknown after reset
+xcheck:
+	mkdir -p $(BUILD)/xcheck
+	$(call run_xcheck,$(DESIGN_RTL)) > $(BUILD)/xcheck/rtl.log 2>&1 || (tail -20 $(BUILD)/xcheck/rtl.log; false)
+	grep -q 'BENCH PASS' $(BUILD)/xcheck/rtl.log
+	tail -2 $(BUILD)/xcheck/rtl.log
+
+# the same simulation must fail on the RTL with the reset of the reorder buffer's out_held removed
+xcheck-fails:
+	rm -rf $(BUILD)/xcheck/broken && mkdir -p $(BUILD)/xcheck/broken
+	cp -r rtl $(BUILD)/xcheck/broken/
+	patch -s -d $(BUILD)/xcheck/broken -p1 < tests/cases/rob_out_held_no_reset.patch
+	! $(call run_xcheck,$(addprefix $(BUILD)/xcheck/broken/,$(DESIGN_RTL))) > $(BUILD)/xcheck/broken/sim.log 2>&1
+	grep 'unknown control output' $(BUILD)/xcheck/broken/sim.log
+
+# share of SLVT cells in a layout, taps, fill and decaps aside
+SLVT_DEF ?= $(BUILD)/place/$(TOP).def
+SLVT_LIMIT_PCT := 32
+slvt-share: $(SLVT_DEF)
+	tclsh scripts/slvt_share.tcl $(SLVT_DEF) $(SLVT_LIMIT_PCT)
+
+slvt-share-fails:
+	! tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.def $(SLVT_LIMIT_PCT)
+
+# standard-cell power with no groups pending against full load, from the workload's activity
+# The windows come from the workload on RTL, which the netlist follows cycle for cycle. The
+# parasitics are estimated from POWER_DEF unless POWER_SPEF is given.
+POWER_NETLIST ?= $(BUILD)/place/$(TOP).v
+POWER_DEF ?= $(BUILD)/place/$(TOP).def
+POWER_SPEF ?=
+IDLE_LIMIT_PCT := 12
+
+# $(1) work folder, $(2) log with the FIGURE lines of the windows
+define power_activity
+	rm -rf $(1) && mkdir -p $(1)
+	tclsh scripts/cell_models.tcl $(POWER_NETLIST) $(CELL_MODELS) $(1)
+	$(call run_power_sim,$(1),full,$$(awk '$$2 == "full_start_ns" { print $$3 }' $(2)),$$(awk '$$2 == "full_end_ns" { print $$3 }' $(2))) & \
+	$(call run_power_sim,$(1),idle,$$(awk '$$2 == "idle_start_ns" { print $$3 }' $(2)),$$(awk '$$2 == "idle_end_ns" { print $$3 }' $(2))) & \
+	wait
+	grep -q 'written to' $(1)/full.log || (tail -20 $(1)/full.log; false)
+	grep -q 'written to' $(1)/idle.log || (tail -20 $(1)/idle.log; false)
+endef
+
+# $(1) work folder of power_activity
+power_report = (LEFS="$(TECH_LEFS)" LIBS="$(TYPICAL_LIBS)" SDC=$(SDC_FUNC) NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
+  DEF=$(POWER_DEF) PLATFORM_DIR=$(PLATFORM_DIR) FULL_VCD=$(1)/full.vcd IDLE_VCD=$(1)/idle.vcd \
+  SCOPE=gmp_power_tb/bench/dut LIMIT_PCT=$(IDLE_LIMIT_PCT) $(PNR) scripts/idle_power.tcl > $(1)/power.log 2>&1; \
+  status=$$?; grep -E '^(full load|idle load|idle power)' $(1)/power.log; exit $$status)
+
+idle-power: $(POWER_NETLIST)
+	mkdir -p $(BUILD)/power
+	$(call run_workload,$(DESIGN_RTL)) > $(BUILD)/power/rtl.log 2>&1 || (tail -20 $(BUILD)/power/rtl.log; false)
+	grep -q 'BENCH PASS' $(BUILD)/power/rtl.log
+	$(call power_activity,$(BUILD)/power/netlist,$(BUILD)/power/rtl.log)
+	$(call power_report,$(BUILD)/power/netlist)
+
+# the check must fail when its idle window lies inside the full load
+idle-power-fails: $(POWER_NETLIST)
+	$(call power_activity,$(BUILD)/power/busy,tests/cases/busy_idle_window.txt)
+	! $(call power_report,$(BUILD)/power/busy)
+	grep -q 'idle power: FAIL' $(BUILD)/power/busy/power.log

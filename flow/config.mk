@@ -47,5 +47,30 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
-export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# parasitics
+# The platform estimates clock wires at 51 ohm/um, close to M2. The tree is routed on the
+# upper layers, so clock nets are estimated with M5 (19 ohm/um) in every stage.
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
+
+# clock tree
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_before.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_after.tcl
+export CLONE_TCL = $(PROJECT_DIR)/flow/clone.tcl
+export FUNC_SDC = $(PROJECT_DIR)/constraints/gmp_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# repair
+# The memory inputs need 50 ps of hold at every corner, so hold is repaired at both corners
+# with some slack in hand.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 15
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pin_access.tcl
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pdn_check.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_report.tcl

@@ -17,8 +17,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # M6 straps
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M6 and M8 both run east to west, so sparse M7 straps join them
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.0
+# M6 and M8 both run east to west, so M7 straps join them
+# At a pitch of 21.6 um the list buffer, which lies between two M7 straps, dropped 3.1%
+# (run s001), so M7 comes at half the M8 and M9 pitch.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
 
 # M8 and M9 mesh
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0

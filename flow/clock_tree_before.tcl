@@ -1,0 +1,68 @@
+source $::env(CLONE_TCL)
+
+# buffers at the scan ports
+# The scan ports are joined to the chains after the flow has buffered the ports, so each
+# port that still meets logic directly gets a buffer of its own beside its pin.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx3_ASAP7_75t_L]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set number 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $net eq "NULL" || [$bterm getName] in $clock_ports} continue
+  set iterms [$net getITerms]
+  if {![llength $iterms]} continue
+  set inner_cell [[[[lindex $iterms 0] getInst] getMaster] getName]
+  if {[llength $iterms] == 1 && [string match BUF* $inner_cell]} continue
+  incr number
+  set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$number"]
+  set inner [odb::dbNet_create $block "port_buffer_net_$number"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  set pin [$bterm getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+detailed_placement
+puts "clock tree: $number ports buffered"
+
+# memory clock pins off the clock nets
+# The tree builder would give the memories a macro tree of their own, clocked well ahead
+# of the registers that feed them, and their inputs would then need long hold chains.
+# They are taken off here and hung on the register tree once it is built.
+set roots {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL"} { lappend roots [$bterm getNet] }
+  }
+}
+set ::memory_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && $net in $roots} {
+      lappend ::memory_clock_pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [llength $::memory_clock_pins] memory clock pins taken off the tree"

@@ -1,0 +1,4 @@
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# clock nets on M5
+set_wire_rc -clock -layer M5
