@@ -2,3 +2,11 @@ run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 p001,2026-12-22,place (report stopped),-117.2,-5294.4,-11.0,0,,7956.2,52404,341795b (uncommitted tree)
 p002,2026-12-22,place,-19.3,-54.1,-10.7,0,,7959.7,52216,341795b (uncommitted tree)
 p003,2026-12-22,place,-11.6,-26.3,-9.7,0,,8000.0,52906,341795b (uncommitted tree)
+p004,2026-12-22,place,-59.9,-278.3,-9.9,0,,7923.8,52012,ebac15d (uncommitted tree)
+c001,2026-12-22,cts,-53.4,-363.4,6.0,,,,,ebac15d (uncommitted tree)
+c002,2026-12-22,cts,-41.9,-161.5,5.5,,,,,ebac15d (uncommitted tree)
+r001,2026-12-22,route,31.9,0.0,11.2,0,6,8660.0,59262,ebac15d (uncommitted tree)
+r002,2026-12-23,final,35.1,0.0,12.3,0,0,8993.1,61520,ebac15d (uncommitted tree)
+s001,2026-12-23,signoff,43.6,0.0,-82.5,0,0,8993.1,61520,ebac15d (uncommitted tree)
+p005,2026-12-23,place (G = 4),-42.6,-369.3,-7.0,0,,8358.2,54327,f1d49a7
+p006,2026-12-23,place (G = 3),-2.0,-2.0,-6.9,0,,7386.8,48250,f1d49a7 with GROUPS_IN_FLIGHT = 3
