@@ -465,8 +465,9 @@ clears after a register port reset.
      - kept
      - kept
 
-A register access that starts during a core reset is carried out after the
-reset ends. An access that is under way when a core reset takes effect is
+``cfg_ack`` is low from the third rising edge of ``cfg_clk`` after the core
+reset takes effect until the reset ends. A register access that starts during a
+core reset is carried out after the reset ends. An access that is under way when a core reset takes effect is
 carried out again after the reset if ``cfg_req`` is still high. Every register
 access can be repeated without changing the result, so this is harmless.
 A feature word, list word or register request offered in the first cycle after

@@ -113,10 +113,11 @@ modulo 4, and its slot is that number mod 2.
 
 Each slot keeps three items of state:
 
-- the number of the tile it holds, set when the first word of a tile is
-  accepted,
-- a loaded bit, cleared at that word and set when word 1023 of the tile has
-  reached its bank,
+- the number of the tile it holds and a loaded bit, both set when word 1023 of
+  the tile has been written, and the loaded bit cleared when the slot is
+  released,
+- a busy bit, set when the first word of a tile is accepted and cleared when
+  the slot is released,
 - a pending count of admitted groups of its tile that have not yet had their
   final read granted.
 
@@ -130,9 +131,8 @@ A slot is released when the last group of its tile has been admitted and its
 pending count is zero. Only then does the loader accept the first word of the
 next tile for that slot. The final read reaches its bank at least two cycles
 before that word can, and the old tile is thus never overwritten while a read
-of it is outstanding. A released slot keeps its tile number and loaded bit
-until the next tile begins, which does no harm because the next group for that
-slot carries a different tile number.
+of it is outstanding. A released slot keeps its tile number until the next
+tile is loaded, and reads as not loaded in ``STATUS``.
 
 Scheduling
 ----------

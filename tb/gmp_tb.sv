@@ -21,6 +21,8 @@ module gmp_tb;
   localparam real CFG_OFFSET = 1.337;
   localparam real CFG_DRIVE = 0.5;
   localparam int CFG_TIMEOUT = 400;
+  localparam int RESET_PHASES = 17;
+  localparam int REPEAT_CYCLES = 32;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW = 1;
@@ -100,6 +102,20 @@ module gmp_tb;
   int unsigned groups_since_clear;
   int unsigned groups_received;
   realtime group_done[$];
+  int last_group[int];
+
+  // a clear under traffic leaves the counts known only to within these margins
+  int unsigned tiles_slack;
+  int unsigned groups_slack;
+
+  // bench counts when the last register request rose and when it was acknowledged
+  int unsigned core_cycle;
+  int unsigned request_cycle;
+  int unsigned request_groups;
+  int unsigned request_tiles;
+  int unsigned ack_cycle;
+  int unsigned ack_groups;
+  int unsigned ack_tiles;
 
   bit checking;
   bit cfg_busy;
@@ -150,6 +166,8 @@ module gmp_tb;
   endfunction
 
   function automatic void add_group(group_t group);
+    if (group.last)
+      last_group[group.tile] = list_plan.size();
     list_plan.push_back(group);
     list_limit = list_plan.size() * GROUP_WORDS;
   endfunction
@@ -207,12 +225,15 @@ module gmp_tb;
   function automatic void restart_plan();
     model.reset();
     list_plan.delete();
+    last_group.delete();
     feat_pos = 0;
     feat_limit = 0;
     list_pos = 0;
     list_limit = 0;
     tiles_since_clear = 0;
     groups_since_clear = 0;
+    tiles_slack = 0;
+    groups_slack = 0;
   endfunction
 
   function automatic bit traffic_done();
@@ -344,12 +365,73 @@ module gmp_tb;
       core_low_edges = 0;
   end
 
+  // a slot is surely free once the last group of its old tile has arrived and every group
+  // of that tile has been sent, because a group's final read is granted before it is sent
+  function automatic bit tile_released(int unsigned tile);
+    if (!last_group.exists(tile) || list_pos / GROUP_WORDS <= last_group[tile])
+      return 1'b0;
+    return model.pending.size() == 0 || model.pending[0].tile > tile;
+  endfunction
+
+  // words still buffered are at most those accepted less the groups that have begun to leave
+  function automatic int list_words_held();
+    return list_pos - GROUP_WORDS * (model.groups_sent + (model.slice != 0));
+  endfunction
+
+  always @(posedge core_clk) begin : ready_monitor
+    int unsigned next_tile;
+    core_cycle++;
+    if (checking && core_rst_n && core_high_edges >= 4) begin
+      next_tile = feat_pos / TILE_WORDS;
+      if (feat_ready !== 1'b1 && (feat_pos % TILE_WORDS != 0 || next_tile < 2 || tile_released(next_tile - 2)))
+        fail($sformatf("feat_ready low with the slot of tile %0d free (word %0d)", next_tile, feat_pos % TILE_WORDS));
+      if (list_ready !== 1'b1 && list_words_held() < 128)
+        fail($sformatf("list_ready low with at most %0d words in the list buffer", list_words_held()));
+    end
+  end
+
+  // the internal core reset takes effect at the edge after which both write ports turn not
+  // ready together, so a reset that finds either port not ready is not timed
+  bit seen_write_ready;
+  realtime core_edge_time;
+  bit reset_effect_known;
+  realtime reset_effect_time;
+  int cfg_edges_after_effect;
+  realtime reset_effect_gap;
+  realtime cfg_edge_time;
+
+  always @(posedge core_clk) begin : reset_effect_monitor
+    if (!core_rst_n && !reset_effect_known && seen_write_ready && feat_ready === 1'b0 && list_ready === 1'b0) begin
+      reset_effect_known = 1'b1;
+      reset_effect_time = core_edge_time;
+      cfg_edges_after_effect = 0;
+      if (cfg_edge_time > reset_effect_time) begin
+        cfg_edges_after_effect = 1;
+        reset_effect_gap = cfg_edge_time - reset_effect_time;
+      end
+    end else if (core_rst_n && reset_effect_known && list_ready === 1'b1) begin
+      reset_effect_known = 1'b0;
+    end
+    seen_write_ready = feat_ready === 1'b1 && list_ready === 1'b1;
+    core_edge_time = $realtime;
+  end
+
   int cfg_low_edges;
   int cfg_high_edges;
   int core_reset_cfg_edges;
   logic seen_ack;
+  logic [31:0] seen_rdata;
+  int unsigned cfg_edge_count;
 
   always @(posedge cfg_clk) begin : cfg_monitor
+    cfg_edge_time = $realtime;
+    if (reset_effect_known && $realtime > reset_effect_time) begin
+      cfg_edges_after_effect++;
+      if (cfg_edges_after_effect == 1)
+        reset_effect_gap = $realtime - reset_effect_time;
+      if (cfg_edges_after_effect >= 4 && cfg_ack !== 1'b0)
+        fail($sformatf("cfg_ack high after the cfg_clk edge %0d after the core reset took effect", cfg_edges_after_effect - 1));
+    end
     if (!cfg_rst_n) begin
       cfg_low_edges++;
       cfg_high_edges = 0;
@@ -366,7 +448,11 @@ module gmp_tb;
       fail("cfg_ack high during a core reset");
     if (checking && cfg_ack === 1'b1 && seen_ack !== 1'b1 && !cfg_outstanding)
       fail("cfg_ack rose with no access requested");
+    if (cfg_edge_count > 0 && cfg_rdata !== seen_rdata && !(cfg_ack === 1'b1 && seen_ack !== 1'b1))
+      fail($sformatf("cfg_rdata changed from %h to %h at an edge where cfg_ack did not rise", seen_rdata, cfg_rdata));
     seen_ack = cfg_ack;
+    seen_rdata = cfg_rdata;
+    cfg_edge_count++;
   end
 
   // register port
@@ -387,6 +473,9 @@ module gmp_tb;
       cfg_wdata = data;
       cfg_req = 1'b1;
       cfg_outstanding = 1'b1;
+      request_cycle = core_cycle;
+      request_groups = groups_since_clear;
+      request_tiles = tiles_since_clear;
 
       cycles = 0;
       forever begin
@@ -394,6 +483,9 @@ module gmp_tb;
         if (!cfg_rst_n)
           break;
         if (cfg_ack === 1'b1) begin
+          ack_cycle = core_cycle;
+          ack_groups = groups_since_clear;
+          ack_tiles = tiles_since_clear;
           read_data = cfg_rdata;
           done = 1'b1;
           break;
@@ -513,6 +605,76 @@ module gmp_tb;
     end while ((value & mask) !== (expected & mask));
   endtask
 
+  // counts
+
+  task automatic expect_range(input logic [7:0] address, input int low, input int high, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value > 32'(high) || (low > 0 && value < 32'(low)))
+      fail($sformatf("%s reads %0d, expected %0d to %0d", name, value, low, high));
+  endtask
+
+  // a clear takes effect between its request and its acknowledge
+  task automatic clear_counts(logic [31:0] control);
+    reg_write(CONTROL, control);
+    groups_since_clear -= request_groups;
+    tiles_since_clear -= request_tiles;
+    groups_slack = ack_groups - request_groups;
+    tiles_slack = ack_tiles - request_tiles;
+  endtask
+
+  // reads under traffic lie between the bench counts at the request and at the acknowledge,
+  // and CONFLICTS, which the bench cannot count, grows by at most one a cycle
+  bit probe_running;
+
+  task automatic probe_counts(int clears);
+    logic [31:0] value;
+    logic [31:0] conflicts_low;
+    int unsigned conflicts_from;
+    int reads;
+    int cleared;
+    probe_running = 1'b1;
+    conflicts_low = 0;
+    conflicts_from = 0;
+    reads = 0;
+    cleared = 0;
+    while (!traffic_done()) begin
+      if (cleared < clears && reads == 15 * cleared + 10) begin
+        clear_counts(32'h3);
+        conflicts_low = 0;
+        conflicts_from = request_cycle;
+        $display("%s: counts cleared under traffic, GROUPS known to within %0d and TILES to within %0d", test, groups_slack, tiles_slack);
+        cleared++;
+      end
+      case (reads % 3)
+        0: begin
+          reg_read(GROUPS, value);
+          if (value < request_groups - groups_slack || value > ack_groups)
+            fail($sformatf("GROUPS reads %0d under traffic, expected %0d to %0d", value, request_groups - groups_slack, ack_groups));
+        end
+        1: begin
+          reg_read(TILES, value);
+          if (value < request_tiles - tiles_slack || value > ack_tiles)
+            fail($sformatf("TILES reads %0d under traffic, expected %0d to %0d", value, request_tiles - tiles_slack, ack_tiles));
+        end
+        default: begin
+          reg_read(CONFLICTS, value);
+          if (value < conflicts_low || value - conflicts_low > ack_cycle - conflicts_from)
+            fail($sformatf("CONFLICTS reads %0d, expected %0d to %0d", value, conflicts_low, conflicts_low + ack_cycle - conflicts_from));
+          conflicts_low = value;
+          conflicts_from = request_cycle;
+        end
+      endcase
+      reads++;
+      repeat ($urandom_range(0, 12))
+        @(posedge cfg_clk);
+    end
+    if (cleared < clears)
+      fail($sformatf("traffic ended after %0d of %0d clears", cleared, clears));
+    $display("%s: %0d count reads under traffic", test, reads);
+    probe_running = 1'b0;
+  endtask
+
   // hand-worked requantizer cases: ties, negative ties, saturation, s = 0 and s = 31
   task automatic check_requantizer();
     int cases[13][5] = '{
@@ -556,12 +718,17 @@ module gmp_tb;
     logic [31:0] value;
     core_cycles(20);
     reg_expect(STATUS, 32'h1, 32'h000F_3F01, "STATUS after the last group");
-    reg_expect(GROUPS, groups_since_clear, 32'hFFFF_FFFF, "GROUPS");
-    reg_expect(TILES, tiles_since_clear, 32'hFFFF_FFFF, "TILES");
-    if (groups_since_clear > 0)
+    expect_range(GROUPS, groups_since_clear - groups_slack, groups_since_clear, "GROUPS");
+    expect_range(TILES, tiles_since_clear - tiles_slack, tiles_since_clear, "TILES");
+    if (groups_since_clear > groups_slack) begin
       reg_expect(LATENCY, {16'h0, 8'(SLICE_LATENCY), 8'(SLICE_LATENCY)}, 32'hFFFF_FFFF, "LATENCY");
-    else
+    end else if (groups_since_clear == 0) begin
       reg_expect(LATENCY, LATENCY_RESET, 32'hFFFF_FFFF, "LATENCY");
+    end else begin
+      reg_read(LATENCY, value);
+      if (value != LATENCY_RESET && value != {16'h0, 8'(SLICE_LATENCY), 8'(SLICE_LATENCY)})
+        fail($sformatf("LATENCY reads %h", value));
+    end
     reg_read(PARAMS, value);
     if (value[11:8] != SLICE_LATENCY || value[3:0] != groups_in_flight)
       fail($sformatf("PARAMS reads %h", value));
@@ -637,6 +804,38 @@ module gmp_tb;
     if (value == 0)
       fail("CONFLICTS is 0 after random groups");
     final_checks();
+    repeat_stream();
+    final_checks();
+  endtask
+
+  // every group names two points on bank 0, the second only at positions 1 to 8, so a group
+  // takes 24 reads of bank 0 when repeats are skipped and at least 80 when any are read
+  task automatic repeat_stream();
+    int unsigned tile;
+    group_t group;
+    logic [6:0] first_point;
+    logic [6:0] second_point;
+    int base;
+    real cycles;
+    tile = new_tile();
+    for (int g = 0; g < 16; g++) begin
+      first_point = point_on_bank(0);
+      do
+        second_point = point_on_bank(0);
+      while (second_point == first_point);
+      group.tile = tile;
+      group.last = g == 15;
+      group.centroid = point_on_bank(0);
+      for (int n = 0; n < NEIGHBORS; n++)
+        group.neighbor[n] = n >= 1 && n <= 8 ? second_point : first_point;
+      add_group(group);
+    end
+    base = groups_received;
+    drain(30000);
+    cycles = (group_done[base + 15] - group_done[base + 1]) / core_period / 14.0;
+    $display("%s: %0.2f cycles per group with repeated neighbors on one bank", test, cycles);
+    if (cycles > REPEAT_CYCLES)
+      fail($sformatf("%0.2f cycles per group with repeated neighbors, limit %0d", cycles, REPEAT_CYCLES));
   endtask
 
   task automatic test_backpressure();
@@ -646,12 +845,16 @@ module gmp_tb;
     for (int t = 0; t < 4; t++)
       random_tile($urandom_range(1, 32));
     start(1'b1);
+    fork
+      probe_counts(2);
+    join_none
     repeat (2) begin
       feat_gap = $urandom_range(5, 60);
       list_gap = $urandom_range(5, 80);
       core_cycles(2000);
     end
     drain(60000);
+    wait (!probe_running);
     final_checks();
   endtask
 
@@ -740,7 +943,7 @@ module gmp_tb;
     final_checks();
   endtask
 
-  // tile 1 and most lists wait until enable, so that every port is busy together
+  // tile 1 and most lists wait for the first result, so that every port is busy together
   function automatic void plan_two_tiles();
     random_tile(8);
     random_tile(24);
@@ -753,14 +956,96 @@ module gmp_tb;
     list_limit = list_plan.size() * GROUP_WORDS;
   endfunction
 
-  task automatic wait_ports_busy();
-    while (feat_pos < TILE_WORDS + 100 || groups_since_clear == 0)
+  // the offset must follow the bench drive, so that the handshakes seen hold until the edge
+  task automatic wait_ports_busy(int round, real offset);
+    while (groups_since_clear == 0)
       @(posedge core_clk);
-    for (int cycle = 0; cycle < 1000; cycle++) begin
+    release_plan();
+    for (int cycle = 0; cycle < 3000; cycle++) begin
       @(posedge core_clk);
-      if (feat_valid && feat_ready && list_valid && list_ready && out_valid)
-        break;
+      #(offset);
+      if (feat_valid && feat_ready && list_valid && list_ready && out_valid && out_ready) begin
+        $display("%s: reset %0d falls %0.3f ns into a cycle with words moving on the feature, list and output ports",
+                 test, round, offset);
+        return;
+      end
     end
+    fail($sformatf("reset %0d: no cycle with words moving on all three streaming ports", round));
+  endtask
+
+  task automatic wait_ack(logic level, string what);
+    int cycles;
+    cycles = 0;
+    while (cfg_ack !== level) begin
+      @(posedge cfg_clk);
+      if (++cycles > CFG_TIMEOUT)
+        fail($sformatf("cfg_ack stays %b %s", !level, what));
+    end
+  endtask
+
+  // the request stays high with cfg_ack high while the core reset falls at each phase of
+  // cfg_clk, so that some resets take effect less than a core_clk period before a cfg_clk
+  // edge, and the read is carried out again after the reset
+  task automatic reset_under_ack();
+    int channel;
+    int close;
+    close = 0;
+    for (int trial = 0; trial < RESET_PHASES; trial++) begin
+      channel = $urandom_range(0, CHANNELS - 1);
+      wait (!cfg_busy);
+      cfg_busy = 1'b1;
+      @(posedge cfg_clk);
+      #(CFG_DRIVE);
+      cfg_we = 1'b0;
+      cfg_addr = 8'(channel);
+      cfg_wdata = '0;
+      cfg_req = 1'b1;
+      cfg_outstanding = 1'b1;
+      @(posedge cfg_clk);
+      wait_ack(1'b1, "for a read before a core reset");
+
+      #(0.25 + trial * CFG_PERIOD / RESET_PHASES);
+      pulse_core_reset(reset_min);
+      if (!reset_effect_known)
+        fail("the core reset did not take effect at the write ports");
+      if (reset_effect_gap < core_period)
+        close++;
+      wait_ack(1'b0, "during a core reset");
+      wait_ack(1'b1, "for a read repeated after a core reset");
+      if (cfg_rdata !== model.scale[channel])
+        fail($sformatf("SCALE[%0d] reads %h after a core reset, expected %h", channel, cfg_rdata, model.scale[channel]));
+      #(CFG_DRIVE);
+      cfg_req = 1'b0;
+      @(posedge cfg_clk);
+      wait_ack(1'b0, "after a read repeated after a core reset");
+      cfg_outstanding = 1'b0;
+      cfg_busy = 1'b0;
+    end
+    if (close == 0)
+      fail("no core reset took effect within a core_clk period before a cfg_clk edge");
+    $display("%s: %0d of %0d resets under cfg_ack took effect within a core_clk period before a cfg_clk edge", test, close, RESET_PHASES);
+  endtask
+
+  // the reset falls a given number of cycles after the fourth word of a group is accepted,
+  // while the list buffer fetches the group
+  task automatic reset_during_fetch(int offset);
+    random_tile(3);
+    do begin
+      @(posedge core_clk);
+      #(core_drive / 2.0);
+    end while (list_pos < GROUP_WORDS);
+    core_cycles(offset);
+    #(core_drive + 0.1);
+    pulse_core_reset(reset_min);
+    after_core_reset();
+    reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, $sformatf("STATUS after a core reset %0d cycles after a group", offset));
+
+    // the first groups after the reset
+    random_tile(3);
+    reg_write(CONTROL, 32'h1);
+    drain(10000);
+    if (groups_since_clear != 3)
+      fail($sformatf("%0d groups sent after a core reset during a fetch", groups_since_clear));
   endtask
 
   task automatic test_core_reset();
@@ -770,10 +1055,8 @@ module gmp_tb;
     list_gap = 70;
     plan_two_tiles();
     start(1'b1);
-    release_plan();
 
     for (int round = 0; round < 3; round++) begin
-      wait_ports_busy();
       channel = $urandom_range(0, CHANNELS - 1);
 
       if (round == 0) begin
@@ -781,14 +1064,14 @@ module gmp_tb;
         fork
           reg_expect(8'(channel), model.scale[channel], 32'hFFFF_FFFF, "SCALE read across a core reset");
         join_none
-        #(0.3);
+        wait_ports_busy(round, 0.3);
         pulse_core_reset(40.0);
         plan_two_tiles();
         wait (!cfg_busy);
         reg_write(CONTROL, 32'h1);
       end else if (round == 1) begin
         // a request raised during the reset is served after it
-        #($urandom_range(1, 900) / 1000.0 * core_period);
+        wait_ports_busy(round, core_drive + $urandom_range(10, 800) / 1000.0 * core_period);
         fork
           pulse_core_reset(40.0);
         join_none
@@ -799,7 +1082,7 @@ module gmp_tb;
           fail("the register write was served during a core reset");
       end else begin
         // every port offered in the first cycle after the reset
-        #($urandom_range(1, 900) / 1000.0 * core_period);
+        wait_ports_busy(round, core_drive + $urandom_range(10, 800) / 1000.0 * core_period);
         pulse_core_reset(reset_min);
         plan_two_tiles();
         after_core_reset();
@@ -807,8 +1090,8 @@ module gmp_tb;
       end
       after_core_reset();
       reg_expect(CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after a core reset");
-      release_plan();
     end
+    release_plan();
     drain(30000);
     final_checks();
 
@@ -830,6 +1113,13 @@ module gmp_tb;
     random_tile(4);
     reg_write(CONTROL, 32'h1);
     drain(30000);
+    final_checks();
+
+    // resets under cfg_ack and during a group fetch
+    ready_mode = READY_ALWAYS;
+    reset_under_ack();
+    for (int offset = 0; offset <= 8; offset++)
+      reset_during_fetch(offset);
     final_checks();
   endtask
 
@@ -1052,9 +1342,7 @@ module gmp_tb;
     if (value == 0)
       fail("CONFLICTS is 0 after random groups");
     final_checks();
-    reg_write(CONTROL, 32'h3);
-    groups_since_clear = 0;
-    tiles_since_clear = 0;
+    clear_counts(32'h3);
     reg_expect(CONFLICTS, 32'h0, 32'hFFFF_FFFF, "CONFLICTS after clear");
     reg_expect(STATUS, 32'h1, 32'h000F_3F03, "STATUS after clear");
     final_checks();
@@ -1096,9 +1384,7 @@ module gmp_tb;
     while (feat_pos < 2 * TILE_WORDS)
       @(posedge core_clk);
     core_cycles(10);
-    reg_write(CONTROL, 32'h2);
-    groups_since_clear = 0;
-    tiles_since_clear = 0;
+    clear_counts(32'h2);
 
     load_scales();
     reg_expect(STATUS, 32'h1, 32'h3, "STATUS after the table for layer B");
@@ -1130,6 +1416,7 @@ module gmp_tb;
     cfg_busy = 1'b0;
     cfg_outstanding = 1'b0;
     background_reads = 1'b0;
+    probe_running = 1'b0;
     feat_pos = 0;
     feat_limit = 0;
     feat_gap = 0;
@@ -1152,6 +1439,18 @@ module gmp_tb;
     seen_last = 1'b0;
     seen_data = '0;
     seen_ack = 1'b0;
+    seen_rdata = '0;
+    cfg_edge_count = 0;
+    core_cycle = 0;
+    tiles_slack = 0;
+    groups_slack = 0;
+    seen_write_ready = 1'b0;
+    core_edge_time = 0.0;
+    reset_effect_known = 1'b0;
+    reset_effect_time = 0.0;
+    cfg_edges_after_effect = 0;
+    reset_effect_gap = 0.0;
+    cfg_edge_time = 0.0;
     model = new();
 
     if (!$value$plusargs("period_ns=%f", core_period))
