@@ -145,3 +145,12 @@ flow runs that cover it.
        eight or fewer remain. A finish candidate whose centroid bank is loaded
        in that cycle is passed over. G = 4 then measures 41.5 to 42.5.
      - ``+test=workload``
+   * - R3-2
+     - minor
+     - The planned grid joined the M6 straps directly to the M8 and M9 mesh,
+       but M6 and M8 both run east to west in the kit, so no via between them
+       can be placed along a strap and the M6 straps were left without a path
+       to the block pins.
+     - M7 straps at a 10.8 um pitch join M6 to M8. A first pitch of 21.6 um
+       left 3.12% of static drop under the list buffer (run s001).
+     - the sign-off grid and drop checks of ``make signoff`` (runs s001, r003)

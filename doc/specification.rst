@@ -481,10 +481,13 @@ Power grid and layers
        the banks
    * - M6
      - horizontal straps
+   * - M7
+     - vertical straps at a 10.8 um pitch, which join the M6 straps to the M8
+       mesh, since M6 and M8 both run east to west
    * - M8, M9
      - supply mesh, the M9 straps being the supply pins of the block
 
-The M5 and M6 straps connect the rails and the macros to the M8 and M9 mesh
+The M5, M6 and M7 straps connect the rails and the macros to the M8 and M9 mesh
 and leave the tracks between them to signals.
 
 The static drop on each rail (VDD and VSS separately) must stay within 2% of
