@@ -143,7 +143,7 @@ check-floorplan-fails:
 # picture of the placed design
 picture: doc/images/placed.png
 doc/images/placed.png: $(BUILD)/place/$(TOP).def scripts/picture.tcl
-	DEF=$(BUILD)/place/$(TOP).def LEFS="$(TECH_LEFS)" IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	DEF=$(BUILD)/place/$(TOP).def LEFS="$(TECH_LEFS)" IMAGE=$(abspath $@) IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl
 
 # clock tree, with the register copies ahead of it and timing repair after it
@@ -216,7 +216,7 @@ signoff:
 # picture of the routed design
 picture: doc/images/layout.png
 doc/images/layout.png: $(BUILD)/final/$(TOP).gds scripts/picture.tcl
-	DEF=$(BUILD)/final/$(TOP).def LEFS="$(TECH_LEFS)" IMAGE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	DEF=$(BUILD)/final/$(TOP).def LEFS="$(TECH_LEFS)" IMAGE=$(abspath $@) IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl
 
 # checks

@@ -165,7 +165,7 @@ repair_design
 detailed_placement
 estimate_parasitics -placement
 
-# clone list with the slack through each register and copy
+# clone list with the slack through each copy
 set report [open $::env(REPORTS_DIR)/clones.txt w]
 puts $report "register copy loads slack_ps"
 foreach entry $copies {

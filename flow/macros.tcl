@@ -44,9 +44,12 @@ foreach {left right} $banks {
 }
 
 # list buffer in the south band at the west, pins towards the list port
+# It stands 0.648 um east of the strip, so that two pairs of the M5 straps (5.4 um pitch)
+# cross its supply stripes in place of one. With one pair its static drop was over 2%.
 set list_height [expr {double([[$list_buffer getMaster] getHeight]) / $dbu}]
 set list_y [on_rows [expr {($core_y + $row_y - $list_height) / 2}]]
-place_macro -macro_name [$list_buffer getName] -location [list [on_sites [expr {$core_x + $west_strip}]] $list_y] -orientation R0 -exact
+set list_x [on_sites [expr {$core_x + $west_strip + 0.648}]]
+place_macro -macro_name [$list_buffer getName] -location [list $list_x $list_y] -orientation R0 -exact
 
 foreach inst [concat $banks [list $list_buffer]] {
   $inst setPlacementStatus FIRM

@@ -10,3 +10,8 @@ r002,2026-12-23,final,35.1,0.0,12.3,0,0,8993.1,61520,ebac15d (uncommitted tree)
 s001,2026-12-23,signoff,43.6,0.0,-82.5,0,0,8993.1,61520,ebac15d (uncommitted tree)
 p005,2026-12-23,place (G = 4),-42.6,-369.3,-7.0,0,,8358.2,54327,f1d49a7
 p006,2026-12-23,place (G = 3),-2.0,-2.0,-6.9,0,,7386.8,48250,f1d49a7 with GROUPS_IN_FLIGHT = 3
+r003,2026-12-23,final,24.1,0.0,12.2,,0,9071.4,61530,93c210a (uncommitted tree)
+s002,2026-12-23,signoff (slack electrical ir routing clocks),28.7,0.0,-39.4,,0,9071.4,61530,93c210a (uncommitted tree)
+r004,2026-12-23,final,33.3,0.0,11.2,0,0,9018.4,60627,93c210a (uncommitted tree)
+s003,2026-12-23,signoff,37.1,0.0,-26.2,0,0,9018.4,60627,93c210a (uncommitted tree)
+r005,2026-12-23,final,37.7,0.0,11.7,0,0,9021.2,60659,93c210a (uncommitted tree)
