@@ -405,9 +405,13 @@ part of ``make signoff``.
 Floorplan
 ---------
 
-The core is planned at 205 x 128 um, a 1.6 to 1 rectangle with its long edges
-north and south, at 52% utilization (see Area). The outline is fixed at RTL
-freeze from the measured cell area.
+The core was planned at 205 x 128 um, a 1.6 to 1 rectangle with its long edges
+north and south, at 52% utilization (see Area). The RTL was frozen at commit
+f1d49a7, and the outline was then fixed from the measured area of 13,915.2 um2
+(standard cells with every flip-flop counted as its scan version, and the nine
+macros) at 52%. The core is 206.928 x 129.600 um (1.597 to 1) and the die,
+with a margin of 2.16 um, is 211.248 x 133.920 um (28,290 um2). Every layout
+since is made on exactly this outline.
 
 .. code-block:: text
 

@@ -86,3 +86,15 @@ reason = "held stable until the next access; cfg_rdata loads it only on the rise
 scheme = "static"
 from = ["test_mode"]
 reason = "test mode, held at 0 in functional operation"
+
+# outline fixed at RTL freeze (f1d49a7)
+[[goal]]
+figure = "die_width_um"
+min = 211.247
+max = 211.249
+
+[[goal]]
+figure = "die_height_um"
+min = 133.919
+max = 133.921
+
