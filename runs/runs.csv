@@ -15,3 +15,4 @@ s002,2026-12-23,signoff (slack electrical ir routing clocks),28.7,0.0,-39.4,,0,9
 r004,2026-12-23,final,33.3,0.0,11.2,0,0,9018.4,60627,93c210a (uncommitted tree)
 s003,2026-12-23,signoff,37.1,0.0,-26.2,0,0,9018.4,60627,93c210a (uncommitted tree)
 r005,2026-12-23,final,37.7,0.0,11.7,0,0,9021.2,60659,93c210a (uncommitted tree)
+s004,2026-12-23,signoff,53.0,0.0,5.2,0,0,9021.2,60659,4b2af34
