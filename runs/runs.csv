@@ -16,3 +16,4 @@ r004,2026-12-23,final,33.3,0.0,11.2,0,0,9018.4,60627,93c210a (uncommitted tree)
 s003,2026-12-23,signoff,37.1,0.0,-26.2,0,0,9018.4,60627,93c210a (uncommitted tree)
 r005,2026-12-23,final,37.7,0.0,11.7,0,0,9021.2,60659,93c210a (uncommitted tree)
 s004,2026-12-23,signoff,53.0,0.0,5.2,0,0,9021.2,60659,4b2af34
+s005,2026-12-23,signoff (make signoff from a clean clone),53.0,0.0,5.2,0,0,9021.2,60659,050e377

@@ -59,3 +59,8 @@ random simulation (the requantizer's partial products); two mutants survive
 (the staging register bit that its fourth clock edge restores, and a pending
 count bit that changes only the grant order); the hold margin in shift at FF
 is 5.2 ps, and the idle-power margin is 0.7 points.
+
+``make signoff`` was then run on commit 050e377: it cloned the repository,
+built it to GDS and ran the whole sign-off, which ended in SIGNOFF PASS with 28
+checks passed, the record check among them (the figures agree with
+``runs/signoff.csv``), in run s005.
