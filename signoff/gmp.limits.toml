@@ -86,12 +86,23 @@ modes = ["func"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
 
-# sustained workload: one group per 44 cycles at four groups in flight
+# sustained workload at three groups in flight: one group per 50 cycles,
+# on groups of 32 distinct neighbors, 33 reads per slice
 [[goal]]
 figure = "bench_cycles_per_group"
-max = 44
+max = 50
+
+[[goal]]
+figure = "bench_groups_in_flight"
+min = 3
+max = 3
 
 # every slice's latency from its last read to the reorder buffer
 [[goal]]
 figure = "bench_max_slice_latency"
 max = 13
+
+# outline fixed at RTL freeze, 52% utilization, 1.6:1: no larger than the first freeze's die
+[[goal]]
+figure = "die_area_um2"
+max = 28290.4
