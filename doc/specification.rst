@@ -293,20 +293,30 @@ listed, with the worst slack through it, in the clone list.
 Throughput
 ----------
 
-The sustained rate is at most 44 cycles per group for G of 4 or more, and at
-most 50 cycles per group for G = 3 (see Throughput budget). The workload for
-this figure is a stream of tiles of 32 groups with uniformly random neighbor
-and centroid indices, the next tile loading at one word per cycle, and the
-output always ready. The testbench run ``+test=workload`` prints the figure
-(``FIGURE cycles_per_group``) from the steady state of that run.
+The sustained rate is at most 50 cycles per group at G = 3, and at most 44 for
+G of 4 or more (see Throughput budget). The workload for this figure is a
+stream of tiles of 32 groups. Each group has 32 distinct neighbor indices,
+drawn at random from the 128 points of its tile, and a random centroid, so it
+takes the full 33 reads per slice. The next tile loads at one word per cycle,
+and the output is always ready. The testbench run ``+test=workload`` prints
+the figure (``FIGURE cycles_per_group``) from the steady state of that run,
+and G as read from ``PARAMS`` (``FIGURE groups_in_flight``).
+
+A stream whose indices are drawn with repeats needs fewer reads, because a
+repeated index is read once. The run ``+test=repeats`` measures it
+(``FIGURE repeat_cycles_per_group``), and that figure is never compared with
+the target.
 
 Groups in flight
 ----------------
 
-G may be 3 to 6. It is set once, after the first synthesis and trial
-placement, to the value whose placed cell count, hold and clock buffers
-included, comes nearest 50,000, provided that ``+test=workload`` meets the
-throughput target for that value. The trial counts are kept in ``runs/``.
+G may be 3 to 6. It is set to the value whose placed cell count, hold and
+clock buffers included, comes nearest 50,000, among the values for which
+``+test=workload`` meets their own throughput target. G is 3. At the RTL of
+f1d49a7 three trees placed 48,250 cells and four 54,327. On groups of distinct
+neighbors, three trees give 46.6 to 47.8 cycles per group against their target
+of 50, and four give 43.7 to 46.2 against 44. The counts and figures are kept
+in ``runs/``.
 Above 4, each added tree brings little throughput, because group h + 4 shares a
 reorder slot with group h + 1 and waits until the head group h has been sent.
 The chosen G can be read from ``PARAMS``.
@@ -406,12 +416,20 @@ Floorplan
 ---------
 
 The core was planned at 205 x 128 um, a 1.6 to 1 rectangle with its long edges
-north and south, at 52% utilization (see Area). The RTL was frozen at commit
-f1d49a7, and the outline was then fixed from the measured area of 13,915.2 um2
-(standard cells with every flip-flop counted as its scan version, and the nine
-macros) at 52%. The core is 206.928 x 129.600 um (1.597 to 1) and the die,
-with a margin of 2.16 um, is 211.248 x 133.920 um (28,290 um2). Every layout
-since is made on exactly this outline.
+north and south, at 52% utilization (see Area). The RTL was first frozen at
+commit f1d49a7 with G = 4, on a die of 211.248 x 133.920 um (28,290.4 um2).
+The throughput measured on groups of distinct neighbors then moved G to 3 (see
+Groups in flight), and the RTL was frozen again at commit c2c5bfb.
+
+The outline is derived from the synthesized netlist of c2c5bfb. Its standard
+cells, with every flip-flop counted as its scan version, and the nine macros
+take 12,989.3 um2. At 52% the core needs 24,979 um2, which at 1.6 to 1 is
+199.9 um wide. The width is rounded up to the 0.216 um pitch that both the site
+(0.054 um) and the M4 track grid of the memory pins (0.048 um) divide, and the
+height up to a whole pair of rows (0.54 um). The core is thus 200.016 x 125.280
+um (1.597 to 1, 51.8%), and the die, with a margin of 2.16 um, is 204.336 x
+129.600 um (26,482 um2), within the first freeze's die. Every layout since is
+made on exactly this outline.
 
 .. code-block:: text
 
@@ -514,13 +532,13 @@ network dominates, and the clock gates therefore stand near the root of the
    :header-rows: 1
 
    * - Clock gate
-     - Count at G = 4
+     - Count at G = 3
      - Open while
    * - each max tree
-     - 4
+     - 3
      - a read of its group is in the tree pipeline
    * - each scheduler group slot
-     - 4
+     - 3
      - the slot holds a group
    * - each reorder slot
      - 3
@@ -693,25 +711,24 @@ Throughput budget
    :header-rows: 1
 
    * - Term
-     - G of 4 or more
      - G = 3
-   * - at most 264 reads per group (33 for each of 8 slices) on 8 banks
+     - G of 4 or more
+   * - 264 reads per group (33 for each of 8 slices) on 8 banks
      - 33
      - 33
    * - tile load, 1024 bank cycles per 32 groups on 8 banks
      - 4
      - 4
    * - allowance for bank conflicts and one finish per cycle
-     - 7
      - 13
+     - 7
    * - cycles per group
-     - 44
      - 50
+     - 44
 
-The allowance is what remains of the target. Repeated neighbor indices are
-read once, so a group of the sustained workload, whose indices are drawn
-uniformly from 128 points with repeats, needs fewer than 264 reads, and the
-figure depends on that. A group whose 32 neighbors are all different takes the
-full 264. The conflicts that the scheduler
-actually meets are counted in ``CONFLICTS``, and ``+test=workload`` measures
-the resulting figure.
+The allowance is what remains of the target, and the G = 3 column applies. A
+group of the sustained workload has 32 distinct neighbors and takes the full
+264 reads. The bank conflicts that the scheduler meets are counted in
+``CONFLICTS``, and ``+test=workload`` measures the resulting figure. Groups
+whose indices repeat take fewer reads and run faster, and the design does not
+rely on them.

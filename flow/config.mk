@@ -25,9 +25,9 @@ export GDS_ALLOW_EMPTY = fake.*
 export CORE_TARGET_UTILIZATION = 52
 export CORE_ASPECT = 1.6
 export CORE_MARGIN = 2.16
-# outline fixed at RTL freeze: 13,915.2 um2 of cells with scan and macros at 52%, aspect 1.6
-export CORE_AREA = 2.160 2.160 209.088 131.760
-export DIE_AREA = 0 0 211.248 133.920
+# outline fixed at RTL freeze: 12,989.3 um2 of cells with scan and macros at 52%, aspect 1.6
+export CORE_AREA = 2.160 2.160 202.176 127.440
+export DIE_AREA = 0 0 204.336 129.600
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/outline.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl

@@ -87,14 +87,14 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test mode, held at 0 in functional operation"
 
-# outline fixed at RTL freeze (f1d49a7)
+# outline fixed at RTL freeze (c2c5bfb)
 [[goal]]
 figure = "die_width_um"
-min = 211.247
-max = 211.249
+min = 204.335
+max = 204.337
 
 [[goal]]
 figure = "die_height_um"
-min = 133.919
-max = 133.921
+min = 129.599
+max = 129.601
 
