@@ -105,17 +105,7 @@ estimate_parasitics -placement
 
 repair_timing_helper
 
-# hold from the scan inputs and the core reset
-# These inputs are timed in shift from the mean clock arrival, but the functional SDC
-# checks no hold from them. They are given that timing for one hold repair and lose it
-# again after it.
-set shift_inputs [get_ports {scan_in* core_rst_n}]
-set arrival [at_mean_arrival core_clk]
-unset_path_exceptions -hold -from $shift_inputs
-set_input_delay -min 0 {*}$arrival $shift_inputs
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-unset_input_delay -min -clock core_clk $shift_inputs
-set_false_path -hold -from $shift_inputs
+source $::env(PROJECT_DIR)/flow/shift_hold.tcl
 
 detailed_placement
 check_placement -verbose

@@ -73,6 +73,7 @@ export HOLD_SLACK_MARGIN = 15
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pin_access.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_after.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/pdn_check.tcl
