@@ -114,3 +114,8 @@ run_workload = $(SIM_EXE) sim --top gmp_tb --timescale 1ns/1ps \
 run_power_sim = $(SIM_EXE) sim -f $(1)/files.f $(BENCH_FILES) tb/gmp_power_tb.sv -Itb --top gmp_power_tb \
   --timescale 1ns/1ps -nospecify +test=workload +dump_file=$(1)/$(2).vcd +dump_from_ns=$(3) +dump_to_ns=$(4) \
   > $(1)/$(2).log 2>&1
+
+# a bench run on RTL
+# $(1) RTL files in the order of design.json, $(2) more bench files, $(3) plusargs
+run_bench = $(SIM_EXE) sim --top gmp_tb --timescale 1ns/1ps \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(1) $(BENCH_FILES) $(2) -Itb $(3)
