@@ -38,6 +38,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=repeats",
       "+test=backpressure +seed=1",
       "+test=slot_release",
       "+test=reorder",
@@ -46,7 +47,8 @@
       "+test=cfg_reset",
       "+test=both_resets",
       "+test=registers",
-      "+test=scale_change"
+      "+test=scale_change",
+      "+test=grant_order"
     ]
   },
   "spec": "doc/specification.rst",

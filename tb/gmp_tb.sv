@@ -186,6 +186,27 @@ module gmp_tb;
     return group;
   endfunction
 
+  // partial shuffle of the tile's points
+  function automatic group_t distinct_group(int unsigned tile, bit last);
+    group_t group;
+    logic [6:0] points[POINTS];
+    logic [6:0] swap;
+    int pick;
+    foreach (points[p])
+      points[p] = 7'(p);
+    for (int n = 0; n < NEIGHBORS; n++) begin
+      pick = $urandom_range(n, POINTS - 1);
+      swap = points[n];
+      points[n] = points[pick];
+      points[pick] = swap;
+      group.neighbor[n] = points[n];
+    end
+    group.tile = tile;
+    group.last = last;
+    group.centroid = 7'($urandom_range(0, 127));
+    return group;
+  endfunction
+
   function automatic group_t bank_group(int unsigned tile, bit last, int bank);
     group_t group;
     group.tile = tile;
@@ -219,6 +240,13 @@ module gmp_tb;
     tile = new_tile();
     for (int g = 0; g < groups; g++)
       add_group(random_group(tile, g == groups - 1));
+  endfunction
+
+  function automatic void distinct_tile(int groups);
+    int unsigned tile;
+    tile = new_tile();
+    for (int g = 0; g < groups; g++)
+      add_group(distinct_group(tile, g == groups - 1));
   endfunction
 
   // a core reset drops every word in the block, so the stimulus starts again
@@ -770,27 +798,37 @@ module gmp_tb;
 
   // tests
 
+  // tiles 1 to 3 run while the next tile loads
+  localparam int STEADY_FIRST = 31;
+  localparam int STEADY_LAST = 4 * 32 - 1;
+
+  function automatic real steady_cycles_per_group();
+    return (group_done[STEADY_LAST] - group_done[STEADY_FIRST]) / core_period / (STEADY_LAST - STEADY_FIRST);
+  endfunction
+
+  function automatic int target_cycles_per_group(int unsigned groups);
+    return groups >= 4 ? 44 : 50;
+  endfunction
+
   task automatic test_workload();
-    int tiles;
-    int first;
-    int last;
     real cycles;
     real idle_start;
     logic [31:0] value;
-    tiles = 5;
     ready_mode = READY_ALWAYS;
-    for (int t = 0; t < tiles; t++)
-      random_tile(32);
+    for (int t = 0; t < 5; t++)
+      distinct_tile(32);
     start(1'b1);
     drain(30000);
 
-    // tiles 1 to 3 run while the next tile loads
-    first = 31;
-    last = 4 * 32 - 1;
-    cycles = (group_done[last] - group_done[first]) / core_period;
-    $display("FIGURE cycles_per_group %0.2f", cycles / (last - first));
-    $display("FIGURE full_start_ns %0.3f", group_done[first]);
-    $display("FIGURE full_end_ns %0.3f", group_done[last]);
+    cycles = steady_cycles_per_group();
+    reg_read(PARAMS, value);
+    $display("FIGURE cycles_per_group %0.2f", cycles);
+    $display("FIGURE groups_in_flight %0d", value[3:0]);
+    $display("FIGURE full_start_ns %0.3f", group_done[STEADY_FIRST]);
+    $display("FIGURE full_end_ns %0.3f", group_done[STEADY_LAST]);
+    if (cycles > target_cycles_per_group(value[3:0]))
+      fail($sformatf("%0.2f cycles per group at %0d groups in flight, target %0d",
+                     cycles, value[3:0], target_cycles_per_group(value[3:0])));
 
     core_cycles(50);
     idle_start = $realtime;
@@ -800,6 +838,21 @@ module gmp_tb;
 
     reg_read(LATENCY, value);
     $display("FIGURE max_slice_latency %0d", value[15:8]);
+    reg_read(CONFLICTS, value);
+    if (value == 0)
+      fail("CONFLICTS is 0 after random groups");
+    final_checks();
+  endtask
+
+  // indices drawn with replacement, so the rate depends on how many repeats are skipped
+  task automatic test_repeats();
+    logic [31:0] value;
+    ready_mode = READY_ALWAYS;
+    for (int t = 0; t < 5; t++)
+      random_tile(32);
+    start(1'b1);
+    drain(30000);
+    $display("FIGURE repeat_cycles_per_group %0.2f", steady_cycles_per_group());
     reg_read(CONFLICTS, value);
     if (value == 0)
       fail("CONFLICTS is 0 after random groups");
@@ -836,6 +889,52 @@ module gmp_tb;
     $display("%s: %0.2f cycles per group with repeated neighbors on one bank", test, cycles);
     if (cycles > REPEAT_CYCLES)
       fail($sformatf("%0.2f cycles per group with repeated neighbors, limit %0d", cycles, REPEAT_CYCLES));
+  endtask
+
+  // distinct points on bank 0 from row first_row on, in order and then repeated
+  function automatic group_t row_group(int unsigned tile, bit last, int first_row, int rows, logic [6:0] centroid);
+    group_t group;
+    group.tile = tile;
+    group.last = last;
+    group.centroid = centroid;
+    for (int n = 0; n < NEIGHBORS; n++)
+      group.neighbor[n] = 7'(8 * (first_row + n % rows));
+    return group;
+  endfunction
+
+  // Groups 1 to 3 read bank 0 alone from slots 0 to 2, and after the final read of group 1
+  // (oldest, eight reads) groups 2 and 3 tie at nine pending, so group 2 wins on age, keeps
+  // bank 0 with at most eight left, and the 72 neighbor reads of group 3 all follow its own.
+  task automatic test_grant_order();
+    int unsigned tile;
+    group_t group;
+    real gap;
+    ready_mode = READY_ALWAYS;
+    tile = new_tile();
+    group = bank_group(tile, 1'b0, 5);
+    for (int n = 0; n < NEIGHBORS; n++)
+      group.neighbor[n] = group.centroid;
+    add_group(group);
+    add_group(row_group(tile, 1'b0, 0, 8, 7'd64));
+    add_group(row_group(tile, 1'b0, 0, 9, 7'd72));
+
+    // positions 0 and 1 name one point, so only position 0 is read
+    group = row_group(tile, 1'b1, 0, 9, 7'd80);
+    for (int n = 0; n < 10; n++)
+      group.neighbor[n] = 7'(8 * (n == 0 ? 0 : n - 1));
+    add_group(group);
+
+    start(1'b0);
+    while (feat_pos < feat_limit || list_pos < list_limit)
+      @(posedge core_clk);
+    core_cycles(40);
+    reg_write(CONTROL, 32'h1);
+    drain(10000);
+    gap = (group_done[3] - group_done[2]) / core_period;
+    $display("%s: group 3 ends %0.1f cycles after group 2", test, gap);
+    if (gap < 72.0)
+      fail($sformatf("group 3 ends %0.1f cycles after group 2, at least 72 expected: it read bank 0 ahead of group 2", gap));
+    final_checks();
   endtask
 
   task automatic test_backpressure();
@@ -1483,6 +1582,8 @@ module gmp_tb;
     power_up();
     case (test)
       "workload": test_workload();
+      "repeats": test_repeats();
+      "grant_order": test_grant_order();
       "backpressure": test_backpressure();
       "slot_release": test_slot_release();
       "reorder": test_reorder();
