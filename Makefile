@@ -48,7 +48,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR := $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: all ci flow-ci synth floorplan place equivalence early check-floorplan check-floorplan-fails \
-        picture cts clock-report route final views signoff FORCE
+        picture cts clock-report clone-report route final views signoff FORCE
 .DELETE_ON_ERROR:
 
 all: flow-ci
@@ -60,7 +60,7 @@ ci:
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
 
-ci-flow: flow-ci equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails
+ci-flow: flow-ci equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails latency latency-fails
 
 flow-ci: synth floorplan place equivalence early check-floorplan check-floorplan-fails
 
@@ -167,6 +167,14 @@ $(BUILD)/cts/clock.txt: $(BUILD)/cts/clones.txt scripts/clock_report.tcl
 	cat $(@D)/clock_slow.txt $(@D)/clock_typical.txt $(@D)/clock_fast.txt > $@
 	cat $@
 
+# slack, loads and spread of the broadcast, tag, scale and token registers of the routed design
+clone-report: $(BUILD)/final/broadcast.txt
+$(BUILD)/final/broadcast.txt: $(BUILD)/final/$(TOP).gds scripts/clone_report.tcl
+	DATABASE=$(RESULTS)/6_final.odb SDC=$(abspath $(SDC_FUNC)) SPEF=$(abspath $(BUILD)/final/$(TOP).spef) \
+	  LIBS="$(SLOW_LIBS)" PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  OUTPUT=$(abspath $@) $(PNR) scripts/clone_report.tcl > $(@D)/broadcast.log
+	cat $(BUILD)/final/clones_final.txt $@
+
 # global and detailed routing on M2 to M7, and fill cells
 route: $(BUILD)/route/done
 $(BUILD)/route/done: $(BUILD)/stamps/route
@@ -190,21 +198,77 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/stamps/final
 	cat $(@D)/final_summary.txt
 
 # hand-off views
-# The timing views are written one corner to a session, from an SDC without the driving
-# cells, which would otherwise add the input buffer's delay to every arc.
+# The Liberty views are written one corner to a session, from an SDC without the driving
+# cells, which would otherwise add the input buffer's delay to every arc. The timing reports
+# take one mode and one corner a session, with the constraints as they are. The views read
+# the final layout as it stands and never start the layout flow, which make final runs.
 VIEWS := $(BUILD)/views
-views: $(VIEWS)/$(TOP)_fast.lib
-$(VIEWS)/$(TOP)_fast.lib: $(BUILD)/final/$(TOP).gds scripts/views.tcl $(SDC_FUNC)
-	mkdir -p $(VIEWS)
+FINAL_FILES := $(RESULTS)/6_final.odb $(addprefix $(BUILD)/final/,$(TOP).def $(TOP).v $(TOP).spef clones_final.txt)
+VIEW_LOGS := $(VIEWS)/logs
+VIEW_SESSION = DATABASE=$(RESULTS)/6_final.odb SPEF=$(abspath $(VIEWS)/$(TOP).spef) \
+  PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR)
+DIE_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk))
+VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
+
+.PHONY: views-check views-check-fails
+
+views: $(VIEWS)/done
+$(VIEWS)/done: $(FINAL_FILES) scripts/views.tcl scripts/view_timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+	rm -rf $(VIEWS) && mkdir -p $(VIEW_LOGS) $(VIEWS)/timing
 	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(VIEWS)/
-	cp $(SDC_FUNC) $(VIEWS)/$(TOP).sdc
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEWS)/$(TOP)_model.sdc
+	cp $(BUILD)/final/clones_final.txt $(VIEWS)/$(TOP)_clones.txt
+	cp $(SDC_FUNC) $(VIEWS)/$(TOP)_func.sdc
+	cp $(SDC_SHIFT) $(VIEWS)/$(TOP)_shift.sdc
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_LOGS)/$(TOP)_model.sdc
+# liberty at each corner, abstract with the slow one
 	$(foreach corner,slow fast,\
-	  DATABASE=$(RESULTS)/6_final.odb SDC=$(abspath $(VIEWS)/$(TOP)_model.sdc) SPEF=$(abspath $(VIEWS)/$(TOP).spef) \
-	    LIBS="$(LIBS_$(corner))" CORNER=$(corner) OUT=$(abspath $(VIEWS)) \
-	    PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(PNR) scripts/views.tcl > $(VIEWS)/$(corner).log &&) true
+	  $(VIEW_SESSION) SDC=$(abspath $(VIEW_LOGS)/$(TOP)_model.sdc) LIBS="$(LIBS_$(corner))" CORNER=$(corner) \
+	    OUT=$(abspath $(VIEWS)) $(PNR) scripts/views.tcl > $(VIEW_LOGS)/liberty_$(corner).log &&) true
+	grep -h 'arc through a memory' $(VIEW_LOGS)/liberty_*.log
+# setup and hold of each mode
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(VIEW_SESSION) SDC=$(abspath constraints/$(TOP)_$(mode).sdc) LIBS="$(LIBS_$(corner))" MODE=$(mode) CORNER=$(corner) \
+	    OUT=$(abspath $(VIEWS)/timing) $(PNR) scripts/view_timing.tcl > $(VIEW_LOGS)/timing_$(mode)_$(corner).log &&)) true
+	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/timing/$(mode)_$(corner).txt))
+# power at full load and idle, from the project's own check on the final layout
+	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(BUILD)/final/$(TOP).v POWER_DEF=$(BUILD)/final/$(TOP).def \
+	  POWER_SPEF=$(BUILD)/final/$(TOP).spef
+	cp $(BUILD)/power/netlist/power.log $(VIEWS)/$(TOP)_power.txt
 	ls -l $(VIEWS)
+	touch $@
+
+# each view opened once by the tool that will use it
+VIEW_CHECK := $(BUILD)/views_check
+# $(1) corner, $(2) block LEF, $(3) log
+view_check_timing = CORNER=$(1) LEFS="$(TECH_LEFS)" LIBS="$(LIBS_$(1))" VIEW_LEF=$(2) VIEW_LIB=$(VIEWS)/$(TOP)_$(1).lib \
+  NETLIST=$(VIEWS)/$(TOP).v DIE="$(DIE_SIZE)" WORK=$(VIEW_CHECK) openroad -exit -no_init scripts/view_check_timing.tcl > $(3) 2>&1
+
+views-check: $(VIEWS)/done
+	rm -rf $(VIEW_CHECK) && mkdir -p $(VIEW_CHECK)/sim
+# lef and liberty in the timing tool, at each corner
+	$(call view_check_timing,slow,$(VIEWS)/$(TOP).lef,$(VIEW_CHECK)/timing_slow.log) \
+	  || (grep -h -E '^(fault|view check|Error)' $(VIEW_CHECK)/timing_slow.log; false)
+	$(call view_check_timing,fast,$(VIEWS)/$(TOP).lef,$(VIEW_CHECK)/timing_fast.log) \
+	  || (grep -h -E '^(fault|view check|Error)' $(VIEW_CHECK)/timing_fast.log; false)
+	grep -h -E '^(netlist|lef|slow|fast|view check)' $(VIEW_CHECK)/timing_slow.log $(VIEW_CHECK)/timing_fast.log
+# netlist in the simulator with the core reset run
+# run_workload names +test=workload after the files, and the testbench takes the first +test
+# that it is given, so the reset run is named among the files.
+	tclsh scripts/cell_models.tcl $(VIEWS)/$(TOP).v $(CELL_MODELS) $(VIEW_CHECK)/sim
+	$(call run_workload,$$(cat $(VIEW_CHECK)/sim/files.f) +test=core_reset) > $(VIEW_CHECK)/sim/core_reset.log 2>&1 \
+	  || (tail -20 $(VIEW_CHECK)/sim/core_reset.log; false)
+	grep -q 'BENCH PASS' $(VIEW_CHECK)/sim/core_reset.log
+	grep -h -E '^core_reset|BENCH' $(VIEW_CHECK)/sim/core_reset.log
+# gds in the layout viewer
+	$(VIEW_PYTHON) scripts/view_check_gds.py $(VIEWS)/$(TOP).gds $(TOP) $(DIE_SIZE)
+
+# the check must fail on a LEF without the pin out_last
+views-check-fails: $(VIEWS)/done
+	rm -rf $(VIEW_CHECK)/broken && mkdir -p $(VIEW_CHECK)/broken
+	awk '$$1 == "PIN" && $$2 == "out_last" { skip = 1 } !skip { print } skip && $$1 == "END" && $$2 == "out_last" { skip = 0 }' \
+	  $(VIEWS)/$(TOP).lef > $(VIEW_CHECK)/broken/$(TOP).lef
+	! $(call view_check_timing,slow,$(VIEW_CHECK)/broken/$(TOP).lef,$(VIEW_CHECK)/broken/timing.log)
+	grep 'out_last: no pin in' $(VIEW_CHECK)/broken/timing.log
 
 # full sign-off of a fresh checkout, built to GDS
 signoff:
@@ -232,7 +296,7 @@ MEMORY_MODELS := models/fakeram_256x64.sv models/fakeregfile_128x64.sv
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: ci-signoff ci-flow equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails slvt-share slvt-share-fails \
-        idle-power idle-power-fails
+        idle-power idle-power-fails latency latency-fails
 
 # scan shift through every chain of a netlist and the chain report of its stitch
 SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
@@ -251,6 +315,36 @@ scan-sim-broken: $(BUILD)/place/$(TOP).def
 	tclsh scripts/scan_bench.tcl $(SCAN_REPORT) $(BUILD)/scan/broken/$(TOP).v $(CELL_MODELS) $(BUILD)/scan/broken
 	! $(call run_scan_sim,$(BUILD)/scan/broken,$(MEMORY_MODELS) tb/gmp_scan_tb.sv)
 	grep 'scan shift failed' $(BUILD)/scan/broken/sim.log
+
+# slice latency of every bench run, checked by a probe bound into the block
+# The sign-off bench sees the ports alone, so the grant and reorder-buffer write that
+# bound a slice's latency are watched by this probe in a run of its own.
+LATENCY_PROBE := tb/gmp_latency_probe.sv
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+latency:
+	rm -rf $(BUILD)/latency && mkdir -p $(BUILD)/latency
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr -d +); \
+	  log=$(BUILD)/latency/$$name.log; \
+	  $(call run_bench,$(DESIGN_RTL),$(LATENCY_PROBE),$$(echo $$run | tr , ' ')) > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log && grep -q '^slice latency: [1-9]' $$log; then \
+	    echo "$$name: $$(grep '^slice latency:' $$log)"; \
+	  else \
+	    echo "$$name: failed, see $$log"; tail -5 $$log; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# the probe must report the mismatch on a copy of the RTL whose reorder buffer writes one cycle late
+latency-fails:
+	rm -rf $(BUILD)/latency-fails && mkdir -p $(BUILD)/latency-fails
+	cp -r rtl $(BUILD)/latency-fails/
+	patch -s -d $(BUILD)/latency-fails -p1 < tests/cases/slice_delay.patch
+	! $(call run_bench,$(addprefix $(BUILD)/latency-fails/,$(DESIGN_RTL)),$(LATENCY_PROBE),+test=workload) > $(BUILD)/latency-fails/sim.log 2>&1
+	grep 'written 13 cycles after its centroid read, expected 12' $(BUILD)/latency-fails/sim.log
 
 # four-state simulation of the RTL: no control output is unknown after reset
 xcheck:

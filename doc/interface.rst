@@ -332,7 +332,7 @@ writes. Addresses not listed read 0 and ignore writes.
      - ``PARAMS``
      - RO
      - fixed
-     - groups in flight G in 3:0, slice latency in 11:8
+     - groups in flight G in 3:0 (3), slice latency in 11:8 (12)
 
 .. list-table:: STATUS
    :header-rows: 1
