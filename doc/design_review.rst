@@ -82,8 +82,10 @@ flow runs that cover it.
        subtraction shares a stage with the selection of the finishing tree,
        which gives 12. The spare cycle may be spent only on a placed-timing fix before RTL
        freeze.
-     - the latency monitors, checked in every run, and the goal
-       ``bench_max_slice_latency`` of at most 13
+     - the latency monitors, checked in every run, the goal
+       ``bench_max_slice_latency`` of at most 13, and ``make latency``, whose
+       probe compares every slice's grant and reorder write with 12 in every
+       run (``make latency-fails`` shows it failing on a write one cycle late)
    * - DR-7
      - minor
      - The cell-area sum came to 7,420 um2, not the 7,700 um2 stated, and
@@ -143,8 +145,20 @@ flow runs that cover it.
        scan of the staged group before admission. The slot with the fewest
        pending reads comes first on a bank, and the oldest reading slot once
        eight or fewer remain. A finish candidate whose centroid bank is loaded
-       in that cycle is passed over. G = 4 then measures 41.5 to 42.5.
+       in that cycle is passed over. G = 4 then measured 41.5 to 42.5 on the
+       workload of that time.
      - ``+test=workload``
+   * - R3-1a
+     - serious
+     - The figure of 41.5 to 42.5 rested on a workload whose indices repeat,
+       and repeats are read once. With 32 distinct neighbors per group, as
+       the requirements' 33 reads per slice assume, G = 4 measures 45.0 to
+       45.9 cycles per group against its target of 44.
+     - The workload gives every group 32 distinct neighbors, and the
+       repeated-index stream is a run of its own whose figure is not judged.
+       G is 3, which measures 47.65 to 48.59 against its target of 50 and
+       places nearest 50,000 cells. The scheduler is unchanged.
+     - ``+test=workload``, ``+test=repeats``, run g002
    * - R3-2
      - minor
      - The planned grid joined the M6 straps directly to the M8 and M9 mesh,

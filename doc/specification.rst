@@ -314,8 +314,8 @@ G may be 3 to 6. It is set to the value whose placed cell count, hold and
 clock buffers included, comes nearest 50,000, among the values for which
 ``+test=workload`` meets their own throughput target. G is 3. At the RTL of
 f1d49a7 three trees placed 48,250 cells and four 54,327. On groups of distinct
-neighbors, three trees give 46.6 to 47.8 cycles per group against their target
-of 50, and four give 43.7 to 46.2 against 44. The counts and figures are kept
+neighbors, three trees give 47.65 to 48.59 cycles per group against their
+target of 50, and four give 45.02 to 45.92 against 44. The counts and figures are kept
 in ``runs/``.
 Above 4, each added tree brings little throughput, because group h + 4 shares a
 reorder slot with group h + 1 and waits until the head group h has been sent.
