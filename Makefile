@@ -48,7 +48,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PNR := $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: all ci flow-ci synth floorplan place equivalence early check-floorplan check-floorplan-fails \
-        picture cts clock-report clone-report route final views signoff FORCE
+        picture cts clock-report clone-report route final views signoff own-checks FORCE
 .DELETE_ON_ERROR:
 
 all: flow-ci
@@ -275,7 +275,16 @@ signoff:
 	rm -rf $(BUILD)/checkout
 	git clone --quiet . $(BUILD)/checkout
 	$(MAKE) -C $(BUILD)/checkout final
+	$(MAKE) -C $(BUILD)/checkout own-checks
 	cd $(BUILD)/checkout && signoff run signoff/$(TOP).toml --out $(abspath $(BUILD)/signoff/full) -j $(NUM_CORES)
+
+# the project's own checks of the final layout, which the sign-off command does not make
+own-checks:
+	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(BUILD)/final/$(TOP).v POWER_DEF=$(BUILD)/final/$(TOP).def \
+	  POWER_SPEF=$(BUILD)/final/$(TOP).spef
+	$(MAKE) --no-print-directory slvt-share SLVT_DEF=$(BUILD)/final/$(TOP).def
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/$(TOP).v
+	$(MAKE) --no-print-directory xcheck latency clock-report
 
 # picture of the routed design
 picture: doc/images/layout.png
