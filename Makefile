@@ -401,7 +401,8 @@ endef
 # $(1) work folder of power_activity
 power_report = (LEFS="$(TECH_LEFS)" LIBS="$(TYPICAL_LIBS)" SDC=$(SDC_FUNC) NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
   DEF=$(POWER_DEF) PLATFORM_DIR=$(PLATFORM_DIR) FULL_VCD=$(1)/full.vcd IDLE_VCD=$(1)/idle.vcd \
-  SCOPE=gmp_power_tb/bench/dut LIMIT_PCT=$(IDLE_LIMIT_PCT) $(PNR) scripts/idle_power.tcl > $(1)/power.log 2>&1; \
+  SCOPE=gmp_power_tb/bench/dut LIMIT_PCT=$(IDLE_LIMIT_PCT) INSTANCE_REPORT=$(1)/idle_instances.txt \
+  $(PNR) scripts/idle_power.tcl > $(1)/power.log 2>&1; \
   status=$$?; grep -E '^(full load|idle load|idle power)' $(1)/power.log; exit $$status)
 
 idle-power: $(POWER_NETLIST)
@@ -410,6 +411,8 @@ idle-power: $(POWER_NETLIST)
 	grep -q 'BENCH PASS' $(BUILD)/power/rtl.log
 	$(call power_activity,$(BUILD)/power/netlist,$(BUILD)/power/rtl.log)
 	$(call power_report,$(BUILD)/power/netlist)
+# what the clock gates cut off at idle, as a report beside the figure
+	python3 scripts/idle_split.py $(POWER_NETLIST) $(BUILD)/power/netlist/idle_instances.txt | tee $(BUILD)/power/netlist/split.txt
 
 # the check must fail when its idle window lies inside the full load
 idle-power-fails: $(POWER_NETLIST)

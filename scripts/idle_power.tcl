@@ -37,6 +37,9 @@ set figures {}
 foreach window {full idle} {
   read_vcd -scope $::env(SCOPE) $::env([string toupper $window]_VCD)
   report_power -digits 4
+  if {$window eq "idle" && [info exists ::env(INSTANCE_REPORT)]} {
+    report_power -instances [get_cells *] -digits 6 > $::env(INSTANCE_REPORT)
+  }
   lassign [cell_power] cells memories
   dict set figures $window $cells
   puts [format "%s load: standard cells %.3f mW, memories %.3f mW" $window [expr {$cells * 1e3}] [expr {$memories * 1e3}]]
