@@ -58,7 +58,11 @@ export SKIP_REPORT_METRICS = 1
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/parasitics.tcl
 
 # clock tree
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# The clock gates stand at the root, so at idle only the tree above them and the ungated
+# registers switch. With BUFx12f alone, that tree's 75 buffers took 1.01 mW of the 2.15 mW
+# of idle standard-cell power (r008). With three sizes the tree builder takes the smaller
+# ones where their load allows: 0.90 mW at idle and 0.7 mW less at full load (r012).
+export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_before.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_after.tcl
 export CLONE_TCL = $(PROJECT_DIR)/flow/clone.tcl

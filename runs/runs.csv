@@ -17,3 +17,10 @@ s003,2026-12-23,signoff,37.1,0.0,-26.2,0,0,9018.4,60627,93c210a (uncommitted tre
 r005,2026-12-23,final,37.7,0.0,11.7,0,0,9021.2,60659,93c210a (uncommitted tree)
 s004,2026-12-23,signoff,53.0,0.0,5.2,0,0,9021.2,60659,4b2af34
 s005,2026-12-23,signoff (make signoff from a clean clone),53.0,0.0,5.2,0,0,9021.2,60659,050e377
+p007,2026-12-23,place (G = 3 at the new outline),-5.0,-5.0,-10.0,0,,7376.5,48245,b37ce70
+r006,2026-12-23,final,36.4,0.0,9.0,0,0,8011.8,54439,b37ce70
+s006,2026-12-23,signoff,41.7,0.0,-21.0,0,0,8011.8,54439,b37ce70
+r008,2026-12-23,final,36.5,0.0,10.6,0,0,8047.6,54763,0815227
+r009,2026-12-23,final (memory clock buffers BUFx4f),19.1,0.0,13.2,0,0,,55190,0815227 (uncommitted tree)
+r010,2026-12-23,final (memory clock buffers BUFx6f),29.0,0.0,9.7,0,0,8035.0,54675,0815227 (uncommitted tree)
+r012,2026-12-23,final (tree buffers of three sizes),33.0,0.0,10.0,0,0,7952.3,54161,56f9f8d (uncommitted tree)
