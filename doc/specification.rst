@@ -554,8 +554,14 @@ network dominates, and the clock gates therefore stand near the root of the
      - a read returns from the bank
 
 The loader, the list buffer, the admission and tile-slot state, the register
-port and the reset synchronizers stay clocked. The figure comes from the power
-analysis of the routed design in ``make signoff``.
+port and the reset synchronizers stay clocked: 608 flip-flops, 200 of them in
+the scheduler, 114 in the register file, 78 in the reorder buffer and 111 on
+``cfg_clk``. Below the gates the tree takes a few microwatts at idle, so what
+remains is the tree above them and these registers. That tree is built from
+BUFx4f, BUFx6f and BUFx12f, the tree builder taking the smaller sizes where
+the load allows; with BUFx12f alone it took half of the idle figure. The
+figure comes from the power analysis of the routed design in ``make signoff``,
+and the check prints the split by class beside it.
 
 Vt mix
 ------
