@@ -22,7 +22,10 @@ module gmp_tb;
   localparam real CFG_DRIVE = 0.5;
   localparam int CFG_TIMEOUT = 400;
   localparam int RESET_PHASES = 17;
-  localparam int REPEAT_CYCLES = 32;
+  // A group of the repeated stream reads three distinct points of bank 0 in each of its
+  // eight slices, 24 bank cycles, when every repeat is skipped. One repeat read once more
+  // in every slice makes 32, so the limit leaves one cycle for the bank's other users.
+  localparam int REPEAT_CYCLES = 25;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_LOW = 1;
@@ -862,7 +865,9 @@ module gmp_tb;
   endtask
 
   // every group names two points on bank 0, the second only at positions 1 to 8, so a group
-  // takes 24 reads of bank 0 when repeats are skipped and at least 80 when any are read
+  // takes 24 reads of bank 0 when repeats are skipped and at least 32 when any repeat is
+  // read, whichever position it has (both halves of the scan, 0 to 15 and 16 to 31, hold
+  // repeats of the first point)
   task automatic repeat_stream();
     int unsigned tile;
     group_t group;
