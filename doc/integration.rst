@@ -10,6 +10,39 @@ opposite edge, away from the budgets below. Each instance has its own register
 port, resets and scan chains, and all four share ``core_clk``. Ports, registers
 and their behavior are given in Interface.
 
+The die is 204.336 x 129.600 um. The core sits 2.16 um inside each edge, and
+the pins lie on the die edge.
+
+Pins by edge
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - west
+     - ``feat_*`` in the north half, ``list_*`` in the south half
+     - 132
+     - M4
+   * - east
+     - ``out_*``
+     - 67
+     - M4
+   * - north
+     - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n`` near the
+       middle, ``cfg_*`` in the east half
+     - 79
+     - M5
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 34
+     - M5
+
+The exact pin positions are in the LEF view.
+
 Port timing
 -----------
 
@@ -123,6 +156,21 @@ To change the scales between layers:
 Both write ports keep accepting words during the change, so the MLP engine and
 neighbor search need not wait for it.
 
+Throughput and latency
+----------------------
+
+The block holds three groups in flight (G = 3, read from ``PARAMS``). On a
+stream of groups with 32 distinct neighbors each, with the next tile loading at
+one word per cycle and the output always ready, it sustains one group per 50
+cycles or fewer. The testbench measured 47.65 to 48.59 cycles per group in the
+simulator (three seeds) and 48.01 in the sign-off command's Verilator build.
+Groups with repeated neighbor indices run faster, since a repeated index is
+read once.
+
+Every slice enters the reorder buffer exactly 12 ``core_clk`` cycles after its
+last read is granted, and at most one slice finishes per cycle. The NPU's
+schedule may rely on this value, which ``PARAMS`` also reports.
+
 Scan
 ----
 
@@ -140,65 +188,102 @@ Power
 -----
 
 The supply pins VDD and VSS are the block's M9 straps, whose positions the LEF
-gives. The NPU connects its grid to them on M9. The block uses every layer up
-to M9, so no NPU wiring passes over it.
+gives. The NPU connects its grid to them on M9. The block uses M1 to M8 over its
+whole area, so no NPU wiring below M9 passes over it.
 
-The static drop inside the block is at most 2% of the supply on each rail,
-measured from its M9 pins. The drop in the NPU and chip grids up to those pins
-adds to it and must fit in the rest of the chip's budget. Power and drop
-figures come from ``make signoff``, with the activity of the testbench's
-sustained workload.
+The static drop inside the block, measured from its M9 pins as ideal sources,
+is 11.6 mV on VSS and 11.5 mV on VDD, both worst at the list buffer (run s007).
+The sign-off command's analysis takes a 0.7 V supply and reads this as 1.66%
+and 1.65%, against a limit of 2% per rail. Of the slow corner's 0.63 V it is
+1.84%. The drops of the levels add, so the NPU and chip grids up to the
+block's pins have the rest of the chip's budget. With a 2% chip budget that is
+2.4 mV at 0.7 V, or 1.0 mV at 0.63 V. The figure is an estimate, because the
+memories' power is taken as 3 mW for each feature bank and 2 mW for the list
+buffer.
+
+On the full-load window of the sustained workload at TT the sign-off command's
+power analysis gives 73.0 mW: 17.1 mW in the standard cells and 55.9 mW for
+the memories, which is the 29.9 mW of their typical views plus the assumed
+26 mW. The drop analysis takes the same 73.0 mW, so if the two memory figures
+describe the same power, both the memory share and the drop are
+overestimated; either way they are estimates. The
+standard cells take 11.4% of their full-load power at idle (1.960 of
+17.269 mW, the project's own check on the same layout).
+
+Keep-outs and halo
+------------------
+
+The LEF view blocks M1 to M8 over the whole die, so the NPU may route over the
+block on M9 alone, between the supply straps. The block needs no halo of its
+own, because its cells stay inside the core, 2.16 um from each edge. The MLP
+engine and neighbor search may abut the west edge, and NPU cells may stand
+against any edge. A route to the east pins should leave the edge on M4, the
+pins' layer, and the partners' wires to the write ports should stay short,
+since their budget of 380 ps assumes abutment.
 
 Hand-off views
 --------------
+
+``make views`` writes the views of the routed layout into ``build/flow/views``,
+and ``make views-check`` opens each of them once in the tool that consumes it.
+Both read the layout that ``make final`` built, and neither is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``gmp.gds``
      - layout of the block, with the SRAM macros as cells that have no device
        layout, since the kit provides them as abstracts only
    * - LEF
-     - outline, signal pins, M9 supply pins and obstructions
+     - ``gmp.lef``
+     - outline, signal pins, M9 supply pins, obstructions on M1 to M8
    * - Liberty
-     - timing of every port against its clock pin, and power, at the slow and
-       fast corners
+     - ``gmp_slow.lib``, ``gmp_fast.lib``
+     - timing of every port against ``core_clk`` or ``cfg_clk`` as routed, one
+       corner to a file, with no arc through a memory
    * - netlist
+     - ``gmp.v``
      - final Verilog netlist, with the SRAM macros and clock gates as
        instances
    * - SPEF
+     - ``gmp.spef``
      - parasitics of the routed block
    * - SDC
-     - the block's constraints for functional operation and for scan shift
+     - ``gmp_func.sdc``, ``gmp_shift.sdc``
+     - the block's constraints for functional operation and for scan shift,
+       which source the sign-off command's clock-arrival helper
+   * - timing reports
+     - ``timing/``
+     - setup and hold of each mode at the slow and fast corners
+   * - power report
+     - ``gmp_power.txt``
+     - standard-cell power at full load and at idle, from the workload
    * - clone list
+     - ``gmp_clones.txt``
      - every register duplicated from placed timing, with the worst slack
-       through each clone
+       through each copy
 
-The Makefile builds every view from the routed database, and ``make signoff``
-rebuilds them from a clean checkout with the sign-off run.
+The Liberty arcs include the block's on-chip variation derates of 5%. A top
+that applies its own derates to the block's arcs counts them twice.
 
 Estimates
 ---------
-
-The following figures are estimates. None of the measured figures is quoted
-here, since each comes from ``make signoff`` or from the testbench run
-``+test=workload``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Rests on
-   * - timing at the SRAM pins, and hence the Liberty view and slack of paths
-       through the macros
+   * - timing at the SRAM pins, and the slack of paths through the macros
+       inside the block
      - the SRAM view, which is characterized at one typical corner and is used
-       unchanged at SS and FF
-   * - number of hold buffers, and the channel width sized for them
+       at SS and FF with 10% of derate either way
+   * - number of hold buffers at the SRAM inputs
      - the same view's hold time
-   * - static IR drop
-     - an assumed 3 mW for each feature bank and 2 mW for the list buffer
-   * - cell count, area and core size before RTL freeze
-     - the area sum in Specification, replaced by the trial placement counts
-       in ``runs/`` when G is chosen
+   * - static IR drop, and the memories' share of power
+     - an assumed 3 mW for each feature bank and 2 mW for the list buffer, and
+       the memories' typical power view

@@ -517,7 +517,8 @@ the supply, 12.6 mV at the slow corner's 0.63 V. The analysis takes 3 mW for
 each feature bank and 2 mW for the list buffer, 26 mW or about 41 mA in all,
 with the standard-cell power of the routed design on the workload. Because the
 macro figures are assumptions, the drop is an estimate. ``make signoff``
-measures it.
+measures it, with a 0.7 V supply in the analysis. The routed design drops
+11.6 mV (1.66% of 0.7 V, 1.84% of 0.63 V).
 
 Idle power
 ----------
