@@ -25,3 +25,5 @@ r009,2026-12-23,final (memory clock buffers BUFx4f),19.1,0.0,13.2,0,0,,55190,081
 r010,2026-12-23,final (memory clock buffers BUFx6f),29.0,0.0,9.7,0,0,8035.0,54675,0815227 (uncommitted tree)
 r012,2026-12-23,final (tree buffers of three sizes),33.0,0.0,10.0,0,0,7952.3,54161,56f9f8d (uncommitted tree)
 s007,2026-12-23,signoff (--record),37.3,0.0,10.6,0,0,7952.3,54161,9582a3d
+s008,2026-12-23,signoff (make signoff from a clean clone),37.3,0.0,10.6,0,0,7952.3,54161,f8b81d8
+s009,2026-12-23,signoff (--release),37.3,0.0,10.6,0,0,7952.3,54161,f8b81d8

@@ -6,7 +6,10 @@ v001: hand-off views of the final layout
 each of them once in the tool that will use it. Both ran on the layout of
 commit 9582a3d (run r012: 54,161 cells, flow setup +33.0 ps at SS), which
 ``make final`` had rebuilt with the same figures as r012. The views target
-reads the final files alone and never starts the layout flow.
+reads the final files alone and never starts the layout flow. The same three
+targets then ran in a clean checkout of release 1.0 (f8b81d8), after
+``make final`` there, with the same figures and messages, and its Liberty
+and LEF views were byte for byte those of the first build.
 
 Views
 -----
