@@ -102,7 +102,8 @@ max = 3
 figure = "bench_max_slice_latency"
 max = 13
 
-# outline fixed at RTL freeze, 52% utilization, 1.6:1: no larger than the first freeze's die
+# outline fixed at RTL freeze: die 204.336 x 129.600 um, core 1.6:1 at 52%
 [[goal]]
 figure = "die_area_um2"
-max = 28290.4
+min = 26481.9
+max = 26482.0
