@@ -65,6 +65,7 @@ module gmp
     .cfg_rst_n    (cfg_reset_n),
     .core_clk     (core_clk),
     .core_rst_n   (core_reset_n),
+    .scan_en      (scan_en),
     .cfg_req      (cfg_req),
     .cfg_we       (cfg_we),
     .cfg_addr     (cfg_addr),
@@ -309,6 +310,7 @@ module gmp
   gmp_regs u_regs (
     .clk                 (core_clk),
     .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
     .access_valid        (access_valid),
     .access_we           (access_we),
     .access_addr         (access_addr),

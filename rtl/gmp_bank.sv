@@ -30,13 +30,25 @@ module gmp_bank
   logic [SLOT_W-1:0] tag_slot_q;
   logic              tag_centroid_q;
   logic [63:0]       sram_data;
+  logic              tag_clk;
   logic              write_clk;
   logic              read_clk;
 
   assign load_hit = load_valid && (load_bank == BANK_INDEX);
 
+  // access state
+  // The tag gate also opens when the slot or centroid flag offered with an idle grant
+  // differs from the held one, because the tag register loads them in every cycle.
+  gmp_clock_gate u_tag_gate (
+    .clk        (clk),
+    .enable     (load_hit | load_q | grant_valid | tag_valid_q | read_valid |
+                 (grant_slot != tag_slot_q) | (grant_centroid != tag_centroid_q) | !rst_n),
+    .test_enable(scan_en),
+    .gclk       (tag_clk)
+  );
+
   // load register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag_clk) begin
     if (!rst_n) begin
       load_q <= 1'b0;
     end else begin
@@ -59,16 +71,18 @@ module gmp_bank
   // The grant arrives registered from the scheduler, so the address mux works in the cycle
   // that drives the SRAM pins. The scheduler never grants a bank in its load cycle.
   gmp_sram_bank u_sram (
-    .clk  (clk),
-    .ce   (load_q | grant_valid),
-    .we   (load_q),
-    .addr (load_q ? load_address_q : grant_addr),
-    .wdata(write_data_q),
-    .rdata(sram_data)
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .scan_en(scan_en),
+    .ce     (load_q | grant_valid),
+    .we     (load_q),
+    .addr   (load_q ? load_address_q : grant_addr),
+    .wdata  (write_data_q),
+    .rdata  (sram_data)
   );
 
   // tag beside the access
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag_clk) begin
     if (!rst_n) begin
       tag_valid_q <= 1'b0;
     end else begin
@@ -76,13 +90,13 @@ module gmp_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag_clk) begin
     tag_slot_q <= grant_slot;
     tag_centroid_q <= grant_centroid;
   end
 
   // read register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag_clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
     end else begin

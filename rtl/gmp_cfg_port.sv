@@ -3,6 +3,7 @@ module gmp_cfg_port (
   input  logic        cfg_rst_n,
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        cfg_req,
   input  logic        cfg_we,
   input  logic [7:0]  cfg_addr,
@@ -22,9 +23,19 @@ module gmp_cfg_port (
   logic [31:0] read_data_core_q;
   logic        ack_synced;
   logic        core_running;
+  logic        handshake_clock;
+  logic        access_clock;
+
+  // The cfg_clk registers change only between a request and the fall of its acknowledge.
+  gmp_clock_gate u_handshake_gate (
+    .clk         (cfg_clk),
+    .enable      (cfg_req | request_q | ack_synced | cfg_ack | !cfg_rst_n),
+    .test_enable (scan_en),
+    .gclk        (handshake_clock)
+  );
 
   // request, cfg side
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge handshake_clock) begin
     if (!cfg_rst_n) begin
       request_q <= 1'b0;
     end else begin
@@ -34,7 +45,7 @@ module gmp_cfg_port (
 
   // Direction, address and write data are taken once, on the rising request, and are held
   // for the core side until the next request.
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge handshake_clock) begin
     if (cfg_rst_n && cfg_req && !request_q) begin
       access_we <= cfg_we;
       access_addr <= cfg_addr;
@@ -52,7 +63,14 @@ module gmp_cfg_port (
 
   assign access_valid = core_rst_n && request_synced && !ack_core_q;
 
-  always_ff @(posedge core_clk) begin
+  gmp_clock_gate u_access_gate (
+    .clk         (core_clk),
+    .enable      (request_synced | ack_core_q | !core_rst_n),
+    .test_enable (scan_en),
+    .gclk        (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
     if (!core_rst_n) begin
       ack_core_q <= 1'b0;
     end else if (access_valid) begin
@@ -62,7 +80,7 @@ module gmp_cfg_port (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge access_clock) begin
     if (access_valid) begin
       read_data_core_q <= access_rdata;
     end
@@ -83,7 +101,7 @@ module gmp_cfg_port (
     .q    (core_running)
   );
 
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge handshake_clock) begin
     if (!cfg_rst_n) begin
       cfg_ack <= 1'b0;
     end else begin
@@ -91,7 +109,7 @@ module gmp_cfg_port (
     end
   end
 
-  always_ff @(posedge cfg_clk) begin
+  always_ff @(posedge handshake_clock) begin
     if (cfg_rst_n && ack_synced && core_running && !cfg_ack) begin
       cfg_rdata <= read_data_core_q;
     end

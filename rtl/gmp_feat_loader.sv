@@ -20,12 +20,21 @@ module gmp_feat_loader (
   logic [9:0] word_count;
   logic [1:0] tile;
   logic       accept;
+  logic       control_clock;
   logic       load_clock;
 
   assign feat_ready = rst_n & ((|word_count) | slot_free[tile[0]]);
   assign accept = feat_valid & feat_ready;
 
-  always_ff @(posedge clk) begin
+  // word count and tile events
+  gmp_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (accept | load_valid | tile_begin | tile_done | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       word_count <= '0;
       tile <= '0;

@@ -24,12 +24,13 @@ module gmp_list_buffer (
   logic [6:0]  write_address;
   logic [63:0] write_data;
   logic        group_written;
+  logic        control_clock;
 
   assign full = write_pointer[7:2] == {~free_pointer[5], free_pointer[4:0]};
   assign list_ready = rst_n & ~full;
   assign accept = list_valid & list_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       write_pointer <= '0;
       write_valid <= 1'b0;
@@ -69,6 +70,8 @@ module gmp_list_buffer (
 
   gmp_sram_list u_sram (
     .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .read_addr    ({free_pointer[4:0], read_word}),
     .read_data    (read_data),
@@ -77,7 +80,18 @@ module gmp_list_buffer (
     .write_data   (write_data)
   );
 
-  always_ff @(posedge clk) begin
+  // control registers
+  // The capture word follows the read word in every cycle, so the gate stays open until
+  // the two agree.
+  gmp_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (accept | write_valid | fetch_start | read_active | capture_valid | group_take |
+                  (capture_word != read_word) | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       ready_groups <= '0;
       read_active <= 1'b0;

@@ -3,6 +3,7 @@ module gmp_regs
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            access_valid,
   input  logic            access_we,
   input  logic [7:0]      access_addr,
@@ -45,6 +46,11 @@ module gmp_regs
   logic [7:0]  latency;
   logic [7:0]  latency_min_q;
   logic [7:0]  latency_max_q;
+  logic        control_clock;
+  logic        groups_clock;
+  logic        tiles_clock;
+  logic        conflicts_clock;
+  logic        latency_clock;
 
   // decode
   assign write = access_valid && access_we;
@@ -59,7 +65,14 @@ module gmp_regs
   assign scale_read_channel = access_addr[5:0];
 
   // control
-  always_ff @(posedge clk) begin
+  gmp_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (write | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       enable <= 1'b0;
     end else if (write && (access_addr == CONTROL)) begin
@@ -67,7 +80,7 @@ module gmp_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clock) begin
     if (!rst_n) begin
       refused_q <= 1'b0;
     end else if (clear) begin
@@ -78,7 +91,14 @@ module gmp_regs
   end
 
   // counts, a clear wins over a change in the same cycle
-  always_ff @(posedge clk) begin
+  gmp_clock_gate u_groups_gate (
+    .clk         (clk),
+    .enable      (group_sent | clear | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (groups_clock)
+  );
+
+  always_ff @(posedge groups_clock) begin
     if (!rst_n || clear) begin
       groups_q <= '0;
     end else if (group_sent) begin
@@ -86,7 +106,14 @@ module gmp_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  gmp_clock_gate u_tiles_gate (
+    .clk         (clk),
+    .enable      (tile_done | clear | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (tiles_clock)
+  );
+
+  always_ff @(posedge tiles_clock) begin
     if (!rst_n || clear) begin
       tiles_q <= '0;
     end else if (tile_done) begin
@@ -94,7 +121,14 @@ module gmp_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  gmp_clock_gate u_conflicts_gate (
+    .clk         (clk),
+    .enable      (conflict | clear | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (conflicts_clock)
+  );
+
+  always_ff @(posedge conflicts_clock) begin
     if (!rst_n || clear) begin
       conflicts_q <= '0;
     end else if (conflict) begin
@@ -105,7 +139,14 @@ module gmp_regs
   // slice latency monitors
   assign latency = cycle_stamp - result_stamp;
 
-  always_ff @(posedge clk) begin
+  gmp_clock_gate u_latency_gate (
+    .clk         (clk),
+    .enable      (result_valid | clear | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (latency_clock)
+  );
+
+  always_ff @(posedge latency_clock) begin
     if (!rst_n || clear) begin
       latency_min_q <= 8'hff;
       latency_max_q <= 8'h00;

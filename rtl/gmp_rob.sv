@@ -23,6 +23,7 @@ module gmp_rob
   logic [2:0]                      head_slice;
   logic                            out_held;
   logic                            move;
+  logic                            state_clock;
   logic                            output_clock;
 
   // entries
@@ -50,7 +51,15 @@ module gmp_rob
   // head entry to the output register
   assign move = entry_valid[head_slot][head_slice] & (~out_held | out_ready);
 
-  always_ff @(posedge clk) begin
+  // The held word is also taken by out_ready alone, with no move behind it.
+  gmp_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (result_valid | move | (out_held & out_ready) | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (state_clock)
+  );
+
+  always_ff @(posedge state_clock) begin
     if (!rst_n) begin
       entry_valid <= '0;
       rob_generation <= '0;

@@ -46,6 +46,9 @@ module gmp_scheduler
   endfunction
 
   // group slots
+  logic                         scan_clock;
+  logic                         event_clock;
+  logic                         busy_clock;
   logic [G-1:0]                 slot_clock;
   logic [G-1:0]                 occupied;
   logic [G-1:0][31:0]           pending;
@@ -77,8 +80,17 @@ module gmp_scheduler
 
   // A repeated index needs no second read, since the maximum is the same. The scan takes
   // 16 cycles and the staged group waits for it, because a slot reuses the mask for all
-  // eight slices.
-  always_ff @(posedge clk) begin
+  // eight slices. With no group staged, the gate stays open until the registers are back
+  // at their cleared values.
+  gmp_clock_gate u_scan_gate (
+    .clk         (clk),
+    .enable      (group_take | (group_valid ? !scan_done : (scan_done | (|scan_step) | ~&unique_mask)) |
+                  !rst_n),
+    .test_enable (scan_en),
+    .gclk        (scan_clock)
+  );
+
+  always_ff @(posedge scan_clock) begin
     if (!rst_n || !group_valid || group_take) begin
       scan_step <= '0;
       scan_done <= 1'b0;
@@ -104,7 +116,7 @@ module gmp_scheduler
   assign group_take = enable & group_valid & scan_done & (|free_slots) & tile_ready;
   assign admit = {G{group_take}} & free_first;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clock) begin
     if (!rst_n) begin
       next_rob_slot <= '0;
       next_generation <= '0;
@@ -122,7 +134,7 @@ module gmp_scheduler
   logic [PAIRS-1:0]             admitted_before;
   logic [G-1:0][G-1:0]          older_than;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clock) begin
     for (int older_slot = 0; older_slot < G; older_slot++) begin
       for (int younger_slot = older_slot + 1; younger_slot < G; younger_slot++) begin
         if (admit[younger_slot]) begin
@@ -258,7 +270,7 @@ module gmp_scheduler
   end
 
   // the count is split over two cycles to keep the adder tree short
-  always_ff @(posedge clk) begin
+  always_ff @(posedge busy_clock) begin
     half_count_q <= half_count;
   end
 
@@ -278,7 +290,7 @@ module gmp_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge busy_clock) begin
     for (int g = 0; g < G; g++) begin
       for (int h = 0; h < G; h++) begin
         if (h == g) begin
@@ -323,7 +335,7 @@ module gmp_scheduler
   logic [7:0][4:0]              index_q;
   logic [7:0]                   centroid_address_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge busy_clock) begin
     if (!rst_n) begin
       grant_valid_q <= '0;
       grant_centroid_q <= '0;
@@ -333,7 +345,7 @@ module gmp_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge busy_clock) begin
     owner_q <= owner;
     index_q <= winner_index;
     centroid_address_q <= {finisher_tile, finisher_centroid[6:3], finisher_slice};
@@ -455,7 +467,15 @@ module gmp_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  // admission and tile events
+  gmp_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (group_take | group_sent | final_read | tile_begin | tile_done | (|tile_release) | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
     if (!rst_n) begin
       tile_busy <= '0;
       tile_loaded <= '0;
@@ -502,17 +522,56 @@ module gmp_scheduler
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge busy_clock) begin
     if (!rst_n) begin
       conflict <= 1'b0;
-      cycle_stamp <= '0;
-      in_flight <= '0;
     end else begin
       conflict <= conflict_now;
-      cycle_stamp <= cycle_stamp + 8'd1;
+    end
+  end
+
+  always_ff @(posedge event_clock) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+    end else begin
       in_flight <= in_flight + 4'(group_take) - 4'(group_sent);
     end
   end
+
+  // The stamp is a time base that latency is read against, so it keeps the free clock.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cycle_stamp <= '0;
+    end else begin
+      cycle_stamp <= cycle_stamp + 8'd1;
+    end
+  end
+
+  // busy registers
+  // Bank priority, registered grants and the conflict flag load in every cycle. Once no
+  // slot is held and no read is pending, their inputs stand at fixed values, and the gate
+  // stays open until the registers hold those values too.
+  logic [G-1:0][G-1:0]          beaten_rest;
+  logic                         busy;
+
+  always_comb begin
+    for (int g = 0; g < G; g++) begin
+      for (int h = 0; h < G; h++) begin
+        beaten_rest[g][h] = (h != g) & older_than[g][h];
+      end
+    end
+  end
+
+  assign busy = (|occupied) | (|pending) | (|half_count_q) | (|(beaten_by ^ beaten_rest)) |
+                (|grant_valid_q) | (|grant_centroid_q) | (|owner_q) | (|index_q) |
+                (|centroid_address_q) | conflict;
+
+  gmp_clock_gate u_busy_gate (
+    .clk         (clk),
+    .enable      (busy | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (busy_clock)
+  );
 
   // finish token to cycle 7
   logic                         token_clock;

@@ -1,5 +1,7 @@
 module gmp_sram_list (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [6:0]  read_addr,
   output logic [63:0] read_data,
@@ -8,9 +10,19 @@ module gmp_sram_list (
   input  logic [63:0] write_data
 );
 
+  logic sram_clk;
+
+  // both ports share one clock, which runs only in the cycles of a read or a write
+  gmp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (read_enable | write_enable | !rst_n),
+    .test_enable (scan_en),
+    .gclk        (sram_clk)
+  );
+
   fakeregfile_128x64 u_ram (
-    .rclk     (clk),
-    .wclk     (clk),
+    .rclk     (sram_clk),
+    .wclk     (sram_clk),
     .ren_in   (read_enable),
     .raddr_in (read_addr),
     .rdata_out(read_data),
