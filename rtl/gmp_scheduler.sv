@@ -290,7 +290,10 @@ module gmp_scheduler
     end
   end
 
-  always_ff @(posedge busy_clock) begin
+  // The priority keeps the free clock. Its idle value follows the admission order, which
+  // has no reset, so a gate that waited for it would have an unknown enable until the first
+  // admission.
+  always_ff @(posedge clk) begin
     for (int g = 0; g < G; g++) begin
       for (int h = 0; h < G; h++) begin
         if (h == g) begin
@@ -548,23 +551,13 @@ module gmp_scheduler
   end
 
   // busy registers
-  // Bank priority, registered grants and the conflict flag load in every cycle. Once no
-  // slot is held and no read is pending, their inputs stand at fixed values, and the gate
-  // stays open until the registers hold those values too.
-  logic [G-1:0][G-1:0]          beaten_rest;
+  // Pending counts, registered grants and the conflict flag load in every cycle. Once no
+  // slot is held and no read is pending, their inputs are all zero, and the gate stays
+  // open until the registers are zero too.
   logic                         busy;
 
-  always_comb begin
-    for (int g = 0; g < G; g++) begin
-      for (int h = 0; h < G; h++) begin
-        beaten_rest[g][h] = (h != g) & older_than[g][h];
-      end
-    end
-  end
-
-  assign busy = (|occupied) | (|pending) | (|half_count_q) | (|(beaten_by ^ beaten_rest)) |
-                (|grant_valid_q) | (|grant_centroid_q) | (|owner_q) | (|index_q) |
-                (|centroid_address_q) | conflict;
+  assign busy = (|occupied) | (|pending) | (|half_count_q) | (|grant_valid_q) | (|grant_centroid_q) |
+                (|owner_q) | (|index_q) | (|centroid_address_q) | conflict;
 
   gmp_clock_gate u_busy_gate (
     .clk         (clk),

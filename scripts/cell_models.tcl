@@ -15,10 +15,21 @@ foreach file [lsort [glob -directory $model_dir *.v]] {
   if {[file tail $file] eq "dff.v"} {
     continue
   }
-  lappend model_files [file normalize $file]
   set channel [open $file]
   set text [read $channel]
   close $channel
+
+  # The simulation has no cell delays, so a register clocked through more buffers or a
+  # clock gate would see the data that a register clocked earlier has just launched, and
+  # a clock gate's latch would take an enable of the next cycle. The registers' outputs
+  # therefore get 10 ps, which every clock edge precedes.
+  if {[regsub -all {\mbuf \((QN?), } $text {buf #0.01 (\1, } text]} {
+    set file [file join $output_dir [file tail $file]]
+    set channel [open $file w]
+    puts -nonewline $channel $text
+    close $channel
+  }
+  lappend model_files [file normalize $file]
   foreach unit [split [string map {endmodule \x01} $text] \x01] {
     if {![regexp {\mmodule\s+(\w+_ASAP7_75t_R)\M([^;]*);(.*)} $unit - name - body]} {
       continue
