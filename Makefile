@@ -233,7 +233,8 @@ $(VIEWS)/done: $(FINAL_FILES) scripts/views.tcl scripts/view_timing.tcl $(SDC_FU
 # power at full load and idle, from the project's own check on the final layout
 	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(BUILD)/final/$(TOP).v POWER_DEF=$(BUILD)/final/$(TOP).def \
 	  POWER_SPEF=$(BUILD)/final/$(TOP).spef
-	cp $(BUILD)/power/netlist/power.log $(VIEWS)/$(TOP)_power.txt
+	cp $(BUILD)/power/netlist/power_typical.log $(VIEWS)/$(TOP)_power.txt
+	cp $(BUILD)/power/netlist/power_slow.log $(VIEWS)/$(TOP)_power_slow.txt
 	ls -l $(VIEWS)
 	touch $@
 
@@ -385,7 +386,7 @@ slvt-share-fails:
 POWER_NETLIST ?= $(BUILD)/place/$(TOP).v
 POWER_DEF ?= $(BUILD)/place/$(TOP).def
 POWER_SPEF ?=
-IDLE_LIMIT_PCT := 12
+IDLE_LIMIT_PCT := 8
 
 # $(1) work folder, $(2) log with the FIGURE lines of the windows
 define power_activity
@@ -398,12 +399,13 @@ define power_activity
 	grep -q 'written to' $(1)/idle.log || (tail -20 $(1)/idle.log; false)
 endef
 
-# $(1) work folder of power_activity
-power_report = (LEFS="$(TECH_LEFS)" LIBS="$(TYPICAL_LIBS)" SDC=$(SDC_FUNC) NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
+# $(1) work folder of power_activity, $(2) corner, typical or slow; the limit applies at typical
+power_report = (LEFS="$(TECH_LEFS)" LIBS="$(LIBS_$(or $(2),typical))" SDC=$(SDC_FUNC) NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
   DEF=$(POWER_DEF) PLATFORM_DIR=$(PLATFORM_DIR) FULL_VCD=$(1)/full.vcd IDLE_VCD=$(1)/idle.vcd \
-  SCOPE=gmp_power_tb/bench/dut LIMIT_PCT=$(IDLE_LIMIT_PCT) INSTANCE_REPORT=$(1)/idle_instances.txt \
-  $(PNR) scripts/idle_power.tcl > $(1)/power.log 2>&1; \
-  status=$$?; grep -E '^(full load|idle load|idle power)' $(1)/power.log; exit $$status)
+  SCOPE=gmp_power_tb/bench/dut LIMIT_PCT=$(if $(filter slow,$(2)),none,$(IDLE_LIMIT_PCT)) \
+  INSTANCE_REPORT=$(1)/idle_instances_$(or $(2),typical).txt \
+  $(PNR) scripts/idle_power.tcl > $(1)/power_$(or $(2),typical).log 2>&1; \
+  status=$$?; grep -E '^(full load|idle load|idle power)' $(1)/power_$(or $(2),typical).log | sed 's/^/$(or $(2),typical): /'; exit $$status)
 
 idle-power: $(POWER_NETLIST)
 	mkdir -p $(BUILD)/power
@@ -411,11 +413,13 @@ idle-power: $(POWER_NETLIST)
 	grep -q 'BENCH PASS' $(BUILD)/power/rtl.log
 	$(call power_activity,$(BUILD)/power/netlist,$(BUILD)/power/rtl.log)
 	$(call power_report,$(BUILD)/power/netlist)
+# the same windows at the slow corner, where leakage is several times larger, as a report
+	$(call power_report,$(BUILD)/power/netlist,slow)
 # what the clock gates cut off at idle, as a report beside the figure
-	python3 scripts/idle_split.py $(POWER_NETLIST) $(BUILD)/power/netlist/idle_instances.txt | tee $(BUILD)/power/netlist/split.txt
+	python3 scripts/idle_split.py $(POWER_NETLIST) $(BUILD)/power/netlist/idle_instances_typical.txt | tee $(BUILD)/power/netlist/split.txt
 
 # the check must fail when its idle window lies inside the full load
 idle-power-fails: $(POWER_NETLIST)
 	$(call power_activity,$(BUILD)/power/busy,tests/cases/busy_idle_window.txt)
 	! $(call power_report,$(BUILD)/power/busy)
-	grep -q 'idle power: FAIL' $(BUILD)/power/busy/power.log
+	grep -q 'idle power: FAIL' $(BUILD)/power/busy/power_typical.log

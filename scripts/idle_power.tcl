@@ -1,5 +1,5 @@
 # usage: LEFS=".." LIBS=".." SDC=.. NETLIST=.. (SPEF=.. | DEF=.. PLATFORM_DIR=..)
-#        FULL_VCD=.. IDLE_VCD=.. SCOPE=.. LIMIT_PCT=12 openroad -exit -no_init scripts/idle_power.tcl
+#        FULL_VCD=.. IDLE_VCD=.. SCOPE=.. LIMIT_PCT=8 openroad -exit -no_init scripts/idle_power.tcl
 # Without SPEF the parasitics are estimated from the placement in DEF.
 
 foreach lef $::env(LEFS) {
@@ -46,10 +46,14 @@ foreach window {full idle} {
 }
 
 set ratio [expr {100.0 * [dict get $figures idle] / [dict get $figures full]}]
-puts [format "idle power: %.3f mW of %.3f mW at full load, %.1f%% (limit %s%%), parasitics %s" \
-  [expr {[dict get $figures idle] * 1e3}] [expr {[dict get $figures full] * 1e3}] $ratio $::env(LIMIT_PCT) $parasitics]
-if {$ratio > $::env(LIMIT_PCT)} {
+set limit [expr {$::env(LIMIT_PCT) eq "none" ? "no limit" : "limit $::env(LIMIT_PCT)%"}]
+puts [format "idle power: %.3f mW of %.3f mW at full load, %.1f%% (%s), parasitics %s" \
+  [expr {[dict get $figures idle] * 1e3}] [expr {[dict get $figures full] * 1e3}] $ratio $limit $parasitics]
+if {$::env(LIMIT_PCT) eq "none"} {
+  puts "idle power: no limit at this corner"
+} elseif {$ratio > $::env(LIMIT_PCT)} {
   puts "idle power: FAIL"
   exit 1
+} else {
+  puts "idle power: pass"
 }
-puts "idle power: pass"
