@@ -43,10 +43,10 @@ global_connect
 detailed_placement
 puts "clock tree: $number ports buffered"
 
-# memory clock pins off the clock nets
-# The tree builder would give the memories a macro tree of their own, clocked well ahead
-# of the registers that feed them, and their inputs would then need long hold chains.
-# They are taken off here and hung on the register tree once it is built.
+# memory clocks
+# Each memory is clocked by the gate in its wrapper, which the tree builder balances with
+# the other gates. A memory clock pin on a root net would get a macro tree of its own,
+# clocked well ahead of the registers that feed it.
 set roots {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -54,15 +54,11 @@ foreach clock [all_clocks] {
     if {$bterm ne "NULL"} { lappend roots [$bterm getNet] }
   }
 }
-set ::memory_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && $net in $roots} {
-      lappend ::memory_clock_pins [list $iterm $net]
-      $iterm disconnect
+    if {[$iterm getNet] ne "NULL" && [$iterm getNet] in $roots} {
+      error "clock tree: [$inst getName]/[[$iterm getMTerm] getName] is on a root clock net"
     }
   }
 }
-puts "clock tree: [llength $::memory_clock_pins] memory clock pins taken off the tree"
