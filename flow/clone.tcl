@@ -84,6 +84,10 @@ proc centre_of {loads} {
 set chosen {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+
+  # The cfg_clk registers start the register port's crossings, which the crossing check
+  # follows register by register, so only core_clk registers are copied.
+  if {[get_full_name [get_property [get_pins [$inst getName]/CLK] clocks]] ne "core_clk"} continue
   set net [[$inst findITerm QN] getNet]
   if {$net eq "NULL"} continue
   lassign [loads_behind $net] loads buffers
