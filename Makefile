@@ -306,7 +306,7 @@ MEMORY_MODELS := models/fakeram_256x64.sv models/fakeregfile_128x64.sv
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: ci-signoff ci-flow equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails slvt-share slvt-share-fails \
-        idle-power idle-power-fails latency latency-fails
+        idle-power idle-power-fails idle-power-gate-open latency latency-fails
 
 # scan shift through every chain of a netlist and the chain report of its stitch
 SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
@@ -417,6 +417,16 @@ idle-power: $(POWER_NETLIST)
 	$(call power_report,$(BUILD)/power/netlist,slow)
 # what the clock gates cut off at idle, as a report beside the figure
 	python3 scripts/idle_split.py $(POWER_NETLIST) $(BUILD)/power/netlist/idle_instances_typical.txt | tee $(BUILD)/power/netlist/split.txt
+
+# The drawn mutant that holds the tag gate of bank 1 open changes no port, so its only
+# trace is in the idle figure, which this run measures on the final netlist with that
+# gate's enable tied high.
+GATE_OPEN := bank[1].u_bank.u_tag_gate.u_icg
+idle-power-gate-open: $(BUILD)/final/$(TOP).v
+	mkdir -p $(BUILD)/gate_open
+	tclsh scripts/tie_enable.tcl $(BUILD)/final/$(TOP).v '$(GATE_OPEN)' $(BUILD)/gate_open/$(TOP).v
+	$(MAKE) --no-print-directory idle-power BUILD=$(BUILD)/gate_open POWER_NETLIST=$(BUILD)/gate_open/$(TOP).v \
+	  POWER_DEF=$(BUILD)/final/$(TOP).def POWER_SPEF=$(BUILD)/final/$(TOP).spef
 
 # the check must fail when its idle window lies inside the full load
 idle-power-fails: $(POWER_NETLIST)
