@@ -91,6 +91,8 @@ module gmp_regs
   end
 
   // counts, a clear wins over a change in the same cycle
+  // Each count's gate opens only for its event, a clear or reset, so an open gate with
+  // neither a clear nor reset means the event.
   gmp_clock_gate u_groups_gate (
     .clk         (clk),
     .enable      (group_sent | clear | !rst_n),
@@ -101,7 +103,7 @@ module gmp_regs
   always_ff @(posedge groups_clock) begin
     if (!rst_n || clear) begin
       groups_q <= '0;
-    end else if (group_sent) begin
+    end else begin
       groups_q <= groups_q + 32'd1;
     end
   end
@@ -116,7 +118,7 @@ module gmp_regs
   always_ff @(posedge tiles_clock) begin
     if (!rst_n || clear) begin
       tiles_q <= '0;
-    end else if (tile_done) begin
+    end else begin
       tiles_q <= tiles_q + 32'd1;
     end
   end
@@ -131,7 +133,7 @@ module gmp_regs
   always_ff @(posedge conflicts_clock) begin
     if (!rst_n || clear) begin
       conflicts_q <= '0;
-    end else if (conflict) begin
+    end else begin
       conflicts_q <= conflicts_q + 32'd1;
     end
   end
@@ -150,7 +152,7 @@ module gmp_regs
     if (!rst_n || clear) begin
       latency_min_q <= 8'hff;
       latency_max_q <= 8'h00;
-    end else if (result_valid) begin
+    end else begin
       if (latency < latency_min_q) begin
         latency_min_q <= latency;
       end

@@ -80,8 +80,8 @@ module gmp_scheduler
 
   // A repeated index needs no second read, since the maximum is the same. The scan takes
   // 16 cycles and the staged group waits for it, because a slot reuses the mask for all
-  // eight slices. With no group staged, the gate stays open until the registers are back
-  // at their cleared values.
+  // eight slices. With a group staged the gate is open only while the scan runs, and with
+  // none it stays open until the registers are back at their cleared values.
   gmp_clock_gate u_scan_gate (
     .clk         (clk),
     .enable      (group_take | (group_valid ? !scan_done : (scan_done | (|scan_step) | ~&unique_mask)) |
@@ -95,7 +95,7 @@ module gmp_scheduler
       scan_step <= '0;
       scan_done <= 1'b0;
       unique_mask <= '1;
-    end else if (!scan_done) begin
+    end else begin
       scan_step <= scan_step + 4'd1;
       scan_done <= scan_step == 4'd15;
       unique_mask <= unique_mask & ~repeated;
