@@ -4,9 +4,10 @@ Design review
 The architecture was reviewed against the requirements before design work by
 working concrete cases through it (DR rows), and read a second time after those
 fixes (R2 rows). Architecture changes made later are reviewed the same way (R3
-rows). Each row gives a fault that was shown with a failing case, the
-fix now in the specification, and the testbench runs (by their plusargs) or
-flow runs that cover it.
+rows). The clock gating of release 1.1 was reviewed as a plan (P rows) and
+again as RTL before it was laid out (Q rows). Each row gives a fault that was
+shown with a failing case, the fix now in the specification, and the testbench
+runs (by their plusargs) or flow runs that cover it.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +169,84 @@ flow runs that cover it.
      - M7 straps at a 10.8 um pitch join M6 to M8. A first pitch of 21.6 um
        left 3.12% of static drop under the list buffer (run s001).
      - the sign-off grid and drop checks of ``make signoff`` (runs s001, r003)
+   * - P-1
+     - serious
+     - The scheduler's ungated registers are not only admission and tile-slot
+       state. The repeat scan, bank priority, registered grants and cycle
+       stamp load in every cycle. Gated by tile events alone, the scan never
+       finishes after reset and the workload hangs, a held grant reads its
+       bank again, the stamp stops so that LATENCY reads below 12, and a
+       slot's group count misses the decrement of its final read.
+     - Each register's enable comes from its own load conditions. The scan
+       has a gate of its own, the pending counts, grants and conflict flag a
+       busy gate, and admission, tile slots and the in-flight count a gate
+       that opens on every event that loads them, the final read and a group
+       sent included. The cycle stamp and the bank priority keep the free
+       clock (Q-1, Q-3).
+     - the equivalence check against release 1.0 (run e001); ``+test=workload``,
+       ``+test=slot_release``, ``+test=registers``, ``+test=tiles``
+   * - P-2
+     - serious
+     - Most of the register file's ungated flip-flops are the GROUPS, TILES
+       and CONFLICTS counts and the LATENCY minimum and maximum. Gated by
+       register writes, LATENCY reads 0xFF and 0x00 after a clear and GROUPS
+       reads 0.
+     - Each count has a gate of its own, open on its event or a clear.
+     - run e001; ``+test=registers``
+   * - P-3
+     - serious
+     - The reorder buffer's held output word is also taken by ``out_ready``
+       with no move. Gated by write and send events, the word is accepted at
+       an edge with neither, the held flag stays set and the word is sent
+       again until the next write.
+     - The reorder state's enable is a slice result, a move or a held word
+       taken by ``out_ready``.
+     - run e001; ``+test=backpressure``, ``+test=reorder``
+   * - P-4
+     - minor
+     - With the memory clocks gated, the memories' timing views charge
+       nothing at idle, since they carry clock-pin energy only and no standby
+       figure, so a target on idle power with the memories could not fail.
+     - The memories' power is reported before and after as an estimate,
+       with no target. The standard-cell target stays.
+     - the idle power check on the release layout (run s010)
+   * - Q-1
+     - minor
+     - In a four-state simulation the admission order register, which has no
+       reset, is unknown until every pair of slots has been admitted. The
+       busy gate compared the bank priority with its idle value, which
+       follows that register, so its enable was unknown after reset and a
+       netlist run lost its grants.
+     - The bank priority keeps the free clock and the busy enable no longer
+       depends on it.
+     - ``make idle-power`` and ``make views-check`` on the final netlist
+       (run r014)
+   * - Q-2
+     - minor
+     - The clock tree hook still took memory clock pins off the root nets,
+       but with the gates in the wrappers no memory pin is on a root net, so
+       the step did nothing and nothing noticed.
+     - The step is removed, and the hook stops if a memory clock pin is ever
+       on a root net.
+     - run r015
+   * - Q-3
+     - minor
+     - The plan named the cycle stamp among the registers gated by a busy
+       term. The stamp advances in every cycle, so any gate changes its
+       value. Gated by the busy term, LATENCY read a minimum of 2 against 12,
+       because a slot is freed about two cycles after its final grant while
+       the slice still needs about ten cycles to reach the reorder buffer.
+     - The stamp keeps the free clock. The specification states why, with
+       the set of registers that stay ungated.
+     - ``+test=registers``, ``make latency``
+   * - Q-4
+     - minor
+     - A gated clock at a memory's clock pin cannot be compared with release
+       1.0's free clock as an enable, because the memory is a box to the
+       equivalence check, so the memory gates could not be proved by
+       comparing the designs directly.
+     - Each memory type is proved once against its own model, with a gated
+       clock equal to a free clock and a chip enable combined with the
+       gate's enable, and the design is compared with that form in place.
+     - run e001
+

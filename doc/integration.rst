@@ -192,23 +192,55 @@ gives. The NPU connects its grid to them on M9. The block uses M1 to M8 over its
 whole area, so no NPU wiring below M9 passes over it.
 
 The static drop inside the block, measured from its M9 pins as ideal sources,
-is 11.6 mV on VSS and 11.5 mV on VDD, both worst at the list buffer (run s007).
-The sign-off command's analysis takes a 0.7 V supply and reads this as 1.66%
-and 1.65%, against a limit of 2% per rail. Of the slow corner's 0.63 V it is
-1.84%. The drops of the levels add, so the NPU and chip grids up to the
-block's pins have the rest of the chip's budget. With a 2% chip budget that is
-2.4 mV at 0.7 V, or 1.0 mV at 0.63 V. The figure is an estimate, because the
-memories' power is taken as 3 mW for each feature bank and 2 mW for the list
-buffer.
+is 7.37 mV on VDD and 6.97 mV on VSS (run s011). The sign-off command's
+analysis takes a 0.7 V supply and reads this as 1.05% and 1.00%, against a
+limit of 2% per rail. Of the slow corner's 0.63 V it is 1.17%. The drops of
+the levels add, so the NPU and chip grids up to the block's pins have the rest
+of the chip's budget. With a 2% chip budget that is 6.6 mV at 0.7 V, or 5.2 mV
+at 0.63 V. The figure is an estimate, because the memories' power is taken as
+3 mW for each feature bank and 2 mW for the list buffer.
 
-On the full-load window of the sustained workload at TT the sign-off command's
-power analysis gives 73.0 mW: 17.1 mW in the standard cells and 55.9 mW for
-the memories, which is the 29.9 mW of their typical views plus the assumed
-26 mW. The drop analysis takes the same 73.0 mW, so if the two memory figures
-describe the same power, both the memory share and the drop are
-overestimated; either way they are estimates. The
-standard cells take 11.4% of their full-load power at idle (1.960 of
-17.269 mW, the project's own check on the same layout).
+The power figures below come from the project's idle-power check on the
+routed design (run r017), with the sustained workload's activity in its
+full-load window and in its idle window, where no group is pending. Every
+register and memory clock is gated, so at idle the block takes mostly its
+clock tree above the gates and its leakage. The memory figures are estimates,
+because the memories' views charge their clock pin only and give no standby
+power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW)
+     - One instance
+     - The NPU's four
+   * - standard cells, full load, TT
+     - 16.888
+     - 67.55
+   * - standard cells, idle, TT
+     - 0.944
+     - 3.78
+   * - standard cells, full load, SS, 100 C
+     - 13.660
+     - 54.64
+   * - standard cells, idle, SS, 100 C
+     - 1.052
+     - 4.21
+   * - memories, full load (estimate)
+     - 19.319
+     - 77.28
+   * - memories, idle (estimate)
+     - 1.160
+     - 4.64
+
+On the full-load window at TT the sign-off command's power analysis gives
+62.4 mW: 16.8 mW in the standard cells and 45.7 mW for the memories, which is
+the 19.7 mW of their typical views plus the assumed 26 mW. The drop analysis
+takes the same 62.4 mW, so if the two memory figures describe the same power,
+both the memory share and the drop are overestimated; either way they are
+estimates. Release 1.0 took 1.960 mW at idle in its standard cells and
+29.7 mW in the memory views, because the memories and 608 registers were
+clocked in every cycle.
 
 Keep-outs and halo
 ------------------

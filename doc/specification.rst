@@ -345,9 +345,10 @@ Clocks
 
 ``core_clk`` is the NPU clock that the MLP engine also uses. Timing is signed
 off at SS, 0.63 V and 100 C with 5% on-chip variation, and hold also at FF. The
-clock gates are ``gmp_clock_gate`` instances placed near the root of the
-``core_clk`` tree (see Idle power). Every gate's enable includes the
-synchronized reset of its domain, so that a reset reaches gated state.
+clock gates are ``gmp_clock_gate`` instances, and every register but the
+synchronizers, the cycle stamp and the bank priority is behind one (see Idle
+power). Every gate's enable includes the synchronized reset of its domain, so
+that a reset reaches gated state.
 
 Resets
 ------
@@ -419,7 +420,9 @@ The core was planned at 205 x 128 um, a 1.6 to 1 rectangle with its long edges
 north and south, at 52% utilization (see Area). The RTL was first frozen at
 commit f1d49a7 with G = 4, on a die of 211.248 x 133.920 um (28,290.4 um2).
 The throughput measured on groups of distinct neighbors then moved G to 3 (see
-Groups in flight), and the RTL was frozen again at commit c2c5bfb.
+Groups in flight), and the RTL was frozen again at commit c2c5bfb. Release 1.1
+reopened the freeze for its clock gating alone and declared it again at commit
+81f6fe6, on the same outline.
 
 The outline is derived from the synthesized netlist of c2c5bfb. Its standard
 cells, with every flip-flop counted as its scan version, and the nine macros
@@ -517,17 +520,20 @@ the supply, 12.6 mV at the slow corner's 0.63 V. The analysis takes 3 mW for
 each feature bank and 2 mW for the list buffer, 26 mW or about 41 mA in all,
 with the standard-cell power of the routed design on the workload. Because the
 macro figures are assumptions, the drop is an estimate. ``make signoff``
-measures it, with a 0.7 V supply in the analysis. The routed design drops
-11.6 mV (1.66% of 0.7 V, 1.84% of 0.63 V).
+measures it, with a 0.7 V supply in the analysis. The routed design of release
+1.1 drops 7.37 mV (1.05% of 0.7 V, 1.17% of 0.63 V), against 11.6 mV in
+release 1.0, whose memory views were charged in every cycle.
 
 Idle power
 ----------
 
 With no groups pending, the standard-cell power must be at most 12% of its
 value at full load, both taken with the activity of ``+test=workload`` in the
-windows that the run marks. Leakage at 100 C is included. At idle the clock
-network dominates, and the clock gates therefore stand near the root of the
-``core_clk`` tree, where they switch off whole subtrees.
+windows that the run marks. Leakage at 100 C is included. Release 1.1 holds
+the block to 8%, measured at TT, and reports the same windows at SS beside it.
+At idle the clock network dominates, so every register is behind a clock gate
+that opens only for that register's own load conditions, and each memory's
+clock runs only for an access.
 
 .. list-table::
    :header-rows: 1
@@ -540,29 +546,130 @@ network dominates, and the clock gates therefore stand near the root of the
      - a read of its group is in the tree pipeline
    * - each scheduler group slot
      - 3
-     - the slot holds a group
-   * - each reorder slot
-     - 3
-     - one of its entries is written or sent
+     - the slot holds a group or is admitted
+   * - scheduler repeat scan
+     - 1
+     - a staged group is scanned or taken, or the scan registers are not at
+       their cleared values
+   * - scheduler admission and tile slots
+     - 1
+     - a group is taken or sent, a final read is granted, a tile begins,
+       completes loading or is released
+   * - scheduler pending counts, registered grants and conflict flag
+     - 1
+     - a slot is held, a read is pending, or one of these registers is not
+       zero
+   * - scheduler finish tokens
+     - 1
+     - a finish is granted or a token is in flight
+   * - each bank's access registers (load, tag and read valid)
+     - 8
+     - a load or grant is offered or held, or the offered tag differs from
+       the held one
+   * - each bank's write register
+     - 8
+     - a load is offered to the bank
+   * - each bank read register
+     - 8
+     - a read returns from the bank
+   * - each bank memory
+     - 8
+     - the memory's chip enable is high
+   * - loader word count and tile events
+     - 1
+     - a word is accepted or a load or tile event is held
+   * - loader input register
+     - 1
+     - ``feat_valid`` is high
+   * - list buffer control
+     - 1
+     - a word is accepted or written, a fetch runs or is taken, or the
+       capture word differs from the read word
+   * - list buffer input register
+     - 1
+     - ``list_valid`` is high
+   * - list buffer staging register
+     - 1
+     - a word of the memory is captured
+   * - list buffer memory
+     - 1
+     - the memory is read or written
    * - each eight channels of the scale table
      - 8
      - one of those channels is written
    * - requantizer pipeline
      - 1
      - a slice is in cycles 7 to 12
-   * - each bank read register
-     - 8
-     - a read returns from the bank
+   * - each reorder slot
+     - 3
+     - one of its entries is written
+   * - reorder state (entry valid bits, generations, head, held word)
+     - 1
+     - a slice result, a move, or a held word taken by ``out_ready``
+   * - reorder output register
+     - 1
+     - a move
+   * - register file control and refusal flag
+     - 1
+     - a register write
+   * - each register-file count (GROUPS, TILES, CONFLICTS, LATENCY)
+     - 4
+     - the count's own event, or a clear
+   * - register port, ``core_clk`` side
+     - 1
+     - the synchronized request or the acknowledge is high
+   * - register port, ``cfg_clk`` side
+     - 1
+     - ``cfg_req``, the registered request, the synchronized acknowledge or
+       ``cfg_ack`` is high
 
-The loader, the list buffer, the admission and tile-slot state, the register
-port and the reset synchronizers stay clocked: 608 flip-flops, 200 of them in
-the scheduler, 114 in the register file, 78 in the reorder buffer and 111 on
-``cfg_clk``. Below the gates the tree takes a few microwatts at idle, so what
-remains is the tree above them and these registers. That tree is built from
-BUFx4f, BUFx6f and BUFx12f, the tree builder taking the smaller sizes where
-the load allows; with BUFx12f alone it took half of the idle figure. The
-figure comes from the power analysis of the routed design in ``make signoff``,
-and the check prints the split by class beside it.
+Every enable also includes the synchronized reset of its domain, and the test
+enable ``scan_en`` forces it on. Where a register loads in every cycle of
+release 1.0's design, its enable includes a comparison with the register's
+idle value, so that with the enable low the register's next value equals its
+present one in every state, reachable or not. This lets the equivalence check
+compare the design with release 1.0 from any common state.
+
+Twenty-seven flip-flops stay on the free clocks: the two-flop synchronizers
+and the reset synchronizers (ten), the scheduler's cycle stamp (eight) and its
+bank priority (nine). The stamp is the time base that slice latency is read
+against, and it advances in every cycle, so no gate can leave its value
+unchanged. The priority's value at idle follows the admission order, which has
+no reset, so a gate waiting for it would have an unknown enable until the
+first admission.
+
+The memories' timing views charge only their clock pin, so their power is an
+estimate and has no target. Release 1.0 clocked them in every cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power (mW)
+     - Release 1.0 (f8b81d8)
+     - Release 1.1
+   * - standard cells, full load, TT
+     - 17.275
+     - 16.888
+   * - standard cells, idle, TT
+     - 1.960 (11.3%)
+     - 0.944 (5.6%)
+   * - standard cells, full load, SS
+     - 13.928
+     - 13.660
+   * - standard cells, idle, SS
+     - 1.833 (13.2%)
+     - 1.052 (7.7%)
+   * - memories, full load (estimate)
+     - 29.924
+     - 19.319
+   * - memories, idle (estimate)
+     - 29.686
+     - 1.160
+
+Both columns come from the project's check on each release's routed design,
+with the same netlist models. The check prints the idle figure split by class
+beside them. Release 1.0's records give 17.269 mW at full load, from netlist
+models without clock-to-output delay.
 
 Vt mix
 ------
@@ -633,6 +740,11 @@ enable), and the list buffer 80 that are not tied (7 and 7 address, two
 enables, 64 data). The macros may thus need 8 x 74 x 5 + 80 x 5 = 3,360 hold
 buffers. Scan shift adds about one for every four chain links, about 2,400.
 The total of about 6,000 is an estimate.
+
+Since release 1.1 each memory's clock passes the gate in its wrapper. The tree
+builder balances those gates with the others, so the gate's delay is taken up
+above it: at SS the memory clock pins stand 10.0 ps before to 12.5 ps after
+the mean of the registers (run r017), within the 30 ps allowed above.
 
 Halos
 ~~~~~

@@ -7,59 +7,54 @@ over more than 40 um, or 24 or more loads anywhere, and splits its loads by
 location. The list below is generated: ``make final`` writes it to
 ``build/flow/final/clones_final.txt`` (``flow/final_report.tcl``) with the
 worst slow-corner slack through each copy in the routed design. This copy is
-from the layout of commit 9582a3d (run r012, G = 3). There are 47 copies, and
-the worst slack through a copy is +81.6 ps.
+from the layout of commit 81f6fe6 (run r017, release 1.1). There are 42 copies,
+and the worst slack through a copy is +81.4 ps.
 
 .. code-block:: text
 
    register copy loads slack_slow_ps
-   u_requant.difference_q[26]$_DFF_P_ u_requant.difference_q[26]$_DFF_P__copy1 5 215.4
-   u_requant.difference_q[28]$_DFF_P_ u_requant.difference_q[28]$_DFF_P__copy1 7 107.8
-   u_requant.difference_q[35]$_DFF_P_ u_requant.difference_q[35]$_DFF_P__copy1 4 325.7
-   u_requant.difference_q[44]$_DFF_P_ u_requant.difference_q[44]$_DFF_P__copy1 5 171.0
-   u_requant.difference_q[53]$_DFF_P_ u_requant.difference_q[53]$_DFF_P__copy1 5 299.0
-   u_requant.difference_q[57]$_DFF_P_ u_requant.difference_q[57]$_DFF_P__copy1 5 88.3
-   u_requant.difference_q[62]$_DFF_P_ u_requant.difference_q[62]$_DFF_P__copy1 5 299.5
-   u_requant.difference_q[71]$_DFF_P_ u_requant.difference_q[71]$_DFF_P__copy1 4 297.3
-   u_requant.difference_q[8]$_DFF_P_ u_requant.difference_q[8]$_DFF_P__copy1 4 280.1
-   u_requant.g_lane[0].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[0].u_lane.shift_9_q[3]$_DFF_P__copy1 20 130.6
-   u_requant.g_lane[2].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[2].u_lane.shift_9_q[2]$_DFF_P__copy1 23 253.2
-   u_requant.g_lane[2].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[2].u_lane.shift_9_q[4]$_DFF_P__copy1 18 147.7
-   u_requant.g_lane[3].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[3].u_lane.shift_9_q[4]$_DFF_P__copy1 15 99.0
-   u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P__copy1 20 150.3
-   u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P__copy1 22 104.7
-   u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P__copy1 12 228.7
-   u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P__copy2 12 220.3
-   u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P__copy3 12 352.9
-   u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P__copy1 12 161.5
-   u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P__copy2 12 215.1
-   u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P__copy3 13 214.7
-   u_requant.g_lane[5].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[4]$_DFF_P__copy1 16 148.5
-   u_requant.g_lane[6].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[6].u_lane.shift_9_q[1]$_DFF_P__copy1 12 320.6
-   u_requant.g_lane[6].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[6].u_lane.shift_9_q[1]$_DFF_P__copy2 12 380.8
-   u_requant.g_lane[6].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[6].u_lane.shift_9_q[1]$_DFF_P__copy3 12 304.0
-   u_requant.g_lane[6].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[6].u_lane.shift_9_q[4]$_DFF_P__copy1 18 122.6
-   u_requant.g_lane[7].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[7].u_lane.shift_9_q[3]$_DFF_P__copy1 22 217.4
-   u_requant.g_lane[7].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[7].u_lane.shift_9_q[4]$_DFF_P__copy1 16 106.8
-   u_requant.m_q[121]$_DFF_P_ u_requant.m_q[121]$_DFF_P__copy1 7 88.4
-   u_requant.m_q[29]$_DFF_P_ u_requant.m_q[29]$_DFF_P__copy1 5 240.6
-   u_requant.m_q[33]$_DFF_P_ u_requant.m_q[33]$_DFF_P__copy1 7 100.2
-   u_requant.m_q[36]$_DFF_P_ u_requant.m_q[36]$_DFF_P__copy1 6 178.3
-   u_requant.m_q[37]$_DFF_P_ u_requant.m_q[37]$_DFF_P__copy1 5 150.1
-   u_requant.m_q[38]$_DFF_P_ u_requant.m_q[38]$_DFF_P__copy1 6 81.6
-   u_requant.m_q[42]$_DFF_P_ u_requant.m_q[42]$_DFF_P__copy1 6 169.6
-   u_requant.m_q[44]$_DFF_P_ u_requant.m_q[44]$_DFF_P__copy1 6 98.9
-   u_requant.m_q[4]$_DFF_P_ u_requant.m_q[4]$_DFF_P__copy1 6 162.5
-   u_requant.m_q[58]$_DFF_P_ u_requant.m_q[58]$_DFF_P__copy1 6 144.3
-   u_requant.m_q[5]$_DFF_P_ u_requant.m_q[5]$_DFF_P__copy1 6 174.1
-   u_requant.m_q[99]$_DFF_P_ u_requant.m_q[99]$_DFF_P__copy1 6 148.6
-   u_scheduler.slot[0].slice[1]$_DFFE_PP_ u_scheduler.slot[0].slice[1]$_DFFE_PP__copy1 12 251.0
-   u_scheduler.slot[1].rows[10]$_DFFE_PP_ u_scheduler.slot[1].rows[10]$_DFFE_PP__copy1 7 128.6
-   u_scheduler.slot[1].rows[54]$_DFFE_PP_ u_scheduler.slot[1].rows[54]$_DFFE_PP__copy1 7 126.4
-   u_scheduler.slot[2].rows[12]$_DFFE_PP_ u_scheduler.slot[2].rows[12]$_DFFE_PP__copy1 7 170.0
-   u_scheduler.slot[2].rows[34]$_DFFE_PP_ u_scheduler.slot[2].rows[34]$_DFFE_PP__copy1 9 277.0
-   u_scheduler.slot[2].rows[34]$_DFFE_PP_ u_scheduler.slot[2].rows[34]$_DFFE_PP__copy2 4 320.6
-   u_scheduler.slot[2].rows[8]$_DFFE_PP_ u_scheduler.slot[2].rows[8]$_DFFE_PP__copy1 8 165.9
+   u_feat_loader.load_bank[0]$_DFF_P_ u_feat_loader.load_bank[0]$_DFF_P__copy1 5 204.2
+   u_requant.difference_q[17]$_DFF_P_ u_requant.difference_q[17]$_DFF_P__copy1 6 139.3
+   u_requant.difference_q[44]$_DFF_P_ u_requant.difference_q[44]$_DFF_P__copy1 5 144.2
+   u_requant.difference_q[71]$_DFF_P_ u_requant.difference_q[71]$_DFF_P__copy1 5 254.9
+   u_requant.g_lane[0].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[0].u_lane.shift_9_q[3]$_DFF_P__copy1 22 182.7
+   u_requant.g_lane[0].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[0].u_lane.shift_9_q[4]$_DFF_P__copy1 14 153.5
+   u_requant.g_lane[1].u_lane.shift_9_q[0]$_DFF_P_ u_requant.g_lane[1].u_lane.shift_9_q[0]$_DFF_P__copy1 12 392.3
+   u_requant.g_lane[1].u_lane.shift_9_q[0]$_DFF_P_ u_requant.g_lane[1].u_lane.shift_9_q[0]$_DFF_P__copy2 12 309.7
+   u_requant.g_lane[1].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[1].u_lane.shift_9_q[1]$_DFF_P__copy1 22 210.4
+   u_requant.g_lane[1].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[1].u_lane.shift_9_q[4]$_DFF_P__copy1 14 159.5
+   u_requant.g_lane[2].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[2].u_lane.shift_9_q[3]$_DFF_P__copy1 19 213.9
+   u_requant.g_lane[2].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[2].u_lane.shift_9_q[4]$_DFF_P__copy1 13 140.6
+   u_requant.g_lane[3].u_lane.shift_9_q[0]$_DFF_P_ u_requant.g_lane[3].u_lane.shift_9_q[0]$_DFF_P__copy1 14 133.4
+   u_requant.g_lane[3].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[3].u_lane.shift_9_q[1]$_DFF_P__copy1 15 187.4
+   u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P__copy1 21 133.4
+   u_requant.g_lane[4].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[4]$_DFF_P__copy1 13 126.5
+   u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P__copy1 23 129.0
+   u_requant.g_lane[5].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[4]$_DFF_P__copy1 14 129.8
+   u_requant.g_lane[6].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[6].u_lane.shift_9_q[2]$_DFF_P__copy1 12 210.8
+   u_requant.g_lane[6].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[6].u_lane.shift_9_q[2]$_DFF_P__copy2 12 283.7
+   u_requant.g_lane[6].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[6].u_lane.shift_9_q[2]$_DFF_P__copy3 12 196.2
+   u_requant.g_lane[6].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[6].u_lane.shift_9_q[3]$_DFF_P__copy1 22 125.3
+   u_requant.g_lane[6].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[6].u_lane.shift_9_q[4]$_DFF_P__copy1 15 151.0
+   u_requant.m_q[13]$_DFF_P_ u_requant.m_q[13]$_DFF_P__copy1 4 271.8
+   u_requant.m_q[52]$_DFF_P_ u_requant.m_q[52]$_DFF_P__copy1 5 137.5
+   u_requant.m_q[55]$_DFF_P_ u_requant.m_q[55]$_DFF_P__copy1 5 116.5
+   u_requant.m_q[59]$_DFF_P_ u_requant.m_q[59]$_DFF_P__copy1 4 186.4
+   u_requant.m_q[60]$_DFF_P_ u_requant.m_q[60]$_DFF_P__copy1 4 81.4
+   u_requant.m_q[63]$_DFF_P_ u_requant.m_q[63]$_DFF_P__copy1 5 227.8
+   u_rob.head_slice[2]$_DFFE_PP_ u_rob.head_slice[2]$_DFFE_PP__copy1 6 137.2
+   u_rob.head_slice[2]$_DFFE_PP_ u_rob.head_slice[2]$_DFFE_PP__copy2 12 147.7
+   u_scheduler.index_q[0]$_DFF_P_ u_scheduler.index_q[0]$_DFF_P__copy1 6 152.0
+   u_scheduler.index_q[10]$_DFF_P_ u_scheduler.index_q[10]$_DFF_P__copy1 5 104.1
+   u_scheduler.index_q[15]$_DFF_P_ u_scheduler.index_q[15]$_DFF_P__copy1 5 108.6
+   u_scheduler.index_q[18]$_DFF_P_ u_scheduler.index_q[18]$_DFF_P__copy1 5 158.0
+   u_scheduler.index_q[20]$_DFF_P_ u_scheduler.index_q[20]$_DFF_P__copy1 6 145.2
+   u_scheduler.index_q[25]$_DFF_P_ u_scheduler.index_q[25]$_DFF_P__copy1 6 131.7
+   u_scheduler.index_q[30]$_DFF_P_ u_scheduler.index_q[30]$_DFF_P__copy1 6 99.6
+   u_scheduler.index_q[35]$_DFF_P_ u_scheduler.index_q[35]$_DFF_P__copy1 6 144.8
+   u_scheduler.index_q[5]$_DFF_P_ u_scheduler.index_q[5]$_DFF_P__copy1 4 137.8
+   u_scheduler.owner_q[16]$_DFF_P_ u_scheduler.owner_q[16]$_DFF_P__copy1 5 207.7
+   u_scheduler.owner_q[22]$_DFF_P_ u_scheduler.owner_q[22]$_DFF_P__copy1 6 458.1
 
 The requirements name three groups of high-fanout registers: the broadcast
 bank data, the group tags and valids that go with it, and the scale-table
@@ -72,18 +67,21 @@ token of the scheduler.
 .. code-block:: text
 
    group                  registers  copies    worst_ps most_loads most_span_um
-   broadcast data               512       0       131.5        13        101.5
-   group tags and valids         40       0       113.7         7         48.2
-   scale-table outputs          244      12        43.9        26         74.0
-   finish token                 119       0       105.0        67         71.6
+   broadcast data               512       0       249.7        11         65.5
+   group tags and valids         40       0       120.0         7         34.5
+   scale-table outputs          238       6        49.5        24         71.2
+   finish token                 119       0       110.7        67         27.4
 
-Of the three groups, only the scale-table outputs were copied: twelve of the
-232 registers that hold the slice's m, s and z for the lanes (``u_requant.m_q``,
-``s_q``, ``z_q``), which reach up to 26 loads. The other copies are of the
-requantizer's difference and shift registers and of the scheduler's slot
-rows and slice. A register that was not copied failed at least one condition of
-the rule at the cloning stage, and in the routed design the uncopied groups
-keep a wide margin: the broadcast data +131.5 ps at up to 13 loads over 101.5
-um, the tags and valids +113.7 ps at up to 7 loads over 48.2 um, and the
-finish token +105.0 ps at up to 67 loads over 71.6 um. Copying them would add
-load on the bank channels and the scheduler's outputs where timing does not call for it.
+Of the three groups, only the scale-table outputs were copied: six of the
+238 registers that hold the slice's m, s and z for the lanes (``u_requant.m_q``),
+which reach up to 24 loads. The other copies are of the requantizer's
+difference and shift registers, the scheduler's registered grant (owner and
+neighbor index), the reorder buffer's head slice and the loader's bank select.
+A register that was not copied failed at least one condition of the rule at
+the cloning stage, and in the routed design the uncopied groups keep a wide
+margin: the broadcast data +249.7 ps at up to 11 loads over 65.5 um, the tags
+and valids +120.0 ps at up to 7 loads over 34.5 um, and the finish token
++110.7 ps at up to 67 loads over 27.4 um. Copying them would add load on the
+bank channels and the scheduler's outputs where timing does not call for it.
+Only ``core_clk`` registers are copied, since the register port's ``cfg_clk``
+registers start crossings that are checked register by register.

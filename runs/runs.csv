@@ -27,3 +27,9 @@ r012,2026-12-23,final (tree buffers of three sizes),33.0,0.0,10.0,0,0,7952.3,541
 s007,2026-12-23,signoff (--record),37.3,0.0,10.6,0,0,7952.3,54161,9582a3d
 s008,2026-12-23,signoff (make signoff from a clean clone),37.3,0.0,10.6,0,0,7952.3,54161,f8b81d8
 s009,2026-12-23,signoff (--release),37.3,0.0,10.6,0,0,7952.3,54161,f8b81d8
+r013,2026-12-23,final (registers and memories behind clock gates),22.8,0.0,10.4,0,0,7880.0,53387,cc36ed8
+r014,2026-12-23,final (bank priority on the free clock),25.3,0.0,10.2,0,0,7925.2,53938,14074ac
+r015,2026-12-23,final (memory clock step removed from the tree hook),25.3,0.0,10.2,0,0,7925.2,53938,105799e
+s010,2026-12-23,signoff (--record; crossings failed),35.3,0.0,10.7,0,0,7925.2,53938,105799e
+r016,2026-12-23,final (core_clk registers alone cloned),17.5,0.0,10.5,0,0,7936.7,54068,412e8dc
+r017,2026-12-23,final (inner load conditions of gated counts dropped),29.8,0.0,11.6,0,0,7877.5,52879,81f6fe6

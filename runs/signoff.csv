@@ -7,16 +7,16 @@ gmp,bench_idle_end_ns,12882.8
 gmp,bench_idle_start_ns,10682.8
 gmp,bench_max_slice_latency,12
 gmp,bench_repeat_cycles_per_group,44.8
-gmp,cell_area_um2,7952.27
+gmp,cell_area_um2,7877.5
 gmp,core_area_um2,25058
 gmp,die_area_um2,26481.9
-gmp,excepted_endpoints,29708
+gmp,excepted_endpoints,29806
 gmp,exceptions,12
-gmp,hold_slack_ns,0.010608
+gmp,hold_slack_ns,0.011159
 gmp,max_delays_ns,0.943
 gmp,period_ns,0.943
-gmp,power_mw,73.0078
-gmp,setup_slack_ns,0.037261
-gmp,synth_cells,44942
-gmp,timed_endpoints,52461
-gmp,wire_length_um,355326
+gmp,power_mw,62.4449
+gmp,setup_slack_ns,0.03783
+gmp,synth_cells,44832
+gmp,timed_endpoints,52513
+gmp,wire_length_um,347706
