@@ -300,6 +300,68 @@ equivalence-fails: $(BUILD)/equivalence/done
 	tclsh scripts/change_gate.tcl $(BUILD)/place/$(TOP)_no_scan.v $(BUILD)/equivalence/changed.v feat_ready
 	$(call run_equivalence_fails,$(BUILD)/equivalence,$(BUILD)/equivalence/changed.v)
 
+# equivalence of release 1.1 with release 1.0
+# Each proof builds its own netlist of a copy of the RTL. The reads past the third slot of
+# the reorder buffer are unknown in the RTL, and the equivalence check finds no relation
+# between the registers while they are, so both releases read 0 there in their copies. No
+# state of either release reaches that slot.
+RELEASE := f8b81d8
+RELEASE_RTL = $(shell git show $(RELEASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+PROOF := $(BUILD)/proof
+LIST_BUFFER_RTL := rtl/gmp_clock_gate.sv rtl/gmp_sram_list.sv rtl/gmp_list_buffer.sv
+
+.PHONY: release-proof release-proof-fails survivor-proof
+
+$(PROOF)/release_1.0/done: tests/cases/rob_reads_in_range.patch
+	rm -rf $(@D) && mkdir -p $(@D)/rtl
+	for file in $(RELEASE_RTL); do git show $(RELEASE):$$file > $(@D)/$$file || exit 1; done
+	patch -s -d $(@D) -p1 --no-backup-if-mismatch < $<
+	touch $@
+
+# a netlist of a copy of the RTL, and the same netlist with the memories on the free clock
+# $(1) folder, $(2) further patches
+define proof_netlist
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl $(1)/
+	$(foreach patch,tests/cases/rob_reads_in_range.patch $(2),patch -s -d $(1) -p1 --no-backup-if-mismatch < $(patch) &&) true
+	$(call run_synthesis,$(1)/synth,$(addprefix $(1)/,$(RTL)))
+	tclsh scripts/remove_port.tcl $(1)/synth/$(TOP).v $(1)/synth_no_scan.v scan_out
+	tclsh scripts/memory_enables.tcl $(1)/synth_no_scan.v $(1)/memory_enables.v > $(1)/memory_enables.log
+	tail -1 $(1)/memory_enables.log
+endef
+
+# memory gates, then the netlist against the RTL of release 1.1 and that of release 1.0
+release-proof: $(PROOF)/release_1.0/done
+	$(call equivalence_memory,$(PROOF)/memory/fakeram_256x64,enabled_fakeram_256x64,\
+	  tests/cases/enabled_fakeram_256x64.sv models/fakeram_256x64.sv,gated_fakeram_256x64,\
+	  rtl/gmp_clock_gate.sv tests/cases/gated_fakeram_256x64.sv models/fakeram_256x64.sv)
+	$(call equivalence_memory,$(PROOF)/memory/fakeregfile_128x64,enabled_fakeregfile_128x64,\
+	  tests/cases/enabled_fakeregfile_128x64.sv models/fakeregfile_128x64.sv,gated_fakeregfile_128x64,\
+	  rtl/gmp_clock_gate.sv tests/cases/gated_fakeregfile_128x64.sv models/fakeregfile_128x64.sv)
+	$(call proof_netlist,$(PROOF)/release_1.1)
+	$(call equivalence_strict,$(PROOF)/jobs/release_1.1,$(RTL),$(PROOF)/release_1.1/synth_no_scan.v,$(PROOF)/release_1.1/synth/stages)
+	$(call equivalence_strict,$(PROOF)/jobs/release_1.0,$(addprefix $(PROOF)/release_1.0/,$(RELEASE_RTL)),\
+	  $(PROOF)/release_1.1/memory_enables.v,$(PROOF)/release_1.1/synth/stages)
+
+# the last job must fail on a copy whose register port gate lost the request
+release-proof-fails: $(PROOF)/release_1.0/done
+	$(call proof_netlist,$(PROOF)/fails,tests/cases/handshake_gate_no_request.patch)
+	$(call equivalence_strict,$(PROOF)/jobs/fails,$(addprefix $(PROOF)/release_1.0/,$(RELEASE_RTL)),\
+	  $(PROOF)/fails/memory_enables.v,$(PROOF)/fails/synth/stages,cfg_ack)
+
+# the surviving list buffer mutant, bit 25 of the word 2 field inverted, and the same bit of
+# word 3
+# Both differ at the ports of the list buffer. Word 2 differs only while group_valid is low,
+# when the scheduler does not read the list.
+survivor-proof:
+	$(foreach word,2 3,rm -rf $(PROOF)/survivor/mutant_word$(word) && mkdir -p $(PROOF)/survivor/mutant_word$(word) && \
+	  cp -r rtl $(PROOF)/survivor/mutant_word$(word)/ && \
+	  patch -s -d $(PROOF)/survivor/mutant_word$(word) -p1 < tests/cases/list_buffer_word$(word)_bit25.patch &&) true
+	$(call equivalence_block,$(PROOF)/survivor/word2,gmp_list_buffer,$(LIST_BUFFER_RTL),\
+	  $(addprefix $(PROOF)/survivor/mutant_word2/,$(LIST_BUFFER_RTL)),group_neighbors[137])
+	$(call equivalence_block,$(PROOF)/survivor/word3,gmp_list_buffer,$(LIST_BUFFER_RTL),\
+	  $(addprefix $(PROOF)/survivor/mutant_word3/,$(LIST_BUFFER_RTL)),group_neighbors[193])
+
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 MEMORY_MODELS := models/fakeram_256x64.sv models/fakeregfile_128x64.sv

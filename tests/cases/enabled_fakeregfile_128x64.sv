@@ -1,0 +1,26 @@
+module enabled_fakeregfile_128x64 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        test_enable,
+  input  logic        read_enable,
+  input  logic [6:0]  read_addr,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_addr,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  fakeregfile_128x64 u_ram (
+    .rclk     (clk),
+    .ren_in   (read_enable & (enable | test_enable)),
+    .raddr_in (read_addr),
+    .rdata_out(read_data),
+    .wclk     (clk),
+    .wen_in   (write_enable & (enable | test_enable)),
+    .waddr_in (write_addr),
+    .wdata_in (write_data),
+    .wmask_in (write_mask)
+  );
+
+endmodule
