@@ -5,7 +5,8 @@ The architecture was reviewed against the requirements before design work by
 working concrete cases through it (DR rows), and read a second time after those
 fixes (R2 rows). Architecture changes made later are reviewed the same way (R3
 rows). The clock gating of release 1.1 was reviewed as a plan (P rows) and
-again as RTL before it was laid out (Q rows). Each row gives a fault that was
+again as RTL before it was laid out (Q rows). M-1 is the mutant that
+survives the testbench. Each row gives a fault that was
 shown with a failing case, the fix now in the specification, and the testbench
 runs (by their plusargs) or flow runs that cover it.
 
@@ -249,4 +250,16 @@ runs (by their plusargs) or flow runs that cover it.
        clock equal to a free clock and a chip enable combined with the
        gate's enable, and the design is compared with that form in place.
      - run e001
+   * - M-1
+     - minor
+     - The drawn mutant that inverts bit 25 of the list buffer's word 2 field
+       (``rtl/gmp_list_buffer.sv:140``) passes every testbench run. The
+       staging register then holds the wrong bit in the cycles after a fetch
+       captures word 0 or word 2, while ``group_valid`` is low, and the fourth
+       capture edge restores it before the group is offered.
+     - None. The equivalence check shows the list buffer's outputs differ
+       only while ``group_valid`` is low; it found no proof that the block's
+       ports are unchanged, and no port can show the mutant to a test.
+     - ``make survivor-proof`` (run e001); the mutant check of runs s011 to
+       s013
 

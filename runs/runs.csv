@@ -33,3 +33,6 @@ r015,2026-12-23,final (memory clock step removed from the tree hook),25.3,0.0,10
 s010,2026-12-23,signoff (--record; crossings failed),35.3,0.0,10.7,0,0,7925.2,53938,105799e
 r016,2026-12-23,final (core_clk registers alone cloned),17.5,0.0,10.5,0,0,7936.7,54068,412e8dc
 r017,2026-12-23,final (inner load conditions of gated counts dropped),29.8,0.0,11.6,0,0,7877.5,52879,81f6fe6
+s011,2026-12-23,signoff (--record),37.8,0.0,11.2,0,0,7877.5,52879,81f6fe6
+s012,2026-12-23,signoff (make signoff from a clean clone),37.8,0.0,11.2,0,0,7877.5,52879,6292d14
+s013,2026-12-23,signoff (--release),37.8,0.0,11.2,0,0,7877.5,52879,6292d14
