@@ -41,7 +41,9 @@ RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
-ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's steps are phony goals that must run in the order given, so its make runs
+# one job at a time whatever -j the caller gives; the tools' own threads come from NUM_CORES.
+ORFS := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
         DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
         OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
         SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(TOP).v)
