@@ -144,17 +144,26 @@ Register port. Reads are allowed at any time. A scale-table write is carried
 out only while ``enable`` is 0 and ``idle`` is 1, and is otherwise dropped and
 recorded in ``refused``.
 
-To change the scales between layers:
+To change layers:
 
 1. Write ``CONTROL`` with ``enable`` = 0. Admitted groups finish and are sent,
    and the groups of the next layer wait in the list buffer.
 2. Read ``STATUS`` until ``idle`` is 1.
-3. Write the 64 ``SCALE`` entries of the next layer.
+3. Write the 64 ``SCALE`` entries of the next layer, and from release 1.2 its
+   ``ACTIVATION``.
 4. Read ``STATUS`` and check that ``refused`` is 0.
 5. Write ``CONTROL`` with ``enable`` = 1.
 
 Both write ports keep accepting words during the change, so the MLP engine and
 neighbor search need not wait for it.
+
+Release 1.2 adds ``ACTIVATION`` at address 0x48. Its bit 0, ``relu``, applies a
+ReLU to every result of the block (see Interface, section Result words), so the
+next layer's buffer no longer needs to apply it. Writes to it are taken or
+refused under the rule of the scale table, so step 4 above checks them as well.
+A core reset returns ``relu`` to 0. At start-up, and after a core reset alone,
+a layer with ReLU therefore needs ``ACTIVATION`` written before ``enable`` is
+set. Software that never writes 0x48 sees the block exactly as release 1.1.
 
 Throughput and latency
 ----------------------
@@ -301,6 +310,11 @@ Both read the layout that ``make final`` built, and neither is committed.
 
 The Liberty arcs include the block's on-chip variation derates of 5%. A top
 that applies its own derates to the block's arcs counts them twice.
+
+For release 1.2 every view is written again from the ECO layout, which is the
+routed layout of release 1.1 with the cells of the activation added. The
+outline, ports, pins and supply pins are those of release 1.1. The figures in
+this chapter were measured on release 1.1.
 
 Estimates
 ---------

@@ -232,6 +232,10 @@ slice ``k`` is the result for channel ``c = 8k + i``:
 ``m`` is unsigned 16 bits, ``s`` is 5 bits and ``z`` is signed 8 bits, taken from
 the scale table entry of channel ``c``.
 
+From release 1.2, while ``relu`` in ``ACTIVATION`` is 1, the byte is
+max(y, z[c]) instead of y. Because z[c] lies in the range of y, this is z[c]
+whenever q is negative and y otherwise. While ``relu`` is 0 the byte is y.
+
 Flow control
 ------------
 
@@ -333,6 +337,11 @@ writes. Addresses not listed read 0 and ignore writes.
      - RO
      - fixed
      - groups in flight G in 3:0 (3), slice latency in 11:8 (12)
+   * - 0x48
+     - ``ACTIVATION``
+     - RW
+     - 0
+     - bit 0 ``relu`` (from release 1.2, see Result words)
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -348,7 +357,8 @@ writes. Addresses not listed read 0 and ignore writes.
    * - 1
      - ``refused``
      - 0
-     - a scale-table write was refused since the last clear (sticky)
+     - a write to ``SCALE`` or ``ACTIVATION`` was refused since the last
+       clear (sticky)
    * - 2
      - ``loaded0``
      - 0
@@ -381,9 +391,20 @@ and then sets ``enable``.
 
 A write to ``SCALE`` takes effect only while ``enable`` is 0 and ``idle`` is 1.
 Any other write to ``SCALE`` is dropped and sets ``refused``. Every slice of a
-group is therefore requantized with one set of scales. To change the scales
-between layers, software clears ``enable``, waits for ``idle``, writes the table
-and sets ``enable`` again. Reads of ``SCALE`` are allowed at any time.
+group is therefore requantized with one set of scales. Reads of ``SCALE`` are
+allowed at any time.
+
+``ACTIVATION`` follows the same rule. A write takes effect only while
+``enable`` is 0 and ``idle`` is 1, and any other write is dropped, leaves
+``relu`` unchanged and sets ``refused``.
+
+To change layers, software carries out these steps:
+
+1. Write ``CONTROL`` with ``enable`` = 0.
+2. Read ``STATUS`` until ``idle`` is 1.
+3. Write the ``SCALE`` entries of the next layer, and from release 1.2 its
+   ``ACTIVATION``.
+4. Write ``CONTROL`` with ``enable`` = 1.
 
 A conflict cycle is a cycle in which two or more of the following want the same
 bank: the feature load, a centroid read, and each group slot that has a pending
@@ -410,6 +431,28 @@ Requests that meet
        is written
    * - scale-table write while slices are requantized
      - the write is dropped and ``refused`` is set, since ``idle`` is 0
+   * - ``ACTIVATION`` write while ``enable`` is 1 or ``idle`` is 0, including
+       ``enable`` = 1 with ``idle`` = 1 (between frames)
+     - the write is dropped, ``relu`` is unchanged and ``refused`` is set
+   * - ``SCALE`` or ``ACTIVATION`` write in the cycle in which the last group in
+       flight is sent
+     - the write is dropped and ``refused`` is set, because ``idle`` becomes 1
+       in the next cycle
+   * - ``ACTIVATION`` write and a ``CONTROL`` write (``enable`` or ``clear``)
+     - never in one access, because an access carries one address. Accesses are
+       carried out one at a time in handshake order, and each ``ACTIVATION``
+       write is judged on ``enable`` and ``idle`` as they stand when it is
+       carried out. A refusal is thus cleared only by a later ``clear``.
+   * - ``ACTIVATION`` read at any time
+     - allowed. The read returns ``relu`` in bit 0 and 0 in the other bits,
+       and changes no state.
+   * - core reset with ``relu`` = 1
+     - ``relu`` returns to 0, so a layer with ReLU needs ``ACTIVATION`` written
+       again before ``enable`` is set. ``cfg_rst_n`` alone leaves ``relu``
+       unchanged.
+   * - ``ACTIVATION`` write under way when a core reset takes effect
+     - carried out again after the reset if ``cfg_req`` is still high, and then
+       taken, because ``enable`` is 0 and ``idle`` is 1
    * - a count read in the cycle in which it changes
      - the read returns the value before that cycle's change
    * - ``clear`` in the cycle in which a count changes
@@ -451,7 +494,7 @@ clears after a register port reset.
    * - tile slots and tile numbering
      - both slots free, both ports count tiles from 0
      - unaffected
-   * - ``CONTROL``, counts, ``STATUS``
+   * - ``CONTROL``, ``ACTIVATION``, counts, ``STATUS``
      - reset values
      - unaffected
    * - ``SCALE``

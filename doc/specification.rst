@@ -50,7 +50,7 @@ the order in which their lists arrived.
    * - Requantizer
      - ``gmp_requant``, ``gmp_requant_lane`` (8)
      - subtraction, multiplication, shift and rounding, offset and
-       saturation
+       saturation, activation select
    * - Scale table
      - ``gmp_scale_table``
      - m, s and z of 64 channels in flip-flops
@@ -59,8 +59,8 @@ the order in which their lists arrived.
      - three group slots of eight slices, group output port
    * - Register port
      - ``gmp_cfg_port``, ``gmp_regs``
-     - handshake on ``cfg_clk``, crossing to ``core_clk``, control, status
-       and counts
+     - handshake on ``cfg_clk``, crossing to ``core_clk``, control,
+       activation, status and counts
    * - Wrappers
      - ``gmp_clock_gate``, ``gmp_sync``, ``gmp_reset_sync``
      - integrated clock gate, two-flop synchronizer, reset synchronizer
@@ -263,7 +263,7 @@ the cycle in which the slice is written into the reorder buffer. It is fixed at
    * - 10
      - arithmetic shift by s, rounding half to even
    * - 11
-     - addition of z, saturation to INT8
+     - addition of z, saturation to INT8, activation select
    * - 12
      - reorder buffer write
 
@@ -272,6 +272,19 @@ first data of a slice, because that data reaches cycle 6 in the same cycle in
 which cycle 7 reads the finished slice. The requantizer computes
 p = d x m (signed, 25 bits), q = p >> s rounded half to even with no rounding
 when s = 0, and saturates q + z to the range -128 to 127.
+
+From release 1.2 the requantizer can apply a ReLU, which ``relu`` in the
+``ACTIVATION`` register turns on for every channel. With ``relu`` = 1 the
+result is max(sat(q + z), z), where sat() is the saturation above. Because z
+lies in the range of sat(), this equals z when q is negative and sat(q + z)
+otherwise. Each lane therefore selects in cycle 11 between z and the saturated
+sum, controlled by ``relu`` and the sign bit of its cycle 10 register. That
+register holds q clamped to -256 .. 256, which keeps the sign of q, so the
+clamp cannot change the choice. No stage is added, and the slice latency stays
+12. The lanes take ``relu`` directly from the register file, not with the
+slice. This is safe because a write to ``ACTIVATION`` takes effect only while
+no group is in flight (see Interface, section Registers). With ``relu`` = 0,
+its value after a core reset, every result is that of release 1.1.
 
 The finish token (group slot, slice, reorder slot and the grant's cycle stamp)
 travels through the scheduler in step with the data and selects the finishing
@@ -422,7 +435,9 @@ commit f1d49a7 with G = 4, on a die of 211.248 x 133.920 um (28,290.4 um2).
 The throughput measured on groups of distinct neighbors then moved G to 3 (see
 Groups in flight), and the RTL was frozen again at commit c2c5bfb. Release 1.1
 reopened the freeze for its clock gating alone and declared it again at commit
-81f6fe6, on the same outline.
+81f6fe6, on the same outline. Release 1.2 adds the activation to the routed
+layout of release 1.1 as a functional ECO. It keeps the outline, pins,
+placement, clock tree and grid of that layout and places only its new cells.
 
 The outline is derived from the synthesized netlist of c2c5bfb. Its standard
 cells, with every flip-flop counted as its scan version, and the nine macros
@@ -609,7 +624,7 @@ clock runs only for an access.
    * - reorder output register
      - 1
      - a move
-   * - register file control and refusal flag
+   * - register file control, ``relu`` and refusal flag
      - 1
      - a register write
    * - each register-file count (GROUPS, TILES, CONFLICTS, LATENCY)
