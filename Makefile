@@ -8,6 +8,7 @@ comma := ,
 space := $(subst ,, )
 
 include tools/tools.mk
+include tools/eco.mk
 
 # sources
 RTL := rtl/gmp_pkg.sv $(filter-out rtl/gmp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -364,8 +365,10 @@ survivor-proof:
 	$(call equivalence_block,$(PROOF)/survivor/word3,gmp_list_buffer,$(LIST_BUFFER_RTL),\
 	  $(addprefix $(PROOF)/survivor/mutant_word3/,$(LIST_BUFFER_RTL)),group_neighbors[193])
 
-DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# The own checks of the ECO read the design description of its patched copy.
+DESIGN_JSON ?= design.json
+DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 MEMORY_MODELS := models/fakeram_256x64.sv models/fakeregfile_128x64.sv
 CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
 
@@ -394,7 +397,7 @@ scan-sim-broken: $(BUILD)/place/$(TOP).def
 # The sign-off bench sees the ports alone, so the grant and reorder-buffer write that
 # bound a slice's latency are watched by this probe in a run of its own.
 LATENCY_PROBE := tb/gmp_latency_probe.sv
-BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))')
 
 latency:
 	rm -rf $(BUILD)/latency && mkdir -p $(BUILD)/latency
@@ -528,7 +531,7 @@ eco-synth: $(ECO)/synth/$(TOP).v
 # registers whose next-state logic differs, proved by copying their cones into the
 # release's netlist until it equals the new one
 $(ECO)/stamps/cones: $(ECO)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v FORCE
-	@scripts/stamp.sh $@ $(BUILD)/synth/$(TOP).v $(ECO)/synth/$(TOP).v scripts/eco_cones.py tools/eco_points.py $(EQUIV_TOOL_FILES)
+	@scripts/stamp.sh $@ $(BUILD)/synth/$(TOP).v $(ECO)/synth/$(TOP).v scripts/eco_cones.py tools/eco_points.py tools/eco.mk $(EQUIV_TOOL_FILES)
 $(ECO)/cones/done: $(ECO)/stamps/cones
 	$(call eco_register_search,$(ECO)/cones,$(BUILD)/synth/$(TOP).v,$(ECO)/synth/$(TOP).v)
 	touch $@
@@ -632,3 +635,81 @@ eco-frozen-list: $(ECO)/final/$(TOP).gds
 	python3 scripts/eco_frozen.py signoff/gmp_eco.toml $(ECO)/final/removed.txt $(ECO)/cones/added.txt
 eco-frozen-check: $(ECO)/final/$(TOP).gds
 	python3 scripts/eco_frozen.py signoff/gmp_eco.toml $(ECO)/final/removed.txt $(ECO)/cones/added.txt --check
+
+# the project's own checks on the ECO layout: idle power, SLVT share, scan shift through
+# every chain with the new flip-flop, the four-state reset run, slice latency and the clock
+# report
+ECO_OWN := $(ECO)/own
+ECO_CHAIN := $(shell awk '$$3 ~ /relu/ { print $$1 }' $(ECO)/final/scan_chains.txt 2>/dev/null)
+.PHONY: eco-own-checks eco-scan-sim eco-scan-sim-broken eco-clock-report
+
+eco-own-checks: $(ECO)/final/$(TOP).gds $(ECO)/design.json
+	$(MAKE) --no-print-directory idle-power BUILD=$(ECO_OWN) DESIGN_JSON=$(ECO)/design.json \
+	  POWER_NETLIST=$(ECO)/final/$(TOP).v POWER_DEF=$(ECO)/final/$(TOP).def POWER_SPEF=$(ECO)/final/$(TOP).spef
+	$(MAKE) --no-print-directory slvt-share SLVT_DEF=$(ECO)/final/$(TOP).def
+	$(MAKE) --no-print-directory eco-scan-sim eco-scan-sim-broken eco-clock-report
+	$(MAKE) --no-print-directory xcheck latency BUILD=$(ECO_OWN) DESIGN_JSON=$(ECO)/design.json
+
+eco-scan-sim: $(ECO)/final/$(TOP).gds
+	rm -rf $(ECO_OWN)/scan/pass
+	grep -q 'relu' $(ECO)/final/scan_chains.txt
+	tclsh scripts/scan_bench.tcl $(ECO)/final/scan_chains.txt $(ECO)/final/$(TOP).v $(CELL_MODELS) $(ECO_OWN)/scan/pass
+	$(call run_scan_sim,$(ECO_OWN)/scan/pass,$(MEMORY_MODELS) tb/gmp_scan_tb.sv) || (tail -20 $(ECO_OWN)/scan/pass/sim.log; false)
+	grep -q 'scan shift passed' $(ECO_OWN)/scan/pass/sim.log
+	grep -c '^chain' $(ECO_OWN)/scan/pass/sim.log
+
+# the same bench must fail with a flip-flop of the chain that holds the new one cut
+eco-scan-sim-broken: $(ECO)/final/$(TOP).gds
+	rm -rf $(ECO_OWN)/scan/broken
+	tclsh scripts/scan_break.tcl $(ECO)/final/scan_chains.txt $(ECO)/final/$(TOP).v $(ECO_OWN)/scan/broken/$(TOP).v $(ECO_CHAIN)
+	tclsh scripts/scan_bench.tcl $(ECO)/final/scan_chains.txt $(ECO_OWN)/scan/broken/$(TOP).v $(CELL_MODELS) $(ECO_OWN)/scan/broken
+	! $(call run_scan_sim,$(ECO_OWN)/scan/broken,$(MEMORY_MODELS) tb/gmp_scan_tb.sv)
+	grep 'scan shift failed' $(ECO_OWN)/scan/broken/sim.log
+
+eco-clock-report: $(ECO)/final/$(TOP).gds
+	mkdir -p $(ECO_OWN)/clock
+	$(foreach corner,slow typical fast,\
+	  DATABASE=$(ECO_RESULTS)/6_final.odb SDC=$(abspath $(SDC_FUNC)) CORNER=$(corner) \
+	    LIBS="$(LIBS_$(corner))" \
+	    PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) BOUNDED_PORTS="$(BOUNDED_PORTS)" \
+	    OUTPUT=$(abspath $(ECO_OWN)/clock/clock_$(corner).txt) \
+	    $(PNR) scripts/clock_report.tcl > $(ECO_OWN)/clock/clock_$(corner).log &&) true
+	cat $(ECO_OWN)/clock/clock_slow.txt $(ECO_OWN)/clock/clock_typical.txt $(ECO_OWN)/clock/clock_fast.txt
+
+# the activation testbench on the patched copy, and its mutants of the changed lines,
+# each of which some run of that testbench must catch
+ECO_RELU_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(run.replace(" ", ",") for bench in tomllib.load(open("signoff/gmp_eco.toml", "rb"))["extra_bench"] for run in bench["plusargs"]))')
+ECO_MUTANTS := $(sort $(wildcard tests/cases/eco_mutants/*.patch))
+.PHONY: eco-relu-bench eco-mutants
+
+eco-relu-bench: $(ECO)/src/done
+	rm -rf $(ECO)/relu && mkdir -p $(ECO)/relu
+	@failed=0; \
+	for run in $(ECO_RELU_RUNS); do \
+	  log=$(ECO)/relu/$$(echo $$run | tr -d +).log; \
+	  if $(call run_relu_bench,$(ECO_RTL),$$(echo $$run | tr , ' ')) > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
+	    echo "$$run: pass"; \
+	  else \
+	    echo "$$run: failed, see $$log"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+eco-mutants: $(ECO)/src/done
+	rm -rf $(ECO)/mutants && mkdir -p $(ECO)/mutants
+	@survivors=0; \
+	for patch in $(ECO_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  dir=$(ECO)/mutants/$$name; \
+	  mkdir -p $$dir && cp -r $(ECO)/src/rtl $$dir/ && patch -s -d $$dir -p1 < $$patch || exit 1; \
+	  caught=""; \
+	  for run in $(ECO_RELU_RUNS); do \
+	    log=$$dir/$$(echo $$run | tr -d +).log; \
+	    if ! { $(call run_relu_bench,$(addprefix $$dir/,$(RTL)),$$(echo $$run | tr , ' ')) > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; }; then \
+	      caught=$$run; break; \
+	    fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then echo "$$name: caught by $$caught"; else echo "$$name: survived"; survivors=$$((survivors + 1)); fi; \
+	done; \
+	echo "$$survivors of $(words $(ECO_MUTANTS)) mutants survived"; \
+	test $$survivors -eq 0
