@@ -1,5 +1,6 @@
 TOP := gmp
 BUILD := build/flow
+ECO := build/eco
 NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -58,7 +59,13 @@ all: flow-ci
 
 # The function checks of the sign-off command run beside the flow and the own checks.
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-signoff ci-flow
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-signoff ci-flow ci-eco
+
+# the ECO's patched copy: lock, design and bench of its configuration, its activation
+# testbench and the mutants of its changed lines
+ci-eco: $(ECO)/design.json
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-eco
+	$(MAKE) --no-print-directory eco-relu-bench eco-mutants
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
@@ -205,10 +212,13 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/stamps/final
 # cells, which would otherwise add the input buffer's delay to every arc. The timing reports
 # take one mode and one corner a session, with the constraints as they are. The views read
 # the final layout as it stands and never start the layout flow, which make final runs.
-VIEWS := $(BUILD)/views
-FINAL_FILES := $(RESULTS)/6_final.odb $(addprefix $(BUILD)/final/,$(TOP).def $(TOP).v $(TOP).spef clones_final.txt)
+# The ECO's views come from the same recipes with its own database and final files.
+VIEWS ?= $(BUILD)/views
+VIEW_SOURCE ?= $(BUILD)/final
+VIEW_DB ?= $(RESULTS)/6_final.odb
+FINAL_FILES := $(VIEW_DB) $(addprefix $(VIEW_SOURCE)/,$(TOP).def $(TOP).v $(TOP).spef clones_final.txt)
 VIEW_LOGS := $(VIEWS)/logs
-VIEW_SESSION = DATABASE=$(RESULTS)/6_final.odb SPEF=$(abspath $(VIEWS)/$(TOP).spef) \
+VIEW_SESSION = DATABASE=$(VIEW_DB) SPEF=$(abspath $(VIEWS)/$(TOP).spef) \
   PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR)
 DIE_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk))
 VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
@@ -218,8 +228,8 @@ VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
 views: $(VIEWS)/done
 $(VIEWS)/done: $(FINAL_FILES) scripts/views.tcl scripts/view_timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
 	rm -rf $(VIEWS) && mkdir -p $(VIEW_LOGS) $(VIEWS)/timing
-	cp $(BUILD)/final/$(TOP).gds $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).spef $(VIEWS)/
-	cp $(BUILD)/final/clones_final.txt $(VIEWS)/$(TOP)_clones.txt
+	cp $(VIEW_SOURCE)/$(TOP).gds $(VIEW_SOURCE)/$(TOP).v $(VIEW_SOURCE)/$(TOP).spef $(VIEWS)/
+	cp $(VIEW_SOURCE)/clones_final.txt $(VIEWS)/$(TOP)_clones.txt
 	cp $(SDC_FUNC) $(VIEWS)/$(TOP)_func.sdc
 	cp $(SDC_SHIFT) $(VIEWS)/$(TOP)_shift.sdc
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_LOGS)/$(TOP)_model.sdc
@@ -234,15 +244,15 @@ $(VIEWS)/done: $(FINAL_FILES) scripts/views.tcl scripts/view_timing.tcl $(SDC_FU
 	    OUT=$(abspath $(VIEWS)/timing) $(PNR) scripts/view_timing.tcl > $(VIEW_LOGS)/timing_$(mode)_$(corner).log &&)) true
 	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/timing/$(mode)_$(corner).txt))
 # power at full load and idle, from the project's own check on the final layout
-	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(BUILD)/final/$(TOP).v POWER_DEF=$(BUILD)/final/$(TOP).def \
-	  POWER_SPEF=$(BUILD)/final/$(TOP).spef
+	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(VIEW_SOURCE)/$(TOP).v POWER_DEF=$(VIEW_SOURCE)/$(TOP).def \
+	  POWER_SPEF=$(VIEW_SOURCE)/$(TOP).spef
 	cp $(BUILD)/power/netlist/power_typical.log $(VIEWS)/$(TOP)_power.txt
 	cp $(BUILD)/power/netlist/power_slow.log $(VIEWS)/$(TOP)_power_slow.txt
 	ls -l $(VIEWS)
 	touch $@
 
 # each view opened once by the tool that will use it
-VIEW_CHECK := $(BUILD)/views_check
+VIEW_CHECK ?= $(BUILD)/views_check
 # $(1) corner, $(2) block LEF, $(3) log
 view_check_timing = CORNER=$(1) LEFS="$(TECH_LEFS)" LIBS="$(LIBS_$(1))" VIEW_LEF=$(2) VIEW_LIB=$(VIEWS)/$(TOP)_$(1).lib \
   NETLIST=$(VIEWS)/$(TOP).v DIE="$(DIE_SIZE)" WORK=$(VIEW_CHECK) openroad -exit -no_init scripts/view_check_timing.tcl > $(3) 2>&1
@@ -281,6 +291,8 @@ signoff:
 	$(MAKE) -C $(BUILD)/checkout final
 	$(MAKE) -C $(BUILD)/checkout own-checks
 	cd $(BUILD)/checkout && signoff run signoff/$(TOP).toml --out $(abspath $(BUILD)/signoff/full) -j $(NUM_CORES)
+	$(MAKE) -C $(BUILD)/checkout eco eco-frozen-check eco-own-checks eco-relu-bench eco-mutants
+	cd $(BUILD)/checkout && signoff run signoff/$(TOP)_eco.toml --out $(abspath $(BUILD)/signoff/eco) -j $(NUM_CORES)
 
 # the project's own checks of the final layout, which the sign-off command does not make
 own-checks:
@@ -505,7 +517,6 @@ idle-power-fails: $(POWER_NETLIST)
 # The RTL, model and testbench of release 1.1 stay as they are. The patches in eco/ are
 # applied to a copy, which is synthesized with the release's script, and the registers
 # whose next-state logic differs get that logic in a copy of the routed database.
-ECO := build/eco
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL = $(addprefix $(ECO)/src/,$(RTL))
 
@@ -641,7 +652,7 @@ eco-frozen-check: $(ECO)/final/$(TOP).gds
 # report
 ECO_OWN := $(ECO)/own
 ECO_CHAIN := $(shell awk '$$3 ~ /relu/ { print $$1 }' $(ECO)/final/scan_chains.txt 2>/dev/null)
-.PHONY: eco-own-checks eco-scan-sim eco-scan-sim-broken eco-clock-report
+.PHONY: eco-own-checks eco-scan-sim eco-scan-sim-broken eco-clock-report eco-views ci-eco eco-picture
 
 eco-own-checks: $(ECO)/final/$(TOP).gds $(ECO)/design.json
 	$(MAKE) --no-print-directory idle-power BUILD=$(ECO_OWN) DESIGN_JSON=$(ECO)/design.json \
@@ -665,6 +676,11 @@ eco-scan-sim-broken: $(ECO)/final/$(TOP).gds
 	tclsh scripts/scan_bench.tcl $(ECO)/final/scan_chains.txt $(ECO_OWN)/scan/broken/$(TOP).v $(CELL_MODELS) $(ECO_OWN)/scan/broken
 	! $(call run_scan_sim,$(ECO_OWN)/scan/broken,$(MEMORY_MODELS) tb/gmp_scan_tb.sv)
 	grep 'scan shift failed' $(ECO_OWN)/scan/broken/sim.log
+
+# hand-off views of the ECO layout, opened in their consumers
+eco-views: $(ECO)/final/$(TOP).gds $(ECO)/design.json
+	$(MAKE) --no-print-directory views views-check BUILD=$(ECO_OWN) DESIGN_JSON=$(ECO)/design.json \
+	  VIEW_SOURCE=$(ECO)/final VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEWS=$(ECO)/views VIEW_CHECK=$(ECO)/views_check
 
 eco-clock-report: $(ECO)/final/$(TOP).gds
 	mkdir -p $(ECO_OWN)/clock
@@ -713,3 +729,11 @@ eco-mutants: $(ECO)/src/done
 	done; \
 	echo "$$survivors of $(words $(ECO_MUTANTS)) mutants survived"; \
 	test $$survivors -eq 0
+
+# picture of the ECO: memories, new cells and the cells of the worst setup paths through them
+doc/images/eco.png: $(ECO)/final/$(TOP).gds eco/picture.tcl
+	LEFS="$(TECH_LEFS)" LIBS="$(SLOW_LIBS)" DEF=$(ECO)/final/$(TOP).def SDC=$(SDC_FUNC) SPEF=$(ECO)/final/$(TOP).spef \
+	  PATHS=5 ADDED='$(ECO_ADDED)' REPORT=$(abspath $(ECO)/final/eco_paths.txt) IMAGE=$(abspath $@) IMAGE_WIDTH=640 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/picture.tcl > $(ECO)/final/picture.log 2>&1 || (tail $(ECO)/final/picture.log; false)
+	cat $(ECO)/final/eco_paths.txt
+eco-picture: doc/images/eco.png
