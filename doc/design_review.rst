@@ -5,7 +5,8 @@ The architecture was reviewed against the requirements before design work by
 working concrete cases through it (DR rows), and read a second time after those
 fixes (R2 rows). Architecture changes made later are reviewed the same way (R3
 rows). The clock gating of release 1.1 was reviewed as a plan (P rows) and
-again as RTL before it was laid out (Q rows). M-1 is the mutant that
+again as RTL before it was laid out (Q rows). The activation register of
+release 1.2 was reviewed as a plan (R rows). M-1 is the mutant that
 survives the testbench. Each row gives a fault that was
 shown with a failing case, the fix now in the specification, and the testbench
 runs (by their plusargs) or flow runs that cover it.
@@ -262,4 +263,41 @@ runs (by their plusargs) or flow runs that cover it.
        ports are unchanged, and no port can show the mutant to a test.
      - ``make survivor-proof`` (run e001); the mutant check of runs s011 to
        s013
-
+   * - R-1
+     - serious
+     - ``relu`` was planned as bit 2 of ``CONTROL``, a reserved bit that
+       release 1.1 software may set. The locked testbench's registers run
+       writes ``CONTROL`` = 0xFFFF_FFFD with ``enable`` 0 and ``idle`` 1, so
+       ``relu`` would load 1, the read back would give 0x5 for 0x1, and every
+       later result with a negative q would come out as z. A write with bit 2
+       set while groups are in flight would also set ``refused``.
+     - ``relu`` is bit 0 of a register of its own, ``ACTIVATION`` at 0x48,
+       which the locked testbench never writes (its unused addresses are
+       0x47, 0x6C, 0x91, 0xB6 and 0xDB). ``CONTROL`` is unchanged.
+     - the locked testbench's twelve runs on the ECO's RTL and on its
+       synthesized and final netlists (run s014), FIGURE lines equal to
+       release 1.1's
+   * - R-2
+     - minor
+     - With ``relu`` in ``CONTROL``, a ``clear`` in the same word as a
+       refused ``relu`` change would lose the refusal to the clear, and the
+       layer change "write ``CONTROL`` = 0" would set ``refused`` in every
+       ReLU layer.
+     - Removed by R-1. ``ACTIVATION`` follows the rule of ``SCALE``: taken
+       only with ``enable`` 0 and ``idle`` 1, otherwise dropped with
+       ``refused`` set. The interface's table of requests that meet has the
+       rows.
+     - ``+test=refused_busy``, ``+test=relu_layers`` and
+       ``+test=activation_reset`` of the activation testbench
+       (``make eco-relu-bench``, run s014)
+   * - R-3
+     - minor
+     - A mutant that drops ``enable`` from the load condition (a load on
+       ``idle`` alone) passes the planned tests, since none writes with
+       ``enable`` 1 and ``idle`` 1, the state between frames.
+     - The activation testbench writes with ``enable`` 1 and ``idle`` 1
+       before, between and after frames, and each write must be refused,
+       leave ``relu`` unchanged and set ``refused``.
+     - ``+test=refused_enabled``; the mutant
+       ``tests/cases/eco_mutants/write_ignores_enable.patch`` is caught by it
+       (``make eco-mutants``)

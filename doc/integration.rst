@@ -311,10 +311,16 @@ Both read the layout that ``make final`` built, and neither is committed.
 The Liberty arcs include the block's on-chip variation derates of 5%. A top
 that applies its own derates to the block's arcs counts them twice.
 
-For release 1.2 every view is written again from the ECO layout, which is the
-routed layout of release 1.1 with the cells of the activation added. The
-outline, ports, pins and supply pins are those of release 1.1. The figures in
-this chapter were measured on release 1.1.
+For release 1.2, ``make eco-views`` writes the same views from the ECO layout
+into ``build/eco/views``, and ``make views-check`` opens them in the same way.
+The ECO layout is the routed layout of release 1.1 with the cells of the
+activation added and the cells of the old logic removed. Its LEF and its two
+SDC files are equal byte for byte to release 1.1's, since the outline, ports,
+pins, supply pins and constraints are unchanged. The GDS, netlist, SPEF, both
+Liberty files, the timing and power reports and the clone list are new, and
+must replace release 1.1's together. The clone list holds the same 42
+copies, with slacks measured on the ECO layout. The other figures of this
+chapter were measured on release 1.1, and the ECO's own are in the README.
 
 Estimates
 ---------
