@@ -40,3 +40,4 @@ x001,2026-12-23,eco final (no repair of the new cells),-193.0,-1312.0,11.7,0,0,7
 x002,2026-12-23,eco final (repair with start cells held),18.6,0.0,11.6,0,0,7877.5,52879,d7bc9e5 (uncommitted tree)
 x003,2026-12-23,eco final (start cells locked before repair),29.8,0.0,11.8,0,0,7878.3,52886,3cb0076
 s014,2026-12-23,signoff gmp-eco,37.8,0.0,11.4,0,0,7878.3,52886,3cb0076
+s015,2026-12-23,signoff gmp-eco (--record),37.8,0.0,11.4,0,0,7878.3,52886,d26dfc4
