@@ -41,3 +41,5 @@ x002,2026-12-23,eco final (repair with start cells held),18.6,0.0,11.6,0,0,7877.
 x003,2026-12-23,eco final (start cells locked before repair),29.8,0.0,11.8,0,0,7878.3,52886,3cb0076
 s014,2026-12-23,signoff gmp-eco,37.8,0.0,11.4,0,0,7878.3,52886,3cb0076
 s015,2026-12-23,signoff gmp-eco (--record),37.8,0.0,11.4,0,0,7878.3,52886,d26dfc4
+s016,2026-12-23,signoff (make signoff from a clean clone: gmp and gmp-eco),37.8,0.0,11.4,0,0,7878.3,52886,04f2fed
+s017,2026-12-23,signoff gmp-eco (--release),37.8,0.0,11.4,0,0,7878.3,52886,04f2fed

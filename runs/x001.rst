@@ -70,5 +70,5 @@ repair, and none moves.
      - 52,886
 
 The figures are those of the flow's final report. Routing took 845 nets
-again with no router marker left, and fill laid 1,645 cells. The sign-off of
+again with no router marker left, and fill laid 1,649 cells. The sign-off of
 x003 is run s014.
