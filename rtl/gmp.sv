@@ -249,6 +249,7 @@ module gmp
   logic [2:0]       result_slice;
   logic [63:0]      result_data;
   logic [7:0]       result_stamp;
+  logic             relu;
 
   gmp_scale_table u_scale_table (
     .clk           (core_clk),
@@ -282,6 +283,7 @@ module gmp
     .slice_m         (slice_m),
     .slice_s         (slice_s),
     .slice_z         (slice_z),
+    .relu            (relu),
     .result_valid    (result_valid),
     .result_rob_slot (result_rob_slot),
     .result_slice    (result_slice),
@@ -317,6 +319,7 @@ module gmp
     .access_wdata        (access_wdata),
     .access_rdata        (access_rdata),
     .enable              (enable),
+    .relu                (relu),
     .scale_write_enable  (scale_write_enable),
     .scale_write_channel (scale_write_channel),
     .scale_write_data    (scale_write_data),

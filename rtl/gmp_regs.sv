@@ -10,6 +10,7 @@ module gmp_regs
   input  logic [31:0]     access_wdata,
   output logic [31:0]     access_rdata,
   output logic            enable,
+  output logic            relu,
   output logic            scale_write_enable,
   output logic [5:0]      scale_write_channel,
   output logic [31:0]     scale_write_data,
@@ -34,9 +35,12 @@ module gmp_regs
   localparam logic [7:0] CONFLICTS = 8'h44;
   localparam logic [7:0] LATENCY = 8'h45;
   localparam logic [7:0] PARAMS = 8'h46;
+  localparam logic [7:0] ACTIVATION = 8'h48;
 
   logic        write;
   logic        scale_access;
+  logic        activation_access;
+  logic        activation_write_enable;
   logic        clear;
   logic        idle;
   logic        refused_q;
@@ -55,6 +59,7 @@ module gmp_regs
   // decode
   assign write = access_valid && access_we;
   assign scale_access = (access_addr[7:6] == 2'b00);
+  assign activation_access = (access_addr == ACTIVATION);
   assign clear = write && (access_addr == CONTROL) && access_wdata[1];
   assign idle = (in_flight == 4'd0);
 
@@ -63,6 +68,9 @@ module gmp_regs
   assign scale_write_channel = access_addr[5:0];
   assign scale_write_data = access_wdata;
   assign scale_read_channel = access_addr[5:0];
+
+  // activation, written under the rule of the scale table
+  assign activation_write_enable = write && activation_access && !enable && idle;
 
   // control
   gmp_clock_gate u_control_gate (
@@ -82,10 +90,20 @@ module gmp_regs
 
   always_ff @(posedge control_clock) begin
     if (!rst_n) begin
+      relu <= 1'b0;
+    end else if (activation_write_enable) begin
+      relu <= access_wdata[0];
+    end
+  end
+
+  always_ff @(posedge control_clock) begin
+    if (!rst_n) begin
       refused_q <= 1'b0;
     end else if (clear) begin
       refused_q <= 1'b0;
     end else if (write && scale_access && !scale_write_enable) begin
+      refused_q <= 1'b1;
+    end else if (write && activation_access && !activation_write_enable) begin
       refused_q <= 1'b1;
     end
   end
@@ -176,6 +194,7 @@ module gmp_regs
         CONFLICTS: access_rdata = conflicts_q;
         LATENCY: access_rdata = {16'd0, latency_max_q, latency_min_q};
         PARAMS: access_rdata = {20'd0, 4'(SLICE_LATENCY), 4'd0, 4'(GROUPS_IN_FLIGHT)};
+        ACTIVATION: access_rdata = {31'd0, relu};
         default: access_rdata = '0;
       endcase
     end

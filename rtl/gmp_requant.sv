@@ -17,6 +17,7 @@ module gmp_requant
   input  logic [7:0][15:0]    slice_m,
   input  logic [7:0][4:0]     slice_s,
   input  logic [7:0][7:0]     slice_z,
+  input  logic                relu,
   output logic                result_valid,
   output logic [1:0]          result_rob_slot,
   output logic [2:0]          result_slice,
@@ -100,6 +101,7 @@ module gmp_requant
       .scale_m       (m_q[lane]),
       .scale_s       (s_q[lane]),
       .scale_z       (z_q[lane]),
+      .relu          (relu),
       .result        (result_data[8*lane +: 8])
     );
   end

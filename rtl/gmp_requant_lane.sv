@@ -4,6 +4,7 @@ module gmp_requant_lane (
   input  logic [15:0] scale_m,
   input  logic [4:0]  scale_s,
   input  logic [7:0]  scale_z,
+  input  logic        relu,
   output logic [7:0]  result
 );
 
@@ -86,12 +87,14 @@ module gmp_requant_lane (
     offset_10_q <= offset_9_q;
   end
 
-  // stage 11: add offset and saturate
+  // stage 11: add offset and saturate, or the offset alone for a negative value under relu
   assign sum = clamped_q + {{2{offset_10_q[7]}}, offset_10_q};
   assign overflow = (sum[9:7] != {3{sum[7]}});
 
   always_ff @(posedge clk) begin
-    if (!overflow) begin
+    if (relu && clamped_q[9]) begin
+      result <= offset_10_q;
+    end else if (!overflow) begin
       result <= sum[7:0];
     end else if (sum[9]) begin
       result <= 8'h80;

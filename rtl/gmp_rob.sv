@@ -49,7 +49,9 @@ module gmp_rob
   end
 
   // head entry to the output register
-  assign move = entry_valid[head_slot][head_slice] & (~out_held | out_ready);
+  // The head slot wraps at 2, so slot 3 is never reached. Reads there give 0 to keep every
+  // read inside the array.
+  assign move = (head_slot < 2'(ROB_SLOTS) ? entry_valid[head_slot][head_slice] : 1'b0) & (~out_held | out_ready);
 
   // The held word is also taken by out_ready alone, with no move behind it.
   gmp_clock_gate u_state_gate (
@@ -95,7 +97,7 @@ module gmp_rob
   );
 
   always_ff @(posedge output_clock) begin
-    out_data <= entry_data[head_slot][head_slice];
+    out_data <= head_slot < 2'(ROB_SLOTS) ? entry_data[head_slot][head_slice] : '0;
     out_last <= head_slice == 3'd7;
   end
 

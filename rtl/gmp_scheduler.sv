@@ -442,9 +442,10 @@ module gmp_scheduler
     end
 
     // The reorder entry check is registered to keep it off the grant path. It may lag by one
-    // cycle because a slice drains no sooner than four cycles after it starts.
+    // cycle because a slice drains no sooner than four cycles after it starts. Slot 3 is never
+    // granted, and reads 0.
     always_ff @(posedge slot_clock[g]) begin
-      free_entry <= rob_generation[rob][slice] == generation;
+      free_entry <= (rob < 2'(ROB_SLOTS) ? rob_generation[rob][slice] : 2'd0) == generation;
     end
 
     assign occupied[g] = held;
