@@ -1,3 +1,4 @@
+source $::env(PROJECT_DIR)/flow/spare_cells.tcl
 source $::env(CLONE_TCL)
 
 # buffers at the scan ports

@@ -84,6 +84,10 @@ proc centre_of {loads} {
 set chosen {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[spare_tied $inst]} continue
+  if {[llength [get_property [get_pins [$inst getName]/CLK] clocks]] == 0} {
+    error "clone: [$inst getName] has no clock"
+  }
 
   # The cfg_clk registers start the register port's crossings, which the crossing check
   # follows register by register, so only core_clk registers are copied.

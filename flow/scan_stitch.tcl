@@ -177,6 +177,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master findMTerm SI] eq "NULL" || [$master findMTerm SE] eq "NULL"} continue
   if {[dict exists $excluded [$inst getName]]} continue
+  if {[spare_tied $inst]} continue
   set clock [scan_clock_root [$inst findITerm CLK]]
   if {$clock eq ""} {
     lappend unclocked [$inst getName]

@@ -5,6 +5,7 @@ foreach lef $::env(LEFS) {
   read_lef $lef
 }
 read_def $::env(DEF)
+source [file join [file dirname [info script]] .. flow spare_cells.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -241,12 +242,17 @@ proc port_behind {net {inverted 0}} {
   return ""
 }
 
+# Spare flip-flops, with every input on a tie of their own module, are counted apart.
+# A spare_* flip-flop with any other input is held to the rules of the functional ones.
 set plain {}
 set scan 0
+set spare_flops 0
 set enables {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
+  if {[string match SDF* $master] && [spare_tied $inst]} {
+    incr spare_flops
+  } elseif {[string match SDF* $master]} {
     incr scan
     set net [[$inst findITerm SE] getNet]
     if {![dict exists $enables $net]} {
@@ -259,7 +265,11 @@ foreach inst [$block getInsts] {
     lappend plain [$inst getName]
   }
 }
-puts "scan flip-flops $scan, plain flip-flops [llength $plain]"
+puts "scan flip-flops $scan, plain flip-flops [llength $plain], tied spare flip-flops $spare_flops"
+foreach inst [$block getInsts] {
+  if {[spare_module [$inst getName]] eq "" || [spare_tied $inst]} continue
+  fail "spare [$inst getName] has an input off its module's tie cells"
+}
 if {[llength $plain] > 4} {
   fail "[llength $plain] plain flip-flops, only the 4 reset synchronizer stages may stay: [lrange $plain 0 4]"
 }

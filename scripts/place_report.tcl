@@ -33,6 +33,14 @@ proc listed {report} {
   return $names
 }
 
+# Pins of tied spare cells have no clock and no path, and are counted apart.
+source [file join [file dirname [info script]] .. flow spare_cells.tcl]
+proc spare_pin {name} {
+  set inst [[ord::get_db_block] findInst [file dirname $name]]
+  expr {$inst ne "NULL" && [spare_tied $inst]}
+}
+set spare_pins 0
+
 check_setup -verbose > $out/check_setup.rpt
 set gaps {}
 with_output_to_variable report { check_setup -verbose -no_input_delay }
@@ -41,6 +49,10 @@ foreach name [listed $report] {
 }
 with_output_to_variable report { check_setup -verbose -unconstrained_endpoints }
 foreach name [listed $report] {
+  if {[spare_pin $name]} {
+    incr spare_pins
+    continue
+  }
   set starts [get_fanin -to [get_pins -quiet $name] -startpoints_only -flat]
   set others {}
   foreach start $starts {
@@ -54,8 +66,16 @@ with_output_to_variable report { check_setup -verbose -no_output_delay }
 foreach name [listed $report] {
   if {![excused $name]} { lappend gaps "output $name has no delay" }
 }
+with_output_to_variable report { check_setup -verbose -no_clock }
+foreach name [listed $report] {
+  if {[spare_pin $name]} {
+    incr spare_pins
+  } else {
+    lappend gaps "register pin $name has no clock"
+  }
+}
 with_output_to_variable report {
-  check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
+  check_setup -verbose -multiple_clock -loops -generated_clocks
 }
 if {[string trim $report] ne ""} { lappend gaps [string trim $report] }
 
@@ -105,6 +125,7 @@ puts $summary "setup_tns_ps [format %.1f $setup_tns]"
 puts $summary "hold_wns_ps [format %.1f $hold_wns]"
 puts $summary "hold_tns_ps [format %.1f $hold_tns]"
 puts $summary "routable $routable"
+puts $summary "spare_pins_untimed $spare_pins"
 close $summary
 
 # a copy without the scan outputs, which the RTL ties low, for the equivalence check
