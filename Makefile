@@ -315,54 +315,103 @@ equivalence-fails: $(BUILD)/equivalence/done
 	tclsh scripts/change_gate.tcl $(BUILD)/place/$(TOP)_no_scan.v $(BUILD)/equivalence/changed.v feat_ready
 	$(call run_equivalence_fails,$(BUILD)/equivalence,$(BUILD)/equivalence/changed.v)
 
-# equivalence of release 1.1 with release 1.0
-# Each proof builds its own netlist of a copy of the RTL. The reads past the third slot of
-# the reorder buffer are unknown in the RTL, and the equivalence check finds no relation
-# between the registers while they are, so both releases read 0 there in their copies. No
-# state of either release reaches that slot.
-RELEASE := f8b81d8
-RELEASE_RTL = $(shell git show $(RELEASE):design.json | python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))')
+# equivalence of release 1.1 with release 1.0, and of release 1.3 with release 1.2
+# Releases 1.0 to 1.2 are read from their tags and release 1.3 from rtl/, and each proof
+# builds its own netlist of a copy.
+# The reads past the third slot of the reorder buffer are unknown in the RTL of releases 1.0
+# to 1.2, and the equivalence check finds no relation between the registers while they are,
+# so the copies of those releases read 0 there, as release 1.3's RTL does. No state of any
+# release reaches that slot.
 PROOF := $(BUILD)/proof
+TIE_PATCH := tests/cases/rob_reads_in_range.patch
 LIST_BUFFER_RTL := rtl/gmp_clock_gate.sv rtl/gmp_sram_list.sv rtl/gmp_list_buffer.sv
 
-.PHONY: release-proof release-proof-fails survivor-proof
+.PHONY: release-proof release-proof-fails release-proof-1.3 release-proof-1.3-fails survivor-proof
 
-$(PROOF)/release_1.0/done: tests/cases/rob_reads_in_range.patch
-	rm -rf $(@D) && mkdir -p $(@D)/rtl
-	for file in $(RELEASE_RTL); do git show $(RELEASE):$$file > $(@D)/$$file || exit 1; done
-	patch -s -d $(@D) -p1 --no-backup-if-mismatch < $<
-	touch $@
+# RTL files of a tagged release in the order of its design description
+# $(1) tag, $(2) folder of its copy
+release_files = $(addprefix $(2)/,$(or $(shell git show $(1):design.json 2> /dev/null | \
+  python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))' 2> /dev/null),\
+  $(error tag $(1) is missing or has no design.json)))
 
-# a netlist of a copy of the RTL, and the same netlist with the memories on the free clock
-# $(1) folder, $(2) further patches
-define proof_netlist
+# $(1) folder, $(2) patches
+apply_patches = $(foreach patch,$(2),patch -s -d $(1) -p1 --no-backup-if-mismatch < $(patch) &&) true
+
+# $(1) folder, $(2) tag, $(3) patches
+define release_copy
+	git rev-parse --quiet --verify $(2)^{commit} > /dev/null || { echo "tag $(2) is missing" >&2; false; }
 	rm -rf $(1) && mkdir -p $(1)
-	cp -r rtl $(1)/
-	$(foreach patch,tests/cases/rob_reads_in_range.patch $(2),patch -s -d $(1) -p1 --no-backup-if-mismatch < $(patch) &&) true
-	$(call run_synthesis,$(1)/synth,$(addprefix $(1)/,$(RTL)))
+	git archive $(2) rtl | tar -x -C $(1)
+	$(call apply_patches,$(1),$(3))
+endef
+
+# a netlist of a release's copy, and the same netlist with the memories on the free clock
+# $(1) folder, $(2) tag, $(3) further patches
+define proof_netlist
+	$(call release_copy,$(1),$(2),$(TIE_PATCH) $(3))
+	$(call run_synthesis,$(1)/synth,$(call release_files,$(2),$(1)))
 	tclsh scripts/remove_port.tcl $(1)/synth/$(TOP).v $(1)/synth_no_scan.v scan_out
 	tclsh scripts/memory_enables.tcl $(1)/synth_no_scan.v $(1)/memory_enables.v > $(1)/memory_enables.log
 	tail -1 $(1)/memory_enables.log
 endef
 
+# a netlist of a copy of rtl/ without scan outputs
+# $(1) folder, $(2) patches
+define work_tree_netlist
+	rm -rf $(1) && mkdir -p $(1)
+	cp -r rtl $(1)/
+	$(call apply_patches,$(1),$(2))
+	$(call run_synthesis,$(1)/synth,$(addprefix $(1)/,$(RTL)))
+	tclsh scripts/remove_port.tcl $(1)/synth/$(TOP).v $(1)/synth_no_scan.v scan_out
+endef
+
+# The copies are made again on every run, so that a missing tag stops the proof.
+$(PROOF)/release_1.0/done: $(TIE_PATCH) FORCE
+	$(call release_copy,$(@D),release-1.0,$(TIE_PATCH))
+	touch $@
+
+# release 1.2 is release 1.1's RTL with the ECO's patch of its own tag
+$(PROOF)/release_1.2/done: $(TIE_PATCH) FORCE
+	mkdir -p $(PROOF)
+	git show release-1.2:eco/rtl.patch > $(PROOF)/release_1.2_eco.patch
+	$(call release_copy,$(@D),release-1.1,$(PROOF)/release_1.2_eco.patch $(TIE_PATCH))
+	touch $@
+
 # memory gates, then the netlist against the RTL of release 1.1 and that of release 1.0
 release-proof: $(PROOF)/release_1.0/done
+	$(call release_copy,$(PROOF)/reference_1.1,release-1.1)
 	$(call equivalence_memory,$(PROOF)/memory/fakeram_256x64,enabled_fakeram_256x64,\
 	  tests/cases/enabled_fakeram_256x64.sv models/fakeram_256x64.sv,gated_fakeram_256x64,\
-	  rtl/gmp_clock_gate.sv tests/cases/gated_fakeram_256x64.sv models/fakeram_256x64.sv)
+	  $(PROOF)/reference_1.1/rtl/gmp_clock_gate.sv tests/cases/gated_fakeram_256x64.sv models/fakeram_256x64.sv)
 	$(call equivalence_memory,$(PROOF)/memory/fakeregfile_128x64,enabled_fakeregfile_128x64,\
 	  tests/cases/enabled_fakeregfile_128x64.sv models/fakeregfile_128x64.sv,gated_fakeregfile_128x64,\
-	  rtl/gmp_clock_gate.sv tests/cases/gated_fakeregfile_128x64.sv models/fakeregfile_128x64.sv)
-	$(call proof_netlist,$(PROOF)/release_1.1)
-	$(call equivalence_strict,$(PROOF)/jobs/release_1.1,$(RTL),$(PROOF)/release_1.1/synth_no_scan.v,$(PROOF)/release_1.1/synth/stages)
-	$(call equivalence_strict,$(PROOF)/jobs/release_1.0,$(addprefix $(PROOF)/release_1.0/,$(RELEASE_RTL)),\
+	  $(PROOF)/reference_1.1/rtl/gmp_clock_gate.sv tests/cases/gated_fakeregfile_128x64.sv models/fakeregfile_128x64.sv)
+	$(call proof_netlist,$(PROOF)/release_1.1,release-1.1)
+	$(call equivalence_strict,$(PROOF)/jobs/release_1.1,$(call release_files,release-1.1,$(PROOF)/reference_1.1),\
+	  $(PROOF)/release_1.1/synth_no_scan.v,$(PROOF)/release_1.1/synth/stages)
+	$(call equivalence_strict,$(PROOF)/jobs/release_1.0,$(call release_files,release-1.0,$(PROOF)/release_1.0),\
 	  $(PROOF)/release_1.1/memory_enables.v,$(PROOF)/release_1.1/synth/stages)
 
 # the last job must fail on a copy whose register port gate lost the request
 release-proof-fails: $(PROOF)/release_1.0/done
-	$(call proof_netlist,$(PROOF)/fails,tests/cases/handshake_gate_no_request.patch)
-	$(call equivalence_strict,$(PROOF)/jobs/fails,$(addprefix $(PROOF)/release_1.0/,$(RELEASE_RTL)),\
+	$(call proof_netlist,$(PROOF)/fails,release-1.1,tests/cases/handshake_gate_no_request.patch)
+	$(call equivalence_strict,$(PROOF)/jobs/fails,$(call release_files,release-1.0,$(PROOF)/release_1.0),\
 	  $(PROOF)/fails/memory_enables.v,$(PROOF)/fails/synth/stages,cfg_ack)
+
+# release 1.3's RTL against release 1.2's
+# Both gate the memories alike, so the netlist is compared as synthesized.
+release-proof-1.3: $(PROOF)/release_1.2/done
+	$(call work_tree_netlist,$(PROOF)/release_1.3)
+	$(call equivalence_strict,$(PROOF)/jobs/release_1.3,$(call release_files,release-1.1,$(PROOF)/release_1.2),\
+	  $(PROOF)/release_1.3/synth_no_scan.v,$(PROOF)/release_1.3/synth/stages)
+
+# the same job must fail on a copy of release 1.3 whose register port gate lost the request
+# A relu select on the wrong sign bit also failed, at out_data[0], but only after 744 s of the
+# job's 900 s budget (run e002), so the failing case keeps the gate next to cfg_ack.
+release-proof-1.3-fails: $(PROOF)/release_1.2/done
+	$(call work_tree_netlist,$(PROOF)/fails_1.3,tests/cases/handshake_gate_no_request.patch)
+	$(call equivalence_strict,$(PROOF)/jobs/fails_1.3,$(call release_files,release-1.1,$(PROOF)/release_1.2),\
+	  $(PROOF)/fails_1.3/synth_no_scan.v,$(PROOF)/fails_1.3/synth/stages,cfg_ack)
 
 # the surviving list buffer mutant, bit 25 of the word 2 field inverted, and the same bit of
 # word 3

@@ -8,9 +8,9 @@ one name are equal, and every register input, memory pin and port is compared
 for all time, with each kit clock gate taken as the enable of its
 flip-flops. ``scan_en`` and ``test_mode`` are held at 0, both clocks are
 listed, so glitches and crossings are not judged, and the memories are
-compared at their pins. Release 1.0 is read from the history and release 1.1
-enters as a netlist of a copy of its RTL, built by the project's synthesis
-script.
+compared at their pins. Both releases are read from their tags
+(``release-1.0`` and ``release-1.1``), and release 1.1 enters as a netlist of
+a copy of its RTL, built by the project's synthesis script.
 
 The proof runs in four jobs, all passing with exit 0:
 
