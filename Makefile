@@ -1,6 +1,5 @@
 TOP := gmp
 BUILD := build/flow
-ECO := build/eco
 NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -9,7 +8,6 @@ comma := ,
 space := $(subst ,, )
 
 include tools/tools.mk
-include tools/eco.mk
 
 # sources
 RTL := rtl/gmp_pkg.sv $(filter-out rtl/gmp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -59,13 +57,7 @@ all: flow-ci
 
 # The function checks of the sign-off command run beside the flow and the own checks.
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-signoff ci-flow ci-eco
-
-# the ECO's patched copy: lock, design and bench of its configuration, its activation
-# testbench and the mutants of its changed lines
-ci-eco: $(ECO)/design.json
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-eco
-	$(MAKE) --no-print-directory eco-relu-bench eco-mutants
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-signoff ci-flow
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
@@ -212,7 +204,6 @@ $(BUILD)/final/$(TOP).gds: $(BUILD)/stamps/final
 # cells, which would otherwise add the input buffer's delay to every arc. The timing reports
 # take one mode and one corner a session, with the constraints as they are. The views read
 # the final layout as it stands and never start the layout flow, which make final runs.
-# The ECO's views come from the same recipes with its own database and final files.
 VIEWS ?= $(BUILD)/views
 VIEW_SOURCE ?= $(BUILD)/final
 VIEW_DB ?= $(RESULTS)/6_final.odb
@@ -291,8 +282,6 @@ signoff:
 	$(MAKE) -C $(BUILD)/checkout final
 	$(MAKE) -C $(BUILD)/checkout own-checks
 	cd $(BUILD)/checkout && signoff run signoff/$(TOP).toml --out $(abspath $(BUILD)/signoff/full) -j $(NUM_CORES)
-	$(MAKE) -C $(BUILD)/checkout eco eco-frozen-check eco-own-checks eco-relu-bench eco-mutants
-	cd $(BUILD)/checkout && signoff run signoff/$(TOP)_eco.toml --out $(abspath $(BUILD)/signoff/eco) -j $(NUM_CORES)
 
 # the project's own checks of the final layout, which the sign-off command does not make
 own-checks:
@@ -426,7 +415,7 @@ survivor-proof:
 	$(call equivalence_block,$(PROOF)/survivor/word3,gmp_list_buffer,$(LIST_BUFFER_RTL),\
 	  $(addprefix $(PROOF)/survivor/mutant_word3/,$(LIST_BUFFER_RTL)),group_neighbors[193])
 
-# The own checks of the ECO read the design description of its patched copy.
+# RTL and bench files in the order of the design description
 DESIGN_JSON ?= design.json
 DESIGN_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
@@ -561,228 +550,3 @@ idle-power-fails: $(POWER_NETLIST)
 	$(call power_activity,$(BUILD)/power/busy,tests/cases/busy_idle_window.txt)
 	! $(call power_report,$(BUILD)/power/busy)
 	grep -q 'idle power: FAIL' $(BUILD)/power/busy/power_typical.log
-
-# release 1.2: the activation register as a functional ECO on release 1.1's routed database
-# The RTL, model and testbench of release 1.1 stay as they are. The patches in eco/ are
-# applied to a copy, which is synthesized with the release's script, and the registers
-# whose next-state logic differs get that logic in a copy of the routed database.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(addprefix $(ECO)/src/,$(RTL))
-
-.PHONY: eco eco-src eco-synth eco-design eco-frozen-list eco-frozen-check
-
-$(ECO)/stamps/src: FORCE
-	@scripts/stamp.sh $@ $(RTL) $(wildcard model/*.sv tb/*.sv) design.json $(ECO_PATCHES)
-$(ECO)/src/done: $(ECO)/stamps/src
-	rm -rf $(ECO)/src && mkdir -p $(ECO)/src
-	cp -r rtl model tb design.json $(ECO)/src/
-	$(foreach patch,$(ECO_PATCHES),patch -s -d $(ECO)/src -p1 --no-backup-if-mismatch < $(patch) &&) true
-	touch $@
-eco-src: $(ECO)/src/done
-
-$(ECO)/stamps/synth: $(ECO)/src/done FORCE
-	@scripts/stamp.sh $@ $(ECO_RTL) $(SDC_FUNC) $(SYNTH_TOOL_FILES) -- $(SLOW_LIBS) $(TECH_LEFS)
-$(ECO)/synth/$(TOP).v: $(ECO)/stamps/synth
-	$(call run_synthesis,$(ECO)/synth,$(ECO_RTL))
-	scripts/cell_count.sh $@ > $(ECO)/synth/cells.txt
-	cat $(ECO)/synth/cells.txt
-eco-synth: $(ECO)/synth/$(TOP).v
-
-# registers whose next-state logic differs, proved by copying their cones into the
-# release's netlist until it equals the new one
-$(ECO)/stamps/cones: $(ECO)/synth/$(TOP).v $(BUILD)/synth/$(TOP).v FORCE
-	@scripts/stamp.sh $@ $(BUILD)/synth/$(TOP).v $(ECO)/synth/$(TOP).v scripts/eco_cones.py tools/eco_points.py tools/eco.mk $(EQUIV_TOOL_FILES)
-$(ECO)/cones/done: $(ECO)/stamps/cones
-	$(call eco_register_search,$(ECO)/cones,$(BUILD)/synth/$(TOP).v,$(ECO)/synth/$(TOP).v)
-	touch $@
-
-# layout stages on a copy of release 1.1's routed database, each saving its own
-ECO_LAYOUT := $(ECO)/layout
-ECO_START := $(RESULTS)/6_final.odb
-ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/eco
-ECO_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/eco
-ECO_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/eco
-ORFS_ECO := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
-ECO_ADDED = $(shell awk '{ print $$1 }' $(ECO)/cones/added.txt)
-ECO_PNR = $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
-
-$(ECO)/stamps/layout_cones: $(ECO)/cones/done $(BUILD)/final/$(TOP).gds FORCE
-	@scripts/stamp.sh $@ $(ECO_START) $(addprefix $(ECO)/cones/,cells.txt pins.txt changed.txt added.txt) eco/cones.tcl
-$(ECO_LAYOUT)/1_cones.odb: $(ECO)/stamps/layout_cones
-	mkdir -p $(@D)
-	START_DB=$(ECO_START) CONES_DIR=$(ECO)/cones REMOVED=$(@D)/removed_cones.txt TOUCHED=$(@D)/touched_cones.txt \
-	  OUTPUT_DB=$@ $(ECO_PNR) eco/cones.tcl > $(@D)/1_cones.log 2>&1 || (tail -20 $(@D)/1_cones.log; false)
-	grep '^eco cones' $(@D)/1_cones.log
-
-$(ECO)/stamps/layout_scan: $(ECO_LAYOUT)/1_cones.odb FORCE
-	@scripts/stamp.sh $@ $< $(ECO_LAYOUT)/touched_cones.txt $(ORFS_REPORTS)/scan_chains.txt eco/scan.tcl
-$(ECO_LAYOUT)/2_scan.odb: $(ECO)/stamps/layout_scan
-	cp $(@D)/touched_cones.txt $(@D)/touched.txt
-	INPUT_DB=$(@D)/1_cones.odb CHAIN_REPORT=$(ORFS_REPORTS)/scan_chains.txt ADDED=$(ECO)/cones/added.txt TOUCHED=$(@D)/touched.txt \
-	  CHAIN_OUTPUT=$(@D)/scan_chains.txt OUTPUT_DB=$@ $(ECO_PNR) eco/scan.tcl > $(@D)/2_scan.log 2>&1 || (tail -20 $(@D)/2_scan.log; false)
-	grep '^eco scan' $(@D)/2_scan.log
-
-$(ECO)/stamps/layout_place: $(ECO_LAYOUT)/2_scan.odb FORCE
-	@scripts/stamp.sh $@ $< eco/place.tcl
-$(ECO_LAYOUT)/3_place.odb: $(ECO)/stamps/layout_place
-	cp $(@D)/removed_cones.txt $(@D)/removed.txt
-	INPUT_DB=$(@D)/2_scan.odb REMOVED=$(@D)/removed.txt OUTPUT_DB=$@ $(ECO_PNR) eco/place.tcl > $(@D)/3_place.log 2>&1 \
-	  || (tail -20 $(@D)/3_place.log; false)
-	grep '^eco place' $(@D)/3_place.log
-
-# The copied logic comes sized by synthesis, so it is repaired at the slow and fast corners
-# with every start cell and start net held.
-ECO_SETUP_MARGIN_PS := 30
-ECO_HOLD_MARGIN_PS := 15
-$(ECO)/stamps/layout_repair: $(ECO_LAYOUT)/3_place.odb FORCE
-	@scripts/stamp.sh $@ $< $(SDC_FUNC) flow/parasitics.tcl eco/repair.tcl -- $(ECO_SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS)
-$(ECO_LAYOUT)/4_repair.odb: $(ECO)/stamps/layout_repair
-	cp $(@D)/touched.txt $(@D)/touched_repair.txt
-	INPUT_DB=$(@D)/3_place.odb TOUCHED=$(@D)/touched_repair.txt ADDED_CELLS='$(ECO_ADDED)' SDC=$(abspath $(SDC_FUNC)) \
-	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) OUTPUT_DB=$@ \
-	  $(ECO_PNR) eco/repair.tcl > $(@D)/4_repair.log 2>&1 || (tail -20 $(@D)/4_repair.log; false)
-	scripts/check_logs.sh $(@D) 4_repair
-	grep -E '^worst slack' $(@D)/4_repair.log
-
-$(ECO)/stamps/layout_route: $(ECO_LAYOUT)/4_repair.odb FORCE
-	@scripts/stamp.sh $@ $< $(ECO_LAYOUT)/touched_repair.txt eco/route.tcl
-$(ECO_LAYOUT)/5_route.odb: $(ECO)/stamps/layout_route
-	INPUT_DB=$(@D)/4_repair.odb TOUCHED=$(@D)/touched_repair.txt ADDED_CELLS='$(ECO_ADDED)' REPORT_DIR=$(abspath $(@D)) \
-	  OUTPUT_DB=$@ $(ECO_PNR) eco/route.tcl > $(@D)/5_route.log 2>&1 || (tail -20 $(@D)/5_route.log; false)
-	scripts/check_logs.sh $(@D) 5_route
-	grep -E '^eco route|DRT-9916|Number of violations' $(@D)/5_route.log | tail -3
-
-$(ECO)/stamps/layout_fill: $(ECO_LAYOUT)/5_route.odb FORCE
-	@scripts/stamp.sh $@ $< eco/fill.tcl
-$(ECO_LAYOUT)/6_fill.odb: $(ECO)/stamps/layout_fill
-	INPUT_DB=$(@D)/5_route.odb OUTPUT_DB=$@ $(ECO_PNR) eco/fill.tcl > $(@D)/6_fill.log 2>&1 || (tail -20 $(@D)/6_fill.log; false)
-	grep 'DPL-0001' $(@D)/6_fill.log
-
-# final report, GDS, DEF, netlist and parasitics by the flow's own last steps
-$(ECO)/stamps/final: $(ECO_LAYOUT)/6_fill.odb FORCE
-	@scripts/stamp.sh $@ $< $(FLOW_FILES) -- $(ORFS_ECO)
-$(ECO)/final/$(TOP).gds: $(ECO)/stamps/final
-	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(@D)
-	cp $(ECO_LAYOUT)/6_fill.odb $(ECO_RESULTS)/5_route.odb
-	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	mkdir -p $(ECO_REPORTS) && cp $(ORFS_REPORTS)/clones.txt $(ECO_REPORTS)/
-	$(ORFS_ECO) do-final do-gds
-	scripts/check_logs.sh $(ECO_LOGS) 6_
-	cp $(ECO_RESULTS)/6_final.def $(@D)/$(TOP).def
-	cp $(ECO_RESULTS)/6_final.v $(@D)/$(TOP).v
-	cp $(ECO_RESULTS)/6_final.spef $(@D)/$(TOP).spef
-	cp $(ECO_REPORTS)/final_summary.txt $(ECO_REPORTS)/clones_final.txt $(@D)/
-	cp $(ECO_LAYOUT)/scan_chains.txt $(ECO_LAYOUT)/removed.txt $(@D)/
-	cp $(ECO_RESULTS)/6_final.gds $@
-	cat $(@D)/final_summary.txt
-
-eco: $(ECO)/final/$(TOP).gds
-
-# design description of the patched copy for the ECO's sign-off configuration
-# The RTL and the model are those of the copy, and the locked testbench is read from tb/.
-$(ECO)/design.json: $(ECO)/src/done
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-	  copy = lambda path: "$(ECO)/src/" + path if path.startswith(("rtl/", "model/")) else path; \
-	  design["files"] = [copy(path) for path in design["files"]]; \
-	  design["model"] = copy(design["model"]); \
-	  design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
-	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
-eco-design: $(ECO)/design.json
-
-# the except list of the ECO's frozen table, from the cells that it removed and added
-eco-frozen-list: $(ECO)/final/$(TOP).gds
-	python3 scripts/eco_frozen.py signoff/gmp_eco.toml $(ECO)/final/removed.txt $(ECO)/cones/added.txt
-eco-frozen-check: $(ECO)/final/$(TOP).gds
-	python3 scripts/eco_frozen.py signoff/gmp_eco.toml $(ECO)/final/removed.txt $(ECO)/cones/added.txt --check
-
-# the project's own checks on the ECO layout: idle power, SLVT share, scan shift through
-# every chain with the new flip-flop, the four-state reset run, slice latency and the clock
-# report
-ECO_OWN := $(ECO)/own
-ECO_CHAIN := $(shell awk '$$3 ~ /relu/ { print $$1 }' $(ECO)/final/scan_chains.txt 2>/dev/null)
-.PHONY: eco-own-checks eco-scan-sim eco-scan-sim-broken eco-clock-report eco-views ci-eco eco-picture
-
-eco-own-checks: $(ECO)/final/$(TOP).gds $(ECO)/design.json
-	$(MAKE) --no-print-directory idle-power BUILD=$(ECO_OWN) DESIGN_JSON=$(ECO)/design.json \
-	  POWER_NETLIST=$(ECO)/final/$(TOP).v POWER_DEF=$(ECO)/final/$(TOP).def POWER_SPEF=$(ECO)/final/$(TOP).spef
-	$(MAKE) --no-print-directory slvt-share SLVT_DEF=$(ECO)/final/$(TOP).def
-	$(MAKE) --no-print-directory eco-scan-sim eco-scan-sim-broken eco-clock-report
-	$(MAKE) --no-print-directory xcheck latency BUILD=$(ECO_OWN) DESIGN_JSON=$(ECO)/design.json
-
-eco-scan-sim: $(ECO)/final/$(TOP).gds
-	rm -rf $(ECO_OWN)/scan/pass
-	grep -q 'relu' $(ECO)/final/scan_chains.txt
-	tclsh scripts/scan_bench.tcl $(ECO)/final/scan_chains.txt $(ECO)/final/$(TOP).v $(CELL_MODELS) $(ECO_OWN)/scan/pass
-	$(call run_scan_sim,$(ECO_OWN)/scan/pass,$(MEMORY_MODELS) tb/gmp_scan_tb.sv) || (tail -20 $(ECO_OWN)/scan/pass/sim.log; false)
-	grep -q 'scan shift passed' $(ECO_OWN)/scan/pass/sim.log
-	grep -c '^chain' $(ECO_OWN)/scan/pass/sim.log
-
-# the same bench must fail with a flip-flop of the chain that holds the new one cut
-eco-scan-sim-broken: $(ECO)/final/$(TOP).gds
-	rm -rf $(ECO_OWN)/scan/broken
-	tclsh scripts/scan_break.tcl $(ECO)/final/scan_chains.txt $(ECO)/final/$(TOP).v $(ECO_OWN)/scan/broken/$(TOP).v $(ECO_CHAIN)
-	tclsh scripts/scan_bench.tcl $(ECO)/final/scan_chains.txt $(ECO_OWN)/scan/broken/$(TOP).v $(CELL_MODELS) $(ECO_OWN)/scan/broken
-	! $(call run_scan_sim,$(ECO_OWN)/scan/broken,$(MEMORY_MODELS) tb/gmp_scan_tb.sv)
-	grep 'scan shift failed' $(ECO_OWN)/scan/broken/sim.log
-
-# hand-off views of the ECO layout, opened in their consumers
-eco-views: $(ECO)/final/$(TOP).gds $(ECO)/design.json
-	$(MAKE) --no-print-directory views views-check BUILD=$(ECO_OWN) DESIGN_JSON=$(ECO)/design.json \
-	  VIEW_SOURCE=$(ECO)/final VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEWS=$(ECO)/views VIEW_CHECK=$(ECO)/views_check
-
-eco-clock-report: $(ECO)/final/$(TOP).gds
-	mkdir -p $(ECO_OWN)/clock
-	$(foreach corner,slow typical fast,\
-	  DATABASE=$(ECO_RESULTS)/6_final.odb SDC=$(abspath $(SDC_FUNC)) CORNER=$(corner) \
-	    LIBS="$(LIBS_$(corner))" \
-	    PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) BOUNDED_PORTS="$(BOUNDED_PORTS)" \
-	    OUTPUT=$(abspath $(ECO_OWN)/clock/clock_$(corner).txt) \
-	    $(PNR) scripts/clock_report.tcl > $(ECO_OWN)/clock/clock_$(corner).log &&) true
-	cat $(ECO_OWN)/clock/clock_slow.txt $(ECO_OWN)/clock/clock_typical.txt $(ECO_OWN)/clock/clock_fast.txt
-
-# the activation testbench on the patched copy, and its mutants of the changed lines,
-# each of which some run of that testbench must catch
-ECO_RELU_RUNS = $(shell python3 -c 'import tomllib; print(" ".join(run.replace(" ", ",") for bench in tomllib.load(open("signoff/gmp_eco.toml", "rb"))["extra_bench"] for run in bench["plusargs"]))')
-ECO_MUTANTS := $(sort $(wildcard tests/cases/eco_mutants/*.patch))
-.PHONY: eco-relu-bench eco-mutants
-
-eco-relu-bench: $(ECO)/src/done
-	rm -rf $(ECO)/relu && mkdir -p $(ECO)/relu
-	@failed=0; \
-	for run in $(ECO_RELU_RUNS); do \
-	  log=$(ECO)/relu/$$(echo $$run | tr -d +).log; \
-	  if $(call run_relu_bench,$(ECO_RTL),$$(echo $$run | tr , ' ')) > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then \
-	    echo "$$run: pass"; \
-	  else \
-	    echo "$$run: failed, see $$log"; failed=1; \
-	  fi; \
-	done; \
-	exit $$failed
-
-eco-mutants: $(ECO)/src/done
-	rm -rf $(ECO)/mutants && mkdir -p $(ECO)/mutants
-	@survivors=0; \
-	for patch in $(ECO_MUTANTS); do \
-	  name=$$(basename $$patch .patch); \
-	  dir=$(ECO)/mutants/$$name; \
-	  mkdir -p $$dir && cp -r $(ECO)/src/rtl $$dir/ && patch -s -d $$dir -p1 < $$patch || exit 1; \
-	  caught=""; \
-	  for run in $(ECO_RELU_RUNS); do \
-	    log=$$dir/$$(echo $$run | tr -d +).log; \
-	    if ! { $(call run_relu_bench,$(addprefix $$dir/,$(RTL)),$$(echo $$run | tr , ' ')) > $$log 2>&1 && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; }; then \
-	      caught=$$run; break; \
-	    fi; \
-	  done; \
-	  if [ -n "$$caught" ]; then echo "$$name: caught by $$caught"; else echo "$$name: survived"; survivors=$$((survivors + 1)); fi; \
-	done; \
-	echo "$$survivors of $(words $(ECO_MUTANTS)) mutants survived"; \
-	test $$survivors -eq 0
-
-# picture of the ECO: memories, new cells and the cells of the worst setup paths through them
-doc/images/eco.png: $(ECO)/final/$(TOP).gds eco/picture.tcl
-	LEFS="$(TECH_LEFS)" LIBS="$(SLOW_LIBS)" DEF=$(ECO)/final/$(TOP).def SDC=$(SDC_FUNC) SPEF=$(ECO)/final/$(TOP).spef \
-	  PATHS=5 ADDED='$(ECO_ADDED)' REPORT=$(abspath $(ECO)/final/eco_paths.txt) IMAGE=$(abspath $@) IMAGE_WIDTH=640 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit eco/picture.tcl > $(ECO)/final/picture.log 2>&1 || (tail $(ECO)/final/picture.log; false)
-	cat $(ECO)/final/eco_paths.txt
-eco-picture: doc/images/eco.png
