@@ -49,7 +49,7 @@ ORFS := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
         SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(TOP).v)
 PNR := $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
-.PHONY: all ci flow-ci synth floorplan place equivalence early check-floorplan check-floorplan-fails \
+.PHONY: spare-checks all ci flow-ci synth floorplan place equivalence early check-floorplan check-floorplan-fails \
         picture cts clock-report clone-report route final views signoff own-checks FORCE
 .DELETE_ON_ERROR:
 
@@ -64,7 +64,13 @@ ci-signoff:
 
 ci-flow: flow-ci equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails latency latency-fails
 
-flow-ci: synth floorplan place equivalence early check-floorplan check-floorplan-fails
+flow-ci: synth floorplan place equivalence early check-floorplan check-floorplan-fails spare-checks
+
+# the spares of the placed design, and the failing cases of the spare check and of the
+# scripts that hold tied spares apart
+spare-checks: place
+	$(MAKE) --no-print-directory check-spares check-spares-fails SPARE_DEF=$(BUILD)/place/$(TOP).def
+	$(MAKE) --no-print-directory spare-class-fails
 
 # A stage's stamp changes only with the content of its inputs, so the stage is redone
 # on a change of content, not of dates.
@@ -141,6 +147,152 @@ check-floorplan-fails:
 	  > $(BUILD)/check/turned_bank.log 2>&1
 	grep -q 'orientation R180' $(BUILD)/check/turned_bank.log
 	grep -q 'feat_valid is on the east edge' $(BUILD)/check/turned_bank.log
+
+# spare cells of the routed layout: distance from every flip-flop, tie and open rules
+# A fix names the spares that it uses in the [frozen] except list of the configuration
+# given as SPARE_FROZEN. The layout is read as it stands and never rebuilt here.
+SPARE_DEF ?= $(BUILD)/final/$(TOP).def
+SPARE_FROZEN ?=
+# bounds from the specification's grid pitch: 29 um outside the bank row, 50 um inside it
+SPARE_BOUNDS := MODULE_BOUND_UM=29 FLOP_BOUND_UM=29 BANK_ROW_BOUND_UM=50
+SPARE_CASES := $(BUILD)/spares
+SPARES_REMOVED := spare_3_0 spare_3_1
+SPARE_CONNECTED := spare_4_2_nand2_0
+
+# $(1) layout, $(2) fix configuration
+check_spares = DEF=$(1) LEFS="$(TECH_LEFS)" $(SPARE_BOUNDS) FROZEN=$(2) openroad -exit -no_init scripts/check_spares.tcl
+
+# $(1) script in tests/cases, $(2) its settings, $(3) layout written
+define spare_case
+	$(2) DEF=$(SPARE_DEF) LEFS="$(TECH_LEFS)" OUTPUT=$(3) openroad -exit -no_init tests/cases/$(1) \
+	  > $(3:.def=_def.log) 2>&1 || (tail $(3:.def=_def.log); false)
+endef
+
+.PHONY: check-spares check-spares-fails spare-wire
+check-spares:
+	$(call check_spares,$(SPARE_DEF),$(SPARE_FROZEN))
+
+# delay that a fix adds at SS through a spare gate and its wire, for the grid pitch
+spare-wire:
+	mkdir -p $(SPARE_CASES)
+	LIBS="$(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz %RVT_SS_nldm_220123.lib,$(SLOW_LIBS))" \
+	  WORK=$(abspath $(SPARE_CASES)) $(PNR) scripts/spare_wire.tcl > $(SPARE_CASES)/wire.log 2>&1 || (tail $(SPARE_CASES)/wire.log; false)
+	sed -n '/^length_um/,$$p' $(SPARE_CASES)/wire.log
+
+# The check must fail without the two south modules of column 3, on a flip-flop whose nearest
+# module is then in column 2 or 4. It must fail on a spare that drives a gate and is not
+# listed, and pass on the same layout once the fix lists it.
+check-spares-fails:
+	mkdir -p $(SPARE_CASES)
+	$(call spare_case,spares_removed.tcl,MODULES="$(SPARES_REMOVED)",$(SPARE_CASES)/removed.def)
+	! $(call check_spares,$(SPARE_CASES)/removed.def,) > $(SPARE_CASES)/removed.log 2>&1
+	grep -E '^FAIL .* outside the bank row are farther than .* from a spare module, .* nearest spare_[24]_[01]$$' \
+	  $(SPARE_CASES)/removed.log
+	$(call spare_case,spare_connected.tcl,SPARE=$(SPARE_CONNECTED),$(SPARE_CASES)/connected.def)
+	! $(call check_spares,$(SPARE_CASES)/connected.def,) > $(SPARE_CASES)/connected.log 2>&1
+	grep '^FAIL spare output $(SPARE_CONNECTED)/.* is not listed as used' $(SPARE_CASES)/connected.log
+	$(call check_spares,$(SPARE_CASES)/connected.def,tests/cases/spare_used.toml) > $(SPARE_CASES)/listed.log 2>&1 \
+	  || (grep FAIL $(SPARE_CASES)/listed.log; false)
+	grep -x 'check_spares: pass' $(SPARE_CASES)/listed.log
+
+# tied spares as a class of their own in the placement report, clone selection, scan stitch
+# and floorplan check
+# Each must fail on a copy of the layout with one functional scan flip-flop unclocked or off
+# its chain. The copies are taken from the flow's results on every run, which are never
+# rebuilt or written here.
+SPARE_CLASS := $(BUILD)/spare_class
+
+# $(1) database, $(2) folder
+spare_class_report = DATABASE=$(1) OUTPUT=$(2)/$(TOP).def NETLIST=$(2)/$(TOP).v NETLIST_NO_SCAN=$(2)/$(TOP)_no_scan.v \
+  REPORT_DIR=$(2) SDC=$(SDC_FUNC) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  BOUNDED_PORTS="$(BOUNDED_PORTS)" $(PNR) scripts/place_report.tcl > $(2)/report.log 2>&1
+
+# a flow hook on a database loaded with both corners and the functional SDC
+# $(1) database, $(2) folder, $(3) scripts in the order sourced
+spare_class_step = PROJECT_DIR=$(CURDIR) CLONE_TCL=$(CURDIR)/flow/clone.tcl REPORTS_DIR=$(abspath $(2)) \
+  DATABASE=$(1) SDC=$(SDC_FUNC) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+  PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) STEP_SCRIPTS="$(3)" \
+  $(PNR) tests/cases/flow_step.tcl > $(2)/step.log 2>&1
+
+# the flip-flop that scripts/unclock_flop.tcl tied, as odb names it
+# $(1) log of the copy
+unclocked_flop = $$(sed -n 's|^unclock_flop: \(.*\)/CLK tied low$$|\1|p' $(1))
+
+.PHONY: spare-class-fails spare-class-report-fails spare-class-clone-fails spare-class-stitch-fails \
+        spare-class-floorplan-fails
+spare-class-fails: spare-class-report-fails spare-class-clone-fails spare-class-stitch-fails spare-class-floorplan-fails
+
+$(SPARE_CLASS)/copy/%.odb: FORCE
+	mkdir -p $(@D)
+	cp $(RESULTS)/$*.odb $@
+
+$(SPARE_CLASS)/unclocked/%.odb: $(SPARE_CLASS)/copy/%.odb
+	mkdir -p $(@D)
+	DATABASE=$< OUTPUT=$@ $(PNR) scripts/unclock_flop.tcl > $(@:.odb=.log) 2>&1 || (tail $(@:.odb=.log); false)
+	tail -1 $(@:.odb=.log)
+
+# The report must name the unclocked pin, and on the copy as it stands count the clock pin of
+# every spare flip-flop apart.
+spare-class-report-fails: $(SPARE_CLASS)/unclocked/3_place.odb $(SPARE_CLASS)/copy/3_place.odb
+	mkdir -p $(SPARE_CLASS)/report_unclocked $(SPARE_CLASS)/report
+	! $(call spare_class_report,$<,$(SPARE_CLASS)/report_unclocked)
+	pin="$(call unclocked_flop,$(SPARE_CLASS)/unclocked/3_place.log)"; \
+	  test -n "$$pin" && grep -F "register pin $$(printf '%s' "$$pin" | tr -d '\\')/CLK has no clock" \
+	  $(SPARE_CLASS)/report_unclocked/report.log
+	$(call spare_class_report,$(SPARE_CLASS)/copy/3_place.odb,$(SPARE_CLASS)/report) || \
+	  (tail $(SPARE_CLASS)/report/report.log; false)
+	flops=$$(grep -cE '^ *- spare_[0-9]+_[0-9]+_[^ ]+ SDF' $(SPARE_CLASS)/report/$(TOP).def); \
+	  pins=$$(awk '$$1 == "spare_pins_untimed" { print $$2 }' $(SPARE_CLASS)/report/summary.txt); \
+	  echo "spare flip-flops $$flops, spare_pins_untimed $$pins"; \
+	  test "$$flops" -gt 0 && test "$$pins" = "$$flops"
+
+# The selection must stop at the unclocked flip-flop, and pass the copy as it stands.
+spare-class-clone-fails: $(SPARE_CLASS)/unclocked/3_place.odb $(SPARE_CLASS)/copy/3_place.odb
+	mkdir -p $(SPARE_CLASS)/clone_unclocked $(SPARE_CLASS)/clone
+	! $(call spare_class_step,$<,$(SPARE_CLASS)/clone_unclocked,$(CURDIR)/flow/clock_tree_before.tcl)
+	flop="$(call unclocked_flop,$(SPARE_CLASS)/unclocked/3_place.log)"; \
+	  test -n "$$flop" && grep -F "clone: $$flop has no clock" $(SPARE_CLASS)/clone_unclocked/step.log
+	$(call spare_class_step,$(SPARE_CLASS)/copy/3_place.odb,$(SPARE_CLASS)/clone,$(CURDIR)/flow/clock_tree_before.tcl) || \
+	  (tail $(SPARE_CLASS)/clone/step.log; false)
+	grep -E '^clone: [0-9]+ (registers to copy|copies made)$$' $(SPARE_CLASS)/clone/step.log
+
+# The stitch runs on the database ahead of global placement with the spares inserted first,
+# the order in which they would be chained without a class of their own. The cells have no
+# place yet there, so the wire length that the stitch reports means nothing. A database
+# after the stitch would not serve, because the stitch gives its lockup latch the same name
+# again.
+SPARE_CLASS_STITCH := $(CURDIR)/flow/spare_cells.tcl $(CURDIR)/flow/spares.tcl $(CURDIR)/flow/scan_stitch.tcl
+spare-class-stitch-fails: $(SPARE_CLASS)/unclocked/3_2_place_iop.odb $(SPARE_CLASS)/copy/3_2_place_iop.odb
+	mkdir -p $(SPARE_CLASS)/stitch_unclocked $(SPARE_CLASS)/stitch
+	! $(call spare_class_step,$<,$(SPARE_CLASS)/stitch_unclocked,$(SPARE_CLASS_STITCH))
+	grep -E '^spares: [1-9][0-9]* modules' $(SPARE_CLASS)/stitch_unclocked/step.log
+	flop="$(call unclocked_flop,$(SPARE_CLASS)/unclocked/3_2_place_iop.log)"; \
+	  test -n "$$flop" && grep -F "scan stitch: 1 scan flip-flops have no clock port, such as $$flop" \
+	  $(SPARE_CLASS)/stitch_unclocked/step.log
+	$(call spare_class_step,$(SPARE_CLASS)/copy/3_2_place_iop.odb,$(SPARE_CLASS)/stitch,$(SPARE_CLASS_STITCH)) || \
+	  (tail $(SPARE_CLASS)/stitch/step.log; false)
+	grep -E '^spares: [1-9][0-9]* modules' $(SPARE_CLASS)/stitch/step.log
+	grep -E '^scan stitch: [0-9]+ flip-flops in 16 chains' $(SPARE_CLASS)/stitch/step.log
+	test -s $(SPARE_CLASS)/stitch/scan_chains.txt
+	! grep -q spare_ $(SPARE_CLASS)/stitch/scan_chains.txt
+
+# The check must fail, with that failure alone, on a layout in which a functional flip-flop
+# is taken off its chain, and on one in which a spare gate's input is on another module's tie.
+# $(1) fault of scripts/miswire.tcl
+define spare_class_floorplan
+	FAULT=$(1) DATABASE=$(SPARE_CLASS)/copy/3_place.odb OUTPUT=$(SPARE_CLASS)/$(1).def $(PNR) scripts/miswire.tcl \
+	  > $(SPARE_CLASS)/$(1)_def.log 2>&1 || (tail $(SPARE_CLASS)/$(1)_def.log; false)
+	grep '^miswire:' $(SPARE_CLASS)/$(1)_def.log
+	! DEF=$(SPARE_CLASS)/$(1).def LEFS="$(TECH_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl \
+	  > $(SPARE_CLASS)/check_$(1).log 2>&1
+	grep -x 'check_floorplan: 1 failures' $(SPARE_CLASS)/check_$(1).log
+endef
+
+spare-class-floorplan-fails: $(SPARE_CLASS)/copy/3_place.odb
+	$(call spare_class_floorplan,off_chain)
+	grep -E '^FAIL the chains pass through [0-9]+ of [0-9]+ scan flip-flops$$' $(SPARE_CLASS)/check_off_chain.log
+	$(call spare_class_floorplan,off_tie)
+	grep -E "^FAIL spare spare_[0-9]+_[0-9]+_[^ ]+ has an input off its module's tie cells$$" $(SPARE_CLASS)/check_off_tie.log
 
 # picture of the placed design
 picture: doc/images/placed.png
@@ -289,7 +441,7 @@ own-checks:
 	  POWER_SPEF=$(BUILD)/final/$(TOP).spef
 	$(MAKE) --no-print-directory slvt-share SLVT_DEF=$(BUILD)/final/$(TOP).def
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/$(TOP).v
-	$(MAKE) --no-print-directory xcheck latency clock-report
+	$(MAKE) --no-print-directory xcheck latency clock-report check-spares
 
 # picture of the routed design
 picture: doc/images/layout.png
