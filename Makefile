@@ -419,6 +419,21 @@ views-check: $(VIEWS)/done
 # gds in the layout viewer
 	$(VIEW_PYTHON) scripts/view_check_gds.py $(VIEWS)/$(TOP).gds $(TOP) $(DIE_SIZE)
 
+# the LEF and SDC views against those of release 1.2, rebuilt from its tag in a clean clone
+# Release 1.2's views come from its ECO layout, which make eco-views builds there.
+FOOTPRINT_RELEASE := release-1.2
+FOOTPRINT_CLONE := $(BUILD)/footprint/$(FOOTPRINT_RELEASE)
+.PHONY: footprint-check
+footprint-check: $(VIEWS)/done
+	git rev-parse --quiet --verify $(FOOTPRINT_RELEASE)^{commit} > /dev/null || { echo "tag $(FOOTPRINT_RELEASE) is missing" >&2; false; }
+	rm -rf $(FOOTPRINT_CLONE) && mkdir -p $(dir $(FOOTPRINT_CLONE))
+	git clone --quiet . $(FOOTPRINT_CLONE)
+	git -C $(FOOTPRINT_CLONE) checkout --quiet $(FOOTPRINT_RELEASE)
+	$(MAKE) -C $(FOOTPRINT_CLONE) eco-views > $(FOOTPRINT_CLONE).log 2>&1 || (tail -20 $(FOOTPRINT_CLONE).log; false)
+	$(foreach view,$(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc,\
+	  cmp $(VIEWS)/$(view) $(FOOTPRINT_CLONE)/build/eco/views/$(view) && echo "$(view): equal to $(FOOTPRINT_RELEASE)'s" &&) true
+	md5sum $(VIEWS)/$(TOP).lef $(FOOTPRINT_CLONE)/build/eco/views/$(TOP).lef
+
 # the check must fail on a LEF without the pin out_last
 views-check-fails: $(VIEWS)/done
 	rm -rf $(VIEW_CHECK)/broken && mkdir -p $(VIEW_CHECK)/broken
