@@ -157,9 +157,10 @@ To change layers:
 Both write ports keep accepting words during the change, so the MLP engine and
 neighbor search need not wait for it.
 
-Release 1.2 adds ``ACTIVATION`` at address 0x48. Its bit 0, ``relu``, applies a
-ReLU to every result of the block (see Interface, section Result words), so the
-next layer's buffer no longer needs to apply it. Writes to it are taken or
+Release 1.2 added ``ACTIVATION`` at address 0x48, and release 1.3 keeps it.
+Its bit 0, ``relu``, applies a ReLU to every result of the block (see
+Interface, section Result words), so the next layer's buffer no longer needs
+to apply it. Writes to it are taken or
 refused under the rule of the scale table, so step 4 above checks them as well.
 A core reset returns ``relu`` to 0. At start-up, and after a core reset alone,
 a layer with ReLU therefore needs ``ACTIVATION`` written before ``enable`` is
@@ -311,16 +312,27 @@ Both read the layout that ``make final`` built, and neither is committed.
 The Liberty arcs include the block's on-chip variation derates of 5%. A top
 that applies its own derates to the block's arcs counts them twice.
 
-For release 1.2, ``make eco-views`` writes the same views from the ECO layout
-into ``build/eco/views``, and ``make views-check`` opens them in the same way.
-The ECO layout is the routed layout of release 1.1 with the cells of the
-activation added and the cells of the old logic removed. Its LEF and its two
-SDC files are equal byte for byte to release 1.1's, since the outline, ports,
-pins, supply pins and constraints are unchanged. The GDS, netlist, SPEF, both
-Liberty files, the timing and power reports and the clone list are new, and
-must replace release 1.1's together. The clone list holds the same 42
-copies, with slacks measured on the ECO layout. The other figures of this
-chapter were measured on release 1.1, and the ECO's own are in the README.
+Release 1.3 is laid out again on the outline, pins, macro placement and grid
+of release 1.2. Its LEF and its two SDC files are equal byte for byte to
+release 1.2's (run v002), so the NPU's floorplan, its four instances and its
+routing to the block stay as they are. The GDS, netlist, SPEF, both Liberty
+files, the timing and power reports and the clone list are new, and must
+replace release 1.2's together. Release 1.2's views are rebuilt from its tag
+(see the README). The figures of this chapter were measured on release 1.1
+unless a release 1.3 run is named, and release 1.3's own are in the README.
+
+Spare cells and metal fixes
+---------------------------
+
+Release 1.3 carries 32 modules of spare cells (480 spares and 64 tie cells),
+placed over the standard-cell bands north and south of the bank row, so that a
+later fix of the block can change the metal and via layers alone. Such a fix
+keeps the base layers, the LEF, the pins and the outline, and the chip takes
+a new GDS, netlist, SPEF and Liberty of the block. The spares are named
+``spare_<column>_<row>_<cell>``, their inputs are tied low in their own module
+and their outputs are open, so they draw leakage only (about 1% of the
+block's). The specification gives the module contents, the grid and the delay
+that a fix may add (see Specification, section Spare cells).
 
 Estimates
 ---------

@@ -4,6 +4,9 @@ Interface
 The block ``gmp`` has three streaming ports on ``core_clk``, a register port on
 ``cfg_clk``, two resets and the scan ports. This chapter gives what can be seen at
 those ports and in the registers, and is the reference for the testbench.
+Release 1.3 has exactly the ports, registers and behaviour of release 1.2. Its
+spare cells (see Specification, section Spare cells) have no port and no
+register.
 
 Ports
 -----

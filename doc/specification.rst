@@ -413,8 +413,8 @@ Test
 ----
 
 The modes are functional and scan shift. Every flip-flop except those of the
-two reset synchronizers is a scan flip-flop on one of 16 chains, whose lengths
-differ by at most one. A chain that passes from ``cfg_clk`` flip-flops to
+two reset synchronizers and the spare flip-flops (see Spare cells) is a scan
+flip-flop on one of 16 chains, whose lengths differ by at most one. A chain that passes from ``cfg_clk`` flip-flops to
 ``core_clk`` flip-flops does so through a lockup latch on ``cfg_clk``, which
 holds the last bit for half a shift cycle to avoid a hold race between the two
 clock trees.
@@ -435,9 +435,15 @@ commit f1d49a7 with G = 4, on a die of 211.248 x 133.920 um (28,290.4 um2).
 The throughput measured on groups of distinct neighbors then moved G to 3 (see
 Groups in flight), and the RTL was frozen again at commit c2c5bfb. Release 1.1
 reopened the freeze for its clock gating alone and declared it again at commit
-81f6fe6, on the same outline. Release 1.2 adds the activation to the routed
-layout of release 1.1 as a functional ECO. It keeps the outline, pins,
-placement, clock tree and grid of that layout and places only its new cells.
+81f6fe6, on the same outline. Release 1.2 added the activation to the routed
+layout of release 1.1 as a functional ECO, which kept the outline, pins,
+placement, clock tree and grid of that layout and placed only its new cells.
+Release 1.3 carries the activation in the RTL, reads 0 in the three places
+where a read could pass the end of a three-entry array (run e001), and adds
+spare cells (see Spare cells). Its RTL was frozen at commit b69b423, and later
+RTL changes need a reason from a report, a review or a failing test. It is
+laid out again by the flow on the same outline, pins, macro placement, grid
+and clock gating as release 1.2.
 
 The outline is derived from the synthesized netlist of c2c5bfb. Its standard
 cells, with every flip-flop counted as its scan version, and the nine macros
@@ -501,6 +507,127 @@ Halos.
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 34
      - M5
+
+Spare cells
+-----------
+
+The macro carries spare cells so that a later fix can be made in the metal
+layers alone. They are grouped in 32 modules, one on each point of a grid of 8
+columns and 4 rows over the standard-cell bands north and south of the bank
+row. Each band holds two rows of modules, at a quarter and three quarters of
+its height, and the columns stand 25.0 um apart across the core. No module is
+placed in the bank row, its channels or a macro halo. The grid point of column
+0 in the south band falls on the list buffer, so those two modules stand west
+of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count in a module
+     - Fix class
+   * - ``flop`` (SDFHx1, the design's scan flip-flop)
+     - 1
+     - register-port field or status bit
+   * - ``ao22``, ``aoi22``, ``oai22``
+     - 1 each
+     - read multiplexer of a new field, or a changed condition
+   * - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``aoi21``, ``oai21``
+     - 1 each
+     - address decode, a changed scheduler condition or a count
+   * - ``xor2``, ``inv_0``, ``inv_1``
+     - 1 each
+     - a count bit, a changed polarity
+   * - ``fa`` (FAx1)
+     - 1
+     - a datapath bit in a requantizer lane
+   * - ``buf`` (BUFx4)
+     - 1
+     - a buffer for a timing fix, or to drive a long return wire
+   * - ``tie_0``, ``tie_1`` (TIELOx1)
+     - 2
+     - ties of the module's spare inputs
+
+A module thus holds 15 spares and 2 tie cells in two rows of about 3.8 um.
+The 32 modules add 480 spares and 64 tie cells, 544 cells in all or 0.99% of
+the 54,922 cells of the routed design (run r018), and 64.9 um2 of cell area.
+The count follows from one module for each grid cell, so that every region of
+the core can take one fix of each class at once, and a field of up to four
+bits can take the flip-flops of the four modules nearest to the register
+file.
+
+Cells are named ``spare_<column>_<row>_<cell>``, columns 0 to 7 from west to
+east and rows 0 to 3 from south to north, so a fix finds them by query. Every
+input of a spare, the flip-flop's ``CLK``, ``D``, ``SI`` and ``SE`` included,
+is tied to 0 through a tie cell of its own module (``tie_0`` for the
+flip-flop and the three gates of the read multiplexer, ``tie_1`` for the rest),
+so a fix cuts a short wire and never a supply connection. Every output is
+open. With the clock pin tied, a spare flip-flop adds no load to the clock
+tree and no idle power. Spares are outside the scan chains.
+
+The flow inserts the spares after the scan chains are stitched and before
+detailed placement and the clock tree, so that the tree and the router see
+them. They are marked do-not-touch, so repair and resizing never take them.
+The placement report, the clone selection, the scan stitch and the floorplan
+check treat a ``spare_*`` cell whose inputs are all on its own module's ties as
+a class of their own, and hold any other cell to the rules of the functional
+cells.
+
+A fix uses a spare as follows. The tie wire on each input that the fix needs is
+cut and the input joined to its new net, and the output joined to its loads. A
+used flip-flop takes its clock from the nearest leaf of the clock gate that its
+function needs, and can be spliced into a chain in metal. The fix lists every
+spare that it uses in the ``except`` list of its ``[frozen]`` table, which the
+spare check reads.
+
+Grid pitch
+~~~~~~~~~~
+
+A fix is allowed a tenth of the period at SS, 94 ps, for the spare gate and the
+wire that it adds. It adds a wire from the point of the change to the spare and
+one back, each driven by an x1 output. ``make spare-wire`` measures this at SS
+with a NAND2x1 driving M3 into an INVx1: the gate takes 16.6 ps, and each leg
+adds 26.7 ps at 20 um and 40.0 ps at 30 um, the wire's own RC included. The
+two legs may therefore take 77.7 ps, 38.9 ps each, which a leg of 29 um meets.
+Every flip-flop must thus lie within 29 um (Manhattan, from cell center to the
+center of the module's cells) of a spare module and of a spare flip-flop.
+
+On a grid of pitch P_x by P_y a point lies at most (P_x + P_y) / 2 from the
+nearest grid point. With two rows in a band of about 40 um, P_y is 20 um, and
+eight columns give P_x = 25 um, so the worst distance is 22.5 um before the
+modules are legalized, with 6.5 um left for legalization and for the module's
+own width. The routed design measures 25.5 um at worst (run r018).
+
+A flip-flop inside the bank row can be up to half the row's height, 21 um, from
+its edge, so its bound is 29 + 21 = 50 um. A fix there adds up to 151 ps with
+x1 drivers, or less where the module's ``buf`` drives the return wire, and
+must land on a path with that slack. The routed design measures 44.7 um at
+worst in the bank row (run r018).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix class
+     - Spares taken
+     - Longest wire added
+   * - register-port field or status bit
+     - ``flop``, ``ao22`` into the read multiplexer, ``nand2`` or ``nor2`` and
+       an inverter for the decode
+     - 58 um (29 um out and back), 100 um from the bank row
+   * - changed condition in the scheduler or a count
+     - ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``, inverters
+     - 58 um, 100 um from the bank row
+   * - datapath bit in a requantizer lane
+     - ``fa``, ``xor2``, an inverter
+     - 58 um
+   * - buffer for a timing fix
+     - ``buf``
+     - 29 um to the buffer, on a net that it splits
+
+``make check-spares`` holds the routed layout to these bounds (29 um outside
+the bank row, 50 um inside it, to a module and to an unused spare flip-flop),
+and checks that every unused spare has each input on a tie net of its own
+module and each output open.
 
 Power grid and layers
 ---------------------
