@@ -62,7 +62,7 @@ ci:
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
 
-ci-flow: flow-ci equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails latency latency-fails
+ci-flow: flow-ci equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails latency latency-fails activation-mutants
 
 flow-ci: synth floorplan place equivalence early check-floorplan check-floorplan-fails spare-checks
 
@@ -654,6 +654,36 @@ xcheck-fails:
 	patch -s -d $(BUILD)/xcheck/broken -p1 < tests/cases/rob_out_held_no_reset.patch
 	! $(call run_xcheck,$(addprefix $(BUILD)/xcheck/broken/,$(DESIGN_RTL))) > $(BUILD)/xcheck/broken/sim.log 2>&1
 	grep 'unknown control output' $(BUILD)/xcheck/broken/sim.log
+
+# every mutant of the activation's lines must fail a run of the bench, which passes on rtl/
+ACTIVATION_MUTANTS := $(sort $(wildcard tests/cases/activation_mutants/*.patch))
+.PHONY: activation-mutants
+
+activation-mutants:
+	@test -n "$(ACTIVATION_MUTANTS)" || { echo "no patches in tests/cases/activation_mutants"; exit 1; }
+	rm -rf $(BUILD)/activation_mutants && mkdir -p $(BUILD)/activation_mutants/rtl
+	@for run in $(BENCH_RUNS); do \
+	  log=$(BUILD)/activation_mutants/rtl/$$(echo $$run | tr -d +).log; \
+	  if ! { $(call run_bench,$(DESIGN_RTL),,$$(echo $$run | tr , ' ')) > $$log 2>&1 && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; }; then \
+	    echo "rtl: $$(echo $$run | tr -d +) fails without a mutant, see $$log"; exit 1; \
+	  fi; \
+	done
+	@survivors=0; \
+	for patch in $(ACTIVATION_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  dir=$(BUILD)/activation_mutants/$$name; \
+	  mkdir -p $$dir && cp -r rtl $$dir/ && patch -s -d $$dir -p1 < $$patch || exit 1; \
+	  caught=""; \
+	  for run in $(BENCH_RUNS); do \
+	    log=$$dir/$$(echo $$run | tr -d +).log; \
+	    if ! { $(call run_bench,$(addprefix $$dir/,$(DESIGN_RTL)),,$$(echo $$run | tr , ' ')) > $$log 2>&1 && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; }; then \
+	      caught=$$(echo $$run | tr -d +); break; \
+	    fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then echo "$$name: caught by $$caught"; else echo "$$name: survived"; survivors=$$((survivors + 1)); fi; \
+	done; \
+	echo "$$survivors of $(words $(ACTIVATION_MUTANTS)) activation mutants survived"; \
+	test $$survivors -eq 0
 
 # share of SLVT cells in a layout, taps, fill and decaps aside
 SLVT_DEF ?= $(BUILD)/place/$(TOP).def

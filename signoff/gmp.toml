@@ -87,6 +87,11 @@ scheme = "static"
 from = ["test_mode"]
 reason = "test mode, held at 0 in functional operation"
 
+[[coverage.exclude]]
+module = "gmp_rob"
+text = ["? entry_data[head_slot][head_slice] : '0"]
+reason = "the head slot wraps at 2, so the read at slot 3, which gives 0, is never reached"
+
 # outline fixed at RTL freeze (c2c5bfb)
 [[goal]]
 figure = "die_width_um"

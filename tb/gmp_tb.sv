@@ -12,9 +12,14 @@ module gmp_tb;
   localparam logic [7:0] CONFLICTS = 8'h44;
   localparam logic [7:0] LATENCY = 8'h45;
   localparam logic [7:0] PARAMS = 8'h46;
+  localparam logic [7:0] ACTIVATION = 8'h48;
 
   localparam logic [31:0] SCALE_MASK = 32'hFF1F_FFFF;
   localparam logic [31:0] STATUS_RESET = 32'h0000_0041;
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_0001;
+  localparam logic [31:0] STATUS_REFUSED = 32'h0000_0002;
+  localparam logic [31:0] STATUS_LIST_GROUPS = 32'h0000_3F00;
+  localparam logic [31:0] STATUS_IN_FLIGHT = 32'h000F_0000;
   localparam logic [31:0] LATENCY_RESET = 32'h0000_00FF;
 
   localparam real CFG_PERIOD = 5.0;
@@ -723,12 +728,28 @@ module gmp_tb;
       '{100, 1, 0, 100, 127},
       '{-255, 65535, 24, 1, 0}
     };
+    int relu_cases[5][5] = '{
+      '{-3, 1, 1, 5, 5},
+      '{-255, 65535, 0, 127, 127},
+      '{255, 65535, 0, -128, 127},
+      '{-1, 1, 1, 10, 10},
+      '{5, 1, 0, -128, -123}
+    };
     logic [7:0] y;
     foreach (cases[i]) begin
       y = requantize(cases[i][0], scale_word(16'(cases[i][1]), 5'(cases[i][2]), 8'(cases[i][3])));
       if ($signed(y) != cases[i][4])
         fail($sformatf("model: d %0d m %0d s %0d z %0d gives %0d, expected %0d",
                        cases[i][0], cases[i][1], cases[i][2], cases[i][3], $signed(y), cases[i][4]));
+    end
+
+    // with relu: a negative tie, z in place of the low bound, the high bound, 0 rounded from
+    // below and a positive q
+    foreach (relu_cases[i]) begin
+      y = requantize(relu_cases[i][0], scale_word(16'(relu_cases[i][1]), 5'(relu_cases[i][2]), 8'(relu_cases[i][3])), 1'b1);
+      if ($signed(y) != relu_cases[i][4])
+        fail($sformatf("model: d %0d m %0d s %0d z %0d with relu gives %0d, expected %0d",
+                       relu_cases[i][0], relu_cases[i][1], relu_cases[i][2], relu_cases[i][3], $signed(y), relu_cases[i][4]));
     end
   endtask
 
@@ -751,14 +772,17 @@ module gmp_tb;
     reg_expect(STATUS, 32'h1, 32'h000F_3F01, "STATUS after the last group");
     expect_range(GROUPS, groups_since_clear - groups_slack, groups_since_clear, "GROUPS");
     expect_range(TILES, tiles_since_clear - tiles_slack, tiles_since_clear, "TILES");
+
+    // one read serves every case, since each call of this task is built as a copy of it
+    reg_read(LATENCY, value);
     if (groups_since_clear > groups_slack) begin
-      reg_expect(LATENCY, {16'h0, 8'(SLICE_LATENCY), 8'(SLICE_LATENCY)}, 32'hFFFF_FFFF, "LATENCY");
+      if (value !== {16'h0, 8'(SLICE_LATENCY), 8'(SLICE_LATENCY)})
+        fail($sformatf("LATENCY (0x%02h) reads %h, expected %h", LATENCY, value, {16'h0, 8'(SLICE_LATENCY), 8'(SLICE_LATENCY)}));
     end else if (groups_since_clear == 0) begin
-      reg_expect(LATENCY, LATENCY_RESET, 32'hFFFF_FFFF, "LATENCY");
-    end else begin
-      reg_read(LATENCY, value);
-      if (value != LATENCY_RESET && value != {16'h0, 8'(SLICE_LATENCY), 8'(SLICE_LATENCY)})
-        fail($sformatf("LATENCY reads %h", value));
+      if (value !== LATENCY_RESET)
+        fail($sformatf("LATENCY (0x%02h) reads %h, expected %h", LATENCY, value, LATENCY_RESET));
+    end else if (value != LATENCY_RESET && value != {16'h0, 8'(SLICE_LATENCY), 8'(SLICE_LATENCY)}) begin
+      fail($sformatf("LATENCY reads %h", value));
     end
     reg_read(PARAMS, value);
     if (value[11:8] != SLICE_LATENCY || value[3:0] != groups_in_flight)
@@ -797,6 +821,125 @@ module gmp_tb;
   task automatic after_core_reset();
     wait (core_rst_n);
     core_cycles(3);
+  endtask
+
+  // activation
+
+  // s up to 12 and m up to 3 << s keep q within a few times d, so negative q are common
+  function automatic logic [31:0] relu_scale();
+    logic [4:0] s;
+    logic [15:0] m;
+    logic [7:0] z;
+    s = 5'($urandom_range(0, 12));
+    m = 16'($urandom_range(0, 3 << s));
+    z = 8'($urandom_range(0, 200) - 100);
+    return scale_word(m, s, z);
+  endfunction
+
+  task automatic load_relu_scales();
+    for (int c = 0; c < CHANNELS; c++)
+      scale_write(c, relu_scale(), 1'b1);
+  endtask
+
+  task automatic activation_write(logic [31:0] value, bit taken);
+    reg_write(ACTIVATION, value);
+    if (taken)
+      model.relu = value[0];
+    reg_expect(ACTIVATION, {31'h0, model.relu}, 32'hFFFF_FFFF, taken ? "ACTIVATION after a write" : "ACTIVATION after a refused write");
+  endtask
+
+  // refused is sticky, so it is cleared first to see this write alone
+  task automatic expect_refused(logic [31:0] value, logic [31:0] control, string state);
+    clear_counts(control | 32'h2);
+    reg_expect(STATUS, 32'h0, STATUS_REFUSED, $sformatf("STATUS refused after a clear, %s", state));
+    activation_write(value, 1'b0);
+    reg_expect(STATUS, STATUS_REFUSED, STATUS_REFUSED, $sformatf("STATUS refused after an ACTIVATION write %s", state));
+  endtask
+
+  // one or two distinct neighbors, so that d is negative about as often as positive
+  function automatic group_t sparse_group(int unsigned tile, bit last);
+    group_t group;
+    logic [6:0] first_point;
+    logic [6:0] second_point;
+    bit pair;
+    first_point = 7'($urandom_range(0, 127));
+    second_point = 7'($urandom_range(0, 127));
+    pair = $urandom_range(0, 3) == 0;
+    group.tile = tile;
+    group.last = last;
+    group.centroid = 7'($urandom_range(0, 127));
+    for (int n = 0; n < NEIGHBORS; n++)
+      group.neighbor[n] = pair && n % 5 == 2 ? second_point : first_point;
+    return group;
+  endfunction
+
+  function automatic void sparse_layer(int unsigned tile, int groups);
+    for (int g = 0; g < groups; g++)
+      add_group(sparse_group(tile, g == groups - 1));
+  endfunction
+
+  // max minus centroid of one channel, from the model's features
+  function automatic int difference(group_t group, int c);
+    int maximum;
+    int value;
+    maximum = -129;
+    for (int n = 0; n < NEIGHBORS; n++) begin
+      value = int'(model.channel(group.tile, int'(group.neighbor[n]), c));
+      if (value > maximum)
+        maximum = value;
+    end
+    return maximum - int'(model.channel(group.tile, int'(group.centroid), c));
+  endfunction
+
+  // results of a run of planned groups that differ between relu 0 and 1
+  function automatic int relu_visible(int first, int count);
+    int visible;
+    int d;
+    visible = 0;
+    for (int g = first; g < first + count; g++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        d = difference(list_plan[g], c);
+        if (requantize(d, model.scale[c], 1'b0) != requantize(d, model.scale[c], 1'b1))
+          visible++;
+      end
+    return visible;
+  endfunction
+
+  task automatic drain_inputs();
+    while (feat_pos < feat_limit || list_pos < list_limit)
+      @(posedge core_clk);
+    core_cycles(20);
+  endtask
+
+  task automatic wait_in_flight(int groups);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(STATUS, value);
+      if (++polls > 200)
+        fail($sformatf("STATUS %h: fewer than %0d groups in flight", value, groups));
+    end while (int'(value[19:16]) < groups);
+    if (value[0])
+      fail($sformatf("STATUS %h: idle with groups in flight", value));
+  endtask
+
+  // clear enable and wait for every admitted group to be sent
+  task automatic stop_layer();
+    reg_write(CONTROL, 32'h0);
+    wait_status(STATUS_IDLE, STATUS_IDLE, 1000, "idle after enable was cleared");
+  endtask
+
+  task automatic run_short_layer(int groups);
+    int visible;
+    sparse_layer(new_tile(), groups);
+    visible = relu_visible(list_plan.size() - groups, groups);
+    if (visible < 6 * groups)
+      fail($sformatf("only %0d results of a short layer depend on relu", visible));
+    reg_write(CONTROL, 32'h1);
+    drain(30000);
+    stop_layer();
+    $display("%s: short layer sent with relu %0d, %0d results depend on it", test, model.relu, visible);
   endtask
 
   // tests
@@ -1225,6 +1368,11 @@ module gmp_tb;
     for (int offset = 0; offset <= 8; offset++)
       reset_during_fetch(offset);
     final_checks();
+
+    fork
+      activation_resets();
+    join
+    final_checks();
   endtask
 
   task automatic test_cfg_reset();
@@ -1357,6 +1505,7 @@ module gmp_tb;
     reg_expect(TILES, 32'h0, 32'hFFFF_FFFF, "TILES at reset");
     reg_expect(CONFLICTS, 32'h0, 32'hFFFF_FFFF, "CONFLICTS at reset");
     reg_expect(LATENCY, LATENCY_RESET, 32'hFFFF_FFFF, "LATENCY at reset");
+    reg_expect(ACTIVATION, 32'h0, 32'hFFFF_FFFF, "ACTIVATION at reset");
     start(1'b0);
     read_back_scales();
 
@@ -1450,6 +1599,17 @@ module gmp_tb;
     reg_expect(CONFLICTS, 32'h0, 32'hFFFF_FFFF, "CONFLICTS after clear");
     reg_expect(STATUS, 32'h1, 32'h000F_3F03, "STATUS after clear");
     final_checks();
+
+    fork
+      activation_fields();
+    join
+    fork
+      activation_refused_busy();
+    join
+    fork
+      activation_refused_enabled();
+    join
+    final_checks();
   endtask
 
   task automatic test_scale_change();
@@ -1495,6 +1655,417 @@ module gmp_tb;
     reg_write(CONTROL, 32'h1);
     drain(30000);
     final_checks();
+
+    fork
+      relu_layers();
+    join
+    fork
+      relu_channels();
+    join
+    final_checks();
+  endtask
+
+  // The runs call each activation part below in a fork of its own, so that it is built as a
+  // process of its own. A simulator that builds every process as one function takes much
+  // longer to build a single process that holds them all.
+
+  // reserved bits of ACTIVATION, its unused neighbors, and a layer with relu 1
+  task automatic activation_fields();
+    logic [31:0] values[5] = '{32'hFFFF_FFFF, 32'hFFFF_FFFE, 32'h8000_0001, 32'h7FFF_FFFE, 32'h5A5A_A5A5};
+    logic [31:0] status;
+    reg_write(CONTROL, 32'h0);
+    load_relu_scales();
+    reg_read(STATUS, status);
+    if ((status & (STATUS_IDLE | STATUS_REFUSED | STATUS_LIST_GROUPS | STATUS_IN_FLIGHT)) != STATUS_IDLE)
+      fail($sformatf("STATUS %h before the ACTIVATION writes", status));
+    foreach (values[i])
+      activation_write(values[i], 1'b1);
+
+    reg_write(8'h47, 32'hFFFF_FFFF);
+    reg_write(8'h49, 32'h0);
+    reg_expect(ACTIVATION, 32'h1, 32'hFFFF_FFFF, "ACTIVATION after writes to 0x47 and 0x49");
+    reg_expect(8'h47, 32'h0, 32'hFFFF_FFFF, "unused address 0x47");
+    reg_expect(8'h49, 32'h0, 32'hFFFF_FFFF, "unused address 0x49");
+    reg_expect(CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after ACTIVATION writes");
+    reg_expect(STATUS, status, 32'hFFFF_FFFF, "STATUS after ACTIVATION writes");
+    run_short_layer(6);
+  endtask
+
+  // The output is stalled so that groups stay in flight while the writes are made, and each
+  // half sends its groups with the setting that was in effect when they were admitted.
+  task automatic activation_refused_busy();
+    int first;
+    int admitted;
+    int visible;
+    ready_mode = READY_ALWAYS;
+    activation_write(32'h0, 1'b1);
+    first = list_plan.size();
+    sparse_layer(new_tile(), 24);
+    drain_inputs();
+    visible = relu_visible(first, 24);
+    $display("%s: %0d results differ between relu 0 and 1", test, visible);
+    if (visible < 200)
+      fail($sformatf("only %0d results depend on relu", visible));
+
+    for (int relu = 0; relu < 2; relu++) begin
+      ready_mode = READY_LOW;
+      reg_write(CONTROL, 32'h1);
+      wait_in_flight(3);
+      expect_refused(32'(relu == 0), 32'h1, "with enable 1 and groups in flight");
+      reg_write(CONTROL, 32'h0);
+      wait_in_flight(3);
+      expect_refused(32'(relu == 0), 32'h0, "with enable 0 and groups in flight");
+      expect_refused(32'(relu), 32'h0, "of the value in effect with groups in flight");
+      admitted = groups_received;
+      ready_mode = READY_RANDOM;
+      wait_status(STATUS_IDLE | STATUS_REFUSED, STATUS_IDLE | STATUS_REFUSED, 1000, "idle after enable was cleared");
+      reg_expect(STATUS, 32'h0, STATUS_IN_FLIGHT, "STATUS in flight at idle");
+      $display("%s: %0d groups sent with relu %0d after refused writes", test, groups_received - admitted, relu);
+      if (groups_received - admitted < 3)
+        fail("fewer than three groups were in flight across the refused writes");
+
+      // taken at idle with enable 0, and refused stays set
+      if (relu == 0) begin
+        activation_write(32'h1, 1'b1);
+        reg_expect(STATUS, STATUS_IDLE | STATUS_REFUSED, STATUS_IDLE | STATUS_REFUSED, "STATUS after a write taken at idle");
+      end
+    end
+    ready_mode = READY_ALWAYS;
+    reg_write(CONTROL, 32'h1);
+    drain(30000);
+    reg_expect(ACTIVATION, 32'h1, 32'hFFFF_FFFF, "ACTIVATION at the end");
+  endtask
+
+  // Between frames enable stays 1 and the block is idle, with or without the next frame's
+  // lists waiting for their tile, and every ACTIVATION write must be refused there.
+  task automatic activation_refused_enabled();
+    logic [31:0] values[3] = '{32'h1, 32'hFFFF_FFFF, 32'h0};
+    string states[3] = '{"before the first frame", "of all ones", "of the value in effect"};
+    int visible;
+    ready_mode = READY_ALWAYS;
+    reg_write(CONTROL, 32'h0);
+    activation_write(32'h0, 1'b1);
+    clear_counts(32'h3);
+    reg_expect(STATUS, STATUS_IDLE, STATUS_IDLE | STATUS_REFUSED | STATUS_IN_FLIGHT, "STATUS with enable 1 and no groups");
+    foreach (values[i])
+      expect_refused(values[i], 32'h1, {states[i], " with enable 1 and idle 1"});
+
+    for (int frame = 0; frame < 2; frame++) begin
+      sparse_layer(new_tile(), 10);
+      visible = relu_visible(list_plan.size() - 10, 10);
+      if (visible < 80)
+        fail($sformatf("frame %0d: only %0d results depend on relu", frame, visible));
+
+      // lists of the frame accepted, its tile held back
+      feat_limit = model.feature.size() - TILE_WORDS;
+      drain_inputs();
+      reg_expect(STATUS, STATUS_IDLE | 32'(10) << 8, STATUS_IDLE | STATUS_LIST_GROUPS | STATUS_IN_FLIGHT,
+                 "STATUS with lists waiting for their tile");
+      expect_refused(32'(!model.relu), 32'h1, "with enable 1, idle 1 and lists waiting");
+
+      feat_limit = model.feature.size();
+      drain(30000);
+      core_cycles(20);
+      reg_expect(STATUS, STATUS_IDLE, STATUS_IDLE | STATUS_IN_FLIGHT | STATUS_LIST_GROUPS, "STATUS after a frame");
+      expect_refused(32'(!model.relu), 32'h1, "with enable 1 and idle 1 after a frame");
+      $display("%s: frame %0d sent with relu %0d, %0d results depend on it", test, frame, model.relu, visible);
+
+      // the same write is taken once enable is cleared
+      if (frame == 0) begin
+        clear_counts(32'h2);
+        activation_write(32'h1, 1'b1);
+        reg_expect(STATUS, STATUS_IDLE, STATUS_IDLE | STATUS_REFUSED, "STATUS after a write taken with enable 0");
+        reg_write(CONTROL, 32'h1);
+      end
+    end
+  endtask
+
+  // The next layer's tile is held back, so none of its groups can be admitted before enable
+  // is cleared. Once every list has been accepted, the groups left waiting in the list
+  // buffer are exactly the next layer's, because groups are admitted in list order.
+  task automatic relu_layers();
+    int layer_groups;
+    int visible;
+    int first;
+    int base;
+    layer_groups = 12;
+    ready_mode = READY_RANDOM;
+    feat_gap = 20;
+    list_gap = 30;
+    reg_write(CONTROL, 32'h0);
+    load_relu_scales();
+    reg_expect(ACTIVATION, 32'h0, 32'hFFFF_FFFF, "ACTIVATION before the first layer");
+
+    base = groups_received;
+    sparse_layer(new_tile(), layer_groups);
+    reg_write(CONTROL, 32'h1);
+    for (int layer = 1; layer < 3; layer++) begin
+      first = list_plan.size();
+      sparse_layer(new_tile(), layer_groups);
+      feat_limit = model.feature.size() - TILE_WORDS;
+      while (list_pos < list_limit)
+        @(posedge core_clk);
+      wait_status(32'(layer_groups) << 8, STATUS_LIST_GROUPS, 1000, "the next layer alone in the list buffer");
+      stop_layer();
+      if (groups_received - base != layer * layer_groups)
+        fail($sformatf("idle with %0d of %0d groups sent", groups_received - base, layer * layer_groups));
+      reg_expect(STATUS, 32'(layer_groups) << 8, STATUS_LIST_GROUPS | STATUS_IN_FLIGHT, "STATUS between layers");
+
+      activation_write(32'(layer % 2), 1'b1);
+      visible = relu_visible(first, layer_groups);
+      $display("%s: layer %0d with relu %0d, %0d results differ between relu 0 and 1", test, layer, layer % 2, visible);
+      if (visible < 100)
+        fail($sformatf("layer %0d: only %0d results depend on relu", layer, visible));
+      feat_limit = model.feature.size();
+      reg_write(CONTROL, 32'h1);
+    end
+    drain(60000);
+    stop_layer();
+    reg_expect(STATUS, STATUS_IDLE, STATUS_IDLE | STATUS_REFUSED | STATUS_LIST_GROUPS | STATUS_IN_FLIGHT, "STATUS after the last layer");
+    reg_expect(ACTIVATION, 32'h0, 32'hFFFF_FFFF, "ACTIVATION after the last layer");
+  endtask
+
+  // q sweeps every sign, the clamps at plus and minus 256 and values that round to 0 from below
+  localparam int DIFFERENCES = 18;
+  localparam int D_VALUES[DIFFERENCES] = '{-255, -254, -200, -129, -128, -65, -3, -2, -1, 0, 1, 2, 3, 64, 127, 128, 200, 255};
+  localparam int SCALES = 16;
+  localparam int M_VALUES[SCALES] = '{1, 65535, 1, 3, 1, 256, 32768, 257, 0, 65535, 3, 2, 40000, 5, 511, 1000};
+  localparam int S_VALUES[SCALES] = '{0, 0, 1, 2, 31, 0, 7, 0, 5, 16, 9, 9, 12, 3, 1, 10};
+  localparam int Z_VALUES[3] = '{-128, 0, 127};
+
+  // bins of the channel sweep
+  typedef enum int {
+    NEGATIVE_SHOWN,
+    ZERO,
+    POSITIVE,
+    ROUNDS_TO_ZERO,
+    PLUS_256,
+    MINUS_256,
+    ABOVE_256,
+    BELOW_MINUS_256,
+    LOW_Z_NEGATIVE,
+    ZERO_Z_NEGATIVE,
+    HIGH_Z_NEGATIVE,
+    LOW_Z_POSITIVE,
+    HIGH_Z_POSITIVE,
+    HIGH_OFF,
+    HIGH_ON,
+    LOW_OFF,
+    LOW_ON,
+    BINS
+  } bin_t;
+
+  int channel_hits[CHANNELS][BINS];
+
+  // point features that give d as a - b, with a and b in -128 .. 127
+  function automatic logic [7:0] upper(int d);
+    return 8'(d >= 0 ? d - 128 : -128);
+  endfunction
+
+  function automatic logic [7:0] lower(int d);
+    return 8'(d >= 0 ? -128 : -128 - d);
+  endfunction
+
+  // group g reads point 2g + 1 and the floor point 127, which is -128 on every channel, and
+  // its centroid is point 2g + 2, so channel c sees d = D_VALUES[(g + c) % DIFFERENCES]
+  function automatic int unsigned sweep_tile();
+    int unsigned tile;
+    int base;
+    int g;
+    int c;
+    int d;
+    tile = new_tile();
+    base = tile * TILE_WORDS;
+    for (int result = 0; result < DIFFERENCES * CHANNELS; result++) begin
+      g = result / CHANNELS;
+      c = result % CHANNELS;
+      d = D_VALUES[(g + c) % DIFFERENCES];
+      model.feature[base + (2 * g + 1) * SLICES + c / 8][8 * (c % 8) +: 8] = upper(d);
+      model.feature[base + (2 * g + 2) * SLICES + c / 8][8 * (c % 8) +: 8] = lower(d);
+    end
+    for (int k = 0; k < SLICES; k++)
+      model.feature[base + 127 * SLICES + k] = {8{8'h80}};
+    return tile;
+  endfunction
+
+  function automatic void sweep_groups(int unsigned tile, bit last);
+    group_t group;
+    for (int g = 0; g < DIFFERENCES; g++) begin
+      group.tile = tile;
+      group.last = last && g == DIFFERENCES - 1;
+      group.centroid = 7'(2 * g + 2);
+      for (int n = 0; n < NEIGHBORS; n++)
+        group.neighbor[n] = n % 3 == 1 ? 7'd127 : 7'(2 * g + 1);
+      add_group(group);
+    end
+  endfunction
+
+  function automatic void count_bins(bit relu);
+    int d;
+    longint q;
+    longint p;
+    longint z;
+    logic [31:0] scale;
+    for (int g = 0; g < DIFFERENCES; g++)
+      for (int c = 0; c < CHANNELS; c++) begin
+        d = D_VALUES[(g + c) % DIFFERENCES];
+        if (difference(list_plan[list_plan.size() - DIFFERENCES + g], c) != d)
+          fail($sformatf("sweep group %0d channel %0d: d is not %0d", g, c, d));
+        scale = model.scale[c];
+        q = scaled(d, scale);
+        p = longint'(d) * longint'(scale[15:0]);
+        z = longint'($signed(scale[31:24]));
+        if (relu) begin
+          if (q < 0 && requantize(d, scale, 1'b0) != requantize(d, scale, 1'b1))
+            channel_hits[c][NEGATIVE_SHOWN]++;
+          if (q == 0)
+            channel_hits[c][ZERO]++;
+          if (q > 0)
+            channel_hits[c][POSITIVE]++;
+          if (q == 0 && p < 0)
+            channel_hits[c][ROUNDS_TO_ZERO]++;
+          if (q == 256)
+            channel_hits[c][PLUS_256]++;
+          if (q == -256)
+            channel_hits[c][MINUS_256]++;
+          if (q > 256)
+            channel_hits[c][ABOVE_256]++;
+          if (q < -256)
+            channel_hits[c][BELOW_MINUS_256]++;
+          if (q < 0 && z == -128)
+            channel_hits[c][LOW_Z_NEGATIVE]++;
+          if (q < 0 && z == 0)
+            channel_hits[c][ZERO_Z_NEGATIVE]++;
+          if (q < 0 && z == 127)
+            channel_hits[c][HIGH_Z_NEGATIVE]++;
+          if (q > 0 && z == -128)
+            channel_hits[c][LOW_Z_POSITIVE]++;
+          if (q > 0 && z == 127)
+            channel_hits[c][HIGH_Z_POSITIVE]++;
+          if (q + z > 127)
+            channel_hits[c][HIGH_ON]++;
+          if ($signed(requantize(d, scale, 1'b1)) == -128)
+            channel_hits[c][LOW_ON]++;
+        end else begin
+          if (q + z > 127)
+            channel_hits[c][HIGH_OFF]++;
+          if (q + z < -128)
+            channel_hits[c][LOW_OFF]++;
+        end
+      end
+  endfunction
+
+  // With relu 1 a result of -128 comes only from z = -128, because q + z below -128 needs a
+  // negative q, so LOW_ON counts that case instead of a saturation.
+  task automatic check_bins();
+    int totals[BINS];
+    int missing[BINS];
+    int c;
+    int b;
+    bin_t bin;
+    totals = '{default: 0};
+    missing = '{default: -1};
+    for (int entry = 0; entry < CHANNELS * BINS; entry++) begin
+      c = entry / BINS;
+      b = entry % BINS;
+      totals[b] += channel_hits[c][b];
+      if (b <= POSITIVE && channel_hits[c][b] == 0 && missing[b] < 0)
+        missing[b] = c;
+    end
+    for (int b = 0; b < BINS; b++) begin
+      bin = bin_t'(b);
+      if (missing[b] >= 0)
+        fail($sformatf("channel %0d never hit %s with relu 1", missing[b], bin.name()));
+      if (totals[b] == 0)
+        fail($sformatf("the sweep never hit %s", bin.name()));
+      $display("%s: %s hit %0d times", test, bin.name(), totals[b]);
+    end
+  endtask
+
+  // three scale tables, each run with relu 0 and then 1, so every channel meets three
+  // pairs of m and s and each z of -128, 0 and 127
+  task automatic relu_channels();
+    int unsigned tile;
+    ready_mode = READY_ALWAYS;
+    feat_gap = 0;
+    list_gap = 0;
+    clear_counts(32'h2);
+    tile = sweep_tile();
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int c = 0; c < CHANNELS; c++)
+        scale_write(c, scale_word(16'(M_VALUES[(c + 3 * pass) % SCALES]), 5'(S_VALUES[(c + 3 * pass) % SCALES]),
+                                  8'(Z_VALUES[(c + pass) % 3])), 1'b1);
+      for (int relu = 0; relu < 2; relu++) begin
+        activation_write(32'(relu), 1'b1);
+        sweep_groups(tile, pass == 2 && relu == 1);
+        count_bins(relu == 1);
+        reg_write(CONTROL, 32'h1);
+        drain(20000);
+        stop_layer();
+      end
+    end
+    check_bins();
+    reg_expect(STATUS, 32'h0, STATUS_REFUSED, "STATUS refused after the sweep");
+  endtask
+
+  // relu set, then kept by a register port reset and cleared by a core reset
+  task automatic activation_resets();
+    ready_mode = READY_ALWAYS;
+    feat_gap = 0;
+    list_gap = 0;
+    reg_write(CONTROL, 32'h0);
+    load_relu_scales();
+    activation_write(32'h1, 1'b1);
+    run_short_layer(6);
+
+    // a register port reset alone keeps it
+    cfg_rst_n = 1'b0;
+    #(reset_min);
+    cfg_rst_n = 1'b1;
+    repeat (4)
+      @(posedge cfg_clk);
+    reg_expect(ACTIVATION, 32'h1, 32'hFFFF_FFFF, "ACTIVATION after a register port reset");
+
+    // enable and refused set, so that the core reset has something to clear
+    reg_write(CONTROL, 32'h1);
+    activation_write(32'h0, 1'b0);
+    reg_expect(STATUS, STATUS_IDLE | STATUS_REFUSED, STATUS_IDLE | STATUS_REFUSED, "STATUS before a core reset");
+    @(posedge core_clk);
+    #(0.3);
+    pulse_core_reset(reset_min);
+    after_core_reset();
+    reg_expect(ACTIVATION, 32'h0, 32'hFFFF_FFFF, "ACTIVATION after a core reset");
+    reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS after a core reset");
+    reg_expect(CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after a core reset");
+    run_short_layer(6);
+
+    // A write under way when the core reset takes effect is refused before the reset and
+    // carried out again after it, when enable is 0 and idle is 1, so it must be taken then.
+    reg_write(CONTROL, 32'h1);
+    cfg_busy = 1'b1;
+    @(posedge cfg_clk);
+    #(CFG_DRIVE);
+    cfg_we = 1'b1;
+    cfg_addr = ACTIVATION;
+    cfg_wdata = 32'h1;
+    cfg_req = 1'b1;
+    cfg_outstanding = 1'b1;
+    wait_ack(1'b1, "for an ACTIVATION write before a core reset");
+    #(1.0);
+    pulse_core_reset(reset_min);
+    wait_ack(1'b0, "during a core reset");
+    wait_ack(1'b1, "for an ACTIVATION write repeated after a core reset");
+    #(CFG_DRIVE);
+    cfg_req = 1'b0;
+    @(posedge cfg_clk);
+    wait_ack(1'b0, "after an ACTIVATION write repeated after a core reset");
+    cfg_outstanding = 1'b0;
+    cfg_busy = 1'b0;
+    model.relu = 1'b1;
+    reg_expect(ACTIVATION, 32'h1, 32'hFFFF_FFFF, "ACTIVATION after a write repeated after a core reset");
+    reg_expect(STATUS, STATUS_RESET, 32'hFFFF_FFFF, "STATUS after a write repeated after a core reset");
+    run_short_layer(6);
+    reg_expect(CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after the last layer");
   endtask
 
   // main
@@ -1555,6 +2126,8 @@ module gmp_tb;
     cfg_edges_after_effect = 0;
     reset_effect_gap = 0.0;
     cfg_edge_time = 0.0;
+    for (int entry = 0; entry < CHANNELS * BINS; entry++)
+      channel_hits[entry / BINS][entry % BINS] = 0;
     model = new();
 
     if (!$value$plusargs("period_ns=%f", core_period))
