@@ -6,7 +6,8 @@ working concrete cases through it (DR rows), and read a second time after those
 fixes (R2 rows). Architecture changes made later are reviewed the same way (R3
 rows). The clock gating of release 1.1 was reviewed as a plan (P rows) and
 again as RTL before it was laid out (Q rows). The activation register of
-release 1.2 was reviewed as a plan (R rows). M-1 is the mutant that
+release 1.2 was reviewed as a plan (R rows), and so were the roll-in and the
+spare cells of release 1.3 (S rows). M-1 is the mutant that
 survives the testbench. Each row gives a fault that was
 shown with a failing case, the fix now in the specification, and the testbench
 runs (by their plusargs) or flow runs that cover it.
@@ -274,9 +275,10 @@ runs (by their plusargs) or flow runs that cover it.
      - ``relu`` is bit 0 of a register of its own, ``ACTIVATION`` at 0x48,
        which the locked testbench never writes (its unused addresses are
        0x47, 0x6C, 0x91, 0xB6 and 0xDB). ``CONTROL`` is unchanged.
-     - the locked testbench's twelve runs on the ECO's RTL and on its
-       synthesized and final netlists (run s014), FIGURE lines equal to
-       release 1.1's
+     - the testbench's twelve runs on the ECO's RTL and netlists (run s014),
+       FIGURE lines equal to release 1.1's; from release 1.3 ``+test=registers``
+       reads ``ACTIVATION`` back, with its reserved bits and the unused
+       addresses beside it
    * - R-2
      - minor
      - With ``relu`` in ``CONTROL``, a ``clear`` in the same word as a
@@ -287,9 +289,10 @@ runs (by their plusargs) or flow runs that cover it.
        only with ``enable`` 0 and ``idle`` 1, otherwise dropped with
        ``refused`` set. The interface's table of requests that meet has the
        rows.
-     - ``+test=refused_busy``, ``+test=relu_layers`` and
-       ``+test=activation_reset`` of the activation testbench
-       (``make eco-relu-bench``, run s014)
+     - ``+test=registers`` (writes refused in flight), ``+test=scale_change``
+       (``relu`` changed between layers) and ``+test=core_reset``
+       (``ACTIVATION`` reset), in the main testbench from release 1.3; in
+       release 1.2 the activation testbench (run s014)
    * - R-3
      - minor
      - A mutant that drops ``enable`` from the load condition (a load on
@@ -298,6 +301,61 @@ runs (by their plusargs) or flow runs that cover it.
      - The activation testbench writes with ``enable`` 1 and ``idle`` 1
        before, between and after frames, and each write must be refused,
        leave ``relu`` unchanged and set ``refused``.
-     - ``+test=refused_enabled``; the mutant
-       ``tests/cases/eco_mutants/write_ignores_enable.patch`` is caught by it
-       (``make eco-mutants``)
+     - ``+test=registers``, which writes with ``enable`` 1 and ``idle`` 1
+       before and after a frame; the mutant
+       ``tests/cases/activation_mutants/write_ignores_enable.patch`` is caught
+       (``make activation-mutants``), and at release the sign-off draw's
+       mutant on ``activation_access`` is caught by the main testbench
+   * - S-1
+     - serious
+     - About 530 spares, with the clock pins of the spare scan flip-flops tied
+       low, stand in the placed database. The placement report's check of
+       unclocked register pins lists every spare clock pin and stops CI's flow.
+       Past it, the clone selection asks each scan flip-flop for its clock,
+       gets an empty list for a spare and stops the clock tree step. With the
+       spares present at the scan stitch, the stitch takes them as chain
+       members and finds a tie cell where it expects the clock port.
+     - Spares are named ``spare_*`` and inserted after the stitch. The
+       placement report, the clone selection and the stitch treat a
+       ``spare_*`` cell whose inputs are all on its own module's ties as a
+       class of their own, and fail on one functional flip-flop left
+       unclocked.
+     - CI's flow through global placement with the spares present
+       (``make ci``); ``make spare-class-fails``, whose placement report,
+       clone selection and stitch each stop on a copy with one functional
+       flip-flop unclocked
+   * - S-2
+     - serious
+     - The floorplan and scan check requires every scan flip-flop to be
+       enabled from ``scan_en`` and to lie on one of the 16 chains. Every
+       spare fails the first rule, and the count of chained against all scan
+       flip-flops fails the second.
+     - The check counts tied ``spare_*`` flip-flops apart. Every other scan
+       flip-flop must still be on a chain and on ``scan_en``, and every spare
+       must have each input on its own module's tie nets.
+     - ``make check-floorplan`` with the spares (32 spare flip-flops counted
+       apart); ``make spare-class-fails``, in which the check fails on a
+       functional flip-flop taken off its chain and on a spare input moved to
+       another module's tie
+   * - S-3
+     - minor
+     - The planned spare check fails on any connected spare, so it would fail
+       the first metal fix, which connects spares by design.
+     - The check reads the spares that a fix uses from the ``except`` list of
+       that fix's ``[frozen]`` table, holds only the others to the tie and
+       open rules, and fails on a connected spare that is not listed.
+     - ``make check-spares-fails``: it fails on a layout without two modules
+       and on one with a connected spare that is not listed, and passes on
+       the same layout with the spare listed in
+       ``tests/cases/spare_used.toml``
+   * - S-4
+     - minor
+     - With the three out-of-range reads removed from ``rtl/``, the tie patch
+       of the release 1.1 proof no longer applies, so the targets behind run
+       e001 stop.
+     - Those targets take both releases' RTL from their tags. The proof of
+       release 1.3 against release 1.2 applies the tie to the release 1.2
+       copy alone.
+     - ``make release-proof`` and ``make release-proof-fails`` from the tags
+       with the figures of e001; ``make release-proof-1.3`` and its failing
+       case (run e002)
