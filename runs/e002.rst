@@ -74,7 +74,7 @@ difference at ``cfg_ack``. It took 44.3 s, 38.0 s of it in the job.
    Verdict: NOT-EQUIVALENT (exit 1)
 
 A copy with the relu select on the wrong sign bit
-(``tests/cases/eco_mutants/select_wrong_sign_bit.patch``) also failed, but
+(``tests/cases/activation_mutants/select_wrong_sign_bit.patch``) also failed, but
 late. The job needed 743.8 s of its 900 s budget, with the machine loaded by
 other runs, so a slower run could end in exit 2. The failing case therefore
 keeps the gate next to ``cfg_ack``.

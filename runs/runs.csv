@@ -43,3 +43,5 @@ s014,2026-12-23,signoff gmp-eco,37.8,0.0,11.4,0,0,7878.3,52886,3cb0076
 s015,2026-12-23,signoff gmp-eco (--record),37.8,0.0,11.4,0,0,7878.3,52886,d26dfc4
 s016,2026-12-23,signoff (make signoff from a clean clone: gmp and gmp-eco),37.8,0.0,11.4,0,0,7878.3,52886,04f2fed
 s017,2026-12-23,signoff gmp-eco (--release),37.8,0.0,11.4,0,0,7878.3,52886,04f2fed
+r018,2026-12-23,final (release 1.3: activation in the RTL, 32 spare modules),34.1,0.0,9.0,0,0,8065.5,54922,cf3fb2d
+s018,2026-12-23,signoff (--record),48.0,0.0,9.3,0,0,8065.5,54922,797e208 (uncommitted records)
