@@ -330,8 +330,9 @@ later fix of the block can change the metal and via layers alone. Such a fix
 keeps the base layers, the LEF, the pins and the outline, and the chip takes
 a new GDS, netlist, SPEF and Liberty of the block. The spares are named
 ``spare_<column>_<row>_<cell>``, their inputs are tied low in their own module
-and their outputs are open, so they draw leakage only (about 1% of the
-block's). The specification gives the module contents, the grid and the delay
+and their outputs are open, so they draw leakage only: 0.06 uW at TT and
+0.65 uW at SS, under 0.2% of the standard cells' leakage (``make idle-power``
+on the layout of run r018). The specification gives the module contents, the grid and the delay
 that a fix may add (see Specification, section Spare cells).
 
 Estimates

@@ -80,6 +80,10 @@ scan inputs' data in functional operation, which accounts for most of the
 0.24 mW of full-load power above release 1.2. The figure stays under release
 1.0's 17.269 mW and idle power under 8%, so no change was made to the flow.
 
+The per-instance report of ``make idle-power`` gives the spares and their ties
+0.061 uW of leakage at TT and 0.653 uW at SS, against 44.36 and 365.34 uW for
+all standard cells (0.14% and 0.18%).
+
 Spare distances
 ---------------
 

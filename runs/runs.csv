@@ -45,3 +45,5 @@ s016,2026-12-23,signoff (make signoff from a clean clone: gmp and gmp-eco),37.8,
 s017,2026-12-23,signoff gmp-eco (--release),37.8,0.0,11.4,0,0,7878.3,52886,04f2fed
 r018,2026-12-23,final (release 1.3: activation in the RTL, 32 spare modules),34.1,0.0,9.0,0,0,8065.5,54922,cf3fb2d
 s018,2026-12-23,signoff (--record),48.0,0.0,9.3,0,0,8065.5,54922,797e208 (uncommitted records)
+s019,2026-12-24,signoff (make signoff from a clean clone),48.0,0.0,9.3,0,0,8065.5,54922,6da4498
+s020,2026-12-24,signoff (--release),48.0,0.0,9.3,0,0,8065.5,54922,6da4498
