@@ -6,7 +6,8 @@ The block ``gmp`` has three streaming ports on ``core_clk``, a register port on
 those ports and in the registers, and is the reference for the testbench.
 Release 1.3 has exactly the ports, registers and behaviour of release 1.2. Its
 spare cells (see Specification, section Spare cells) have no port and no
-register.
+register. Release 1.4 adds bit 14 of ``STATUS``, ``saturated``, and changes
+nothing else at any port. In release 1.3 and earlier that bit reads 0.
 
 Ports
 -----
@@ -382,6 +383,11 @@ writes. Addresses not listed read 0 and ignore writes.
      - ``list_groups``
      - 0
      - complete groups waiting in the list buffer, 0 to 32
+   * - 14
+     - ``saturated``
+     - 0
+     - from release 1.4, a slice with a clipped channel has been written into
+       the reorder buffer since the last clear (sticky)
    * - 19:16
      - ``in_flight``
      - 0
@@ -412,6 +418,20 @@ To change layers, software carries out these steps:
 A conflict cycle is a cycle in which two or more of the following want the same
 bank: the feature load, a centroid read, and each group slot that has a pending
 neighbor read on that bank.
+
+A channel is clipped when the requantizer saturates it, that is when
+q + z[c] lies below -128 or above 127 and the byte is therefore -128 or 127.
+A channel whose q + z[c] is exactly -128 or 127 is not clipped. Under ``relu``
+a channel with negative q takes z[c] and is not clipped, whatever q + z[c]
+is, while a channel with q of 0 or more is clipped as without ``relu``.
+``saturated`` is set at the rising edge of ``core_clk`` that ends the cycle in
+which a slice with at least one clipped channel is written into the reorder
+buffer. It stays set until a ``CONTROL`` write with ``clear`` or a core reset.
+A slice is written into the reorder buffer before its word can leave on the
+output port, so a ``STATUS`` read that starts after the last word of a group
+has been taken (``out_valid`` and ``out_ready`` high with ``out_last``) sees
+the clipping of every slice of that group. The flag counts no values.
+Software that tunes a layer's scales clears it, runs the layer and reads it.
 
 The counts are 32 bits and wrap. ``LATENCY`` holds 0xFF as its minimum and 0 as
 its maximum until a slice has been written to the reorder buffer. The slice
@@ -460,6 +480,12 @@ Requests that meet
      - the read returns the value before that cycle's change
    * - ``clear`` in the cycle in which a count changes
      - the clear wins and that change is lost
+   * - ``clear`` in the cycle in which a slice with a clipped channel is
+       written into the reorder buffer
+     - the clear wins and ``saturated`` is 0 after that cycle. A later clipped
+       slice sets it again.
+   * - ``STATUS`` read in the cycle in which ``saturated`` is set
+     - the read returns the value before that cycle's change
    * - ``CONTROL`` write of ``enable`` = 0 while groups are in flight
      - admitted groups finish and are sent, and no further group is admitted
    * - list words for a tile that is not yet loaded
