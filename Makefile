@@ -747,3 +747,5 @@ idle-power-fails: $(POWER_NETLIST)
 	$(call power_activity,$(BUILD)/power/busy,tests/cases/busy_idle_window.txt)
 	! $(call power_report,$(BUILD)/power/busy)
 	grep -q 'idle power: FAIL' $(BUILD)/power/busy/power_typical.log
+
+include eco/eco.mk

@@ -1,0 +1,92 @@
+# release 1.4: the saturation flag as a metal-only fix on release 1.3's routed database
+# The RTL, model, testbench and scripts of release 1.3 stay as they are. The patches in eco/
+# are applied to a copy, and the layout stages start from release 1.3's routed database,
+# which make final rebuilds.
+ECO := build/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL = $(addprefix $(ECO)/src/,$(RTL))
+ECO_LAYOUT := $(ECO)/layout
+ECO_START := $(RESULTS)/6_final.odb
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/eco
+ECO_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/eco
+ECO_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/eco
+ORFS_ECO := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
+BASE_CHAINS := $(ORFS_REPORTS)/scan_chains.txt
+
+.PHONY: eco eco-src eco-synth eco-plan eco-design
+
+# patched copy of the RTL, model, testbench and design description
+$(ECO)/stamps/src: FORCE
+	@scripts/stamp.sh $@ $(RTL) $(wildcard model/*.sv tb/*.sv) design.json $(ECO_PATCHES)
+$(ECO)/src/done: $(ECO)/stamps/src
+	rm -rf $(ECO)/src && mkdir -p $(ECO)/src
+	cp -r rtl model tb design.json $(ECO)/src/
+	$(foreach patch,$(ECO_PATCHES),patch -s -d $(ECO)/src -p1 --no-backup-if-mismatch < $(patch) &&) true
+	touch $@
+eco-src: $(ECO)/src/done
+
+# synthesis of the patched RTL, the reference of the proofs and of the sign-off's equiv check
+$(ECO)/stamps/synth: $(ECO)/src/done FORCE
+	@scripts/stamp.sh $@ $(ECO_RTL) $(SDC_FUNC) $(SYNTH_TOOL_FILES) -- $(SLOW_LIBS) $(TECH_LEFS)
+$(ECO)/synth/$(TOP).v: $(ECO)/stamps/synth
+	$(call run_synthesis,$(ECO)/synth,$(ECO_RTL))
+	scripts/cell_count.sh $@ > $(ECO)/synth/cells.txt
+	cat $(ECO)/synth/cells.txt
+eco-synth: $(ECO)/synth/$(TOP).v
+
+# taps, found by function on release 1.3's routed netlist, and the spare connections
+$(ECO)/stamps/plan: $(BUILD)/final/$(TOP).gds FORCE
+	@scripts/stamp.sh $@ $(BUILD)/final/$(TOP).v $(BUILD)/final/$(TOP).def $(BASE_CHAINS) eco/spares.txt \
+	  scripts/eco_plan.py scripts/netlist_cones.py -- $(CELL_LIBS)
+$(ECO)/plan/connections.txt: $(ECO)/stamps/plan
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 scripts/eco_plan.py --netlist $(BUILD)/final/$(TOP).v --defs $(BUILD)/final/$(TOP).def \
+	  --chains $(BASE_CHAINS) --spares eco/spares.txt --out $(@D) --libs $(CELL_LIBS) | tee $(@D)/plan.log
+eco-plan: $(ECO)/plan/connections.txt
+
+# spares connected in the database, then the touched nets routed again
+$(ECO)/stamps/connect: $(ECO)/plan/connections.txt FORCE
+	@scripts/stamp.sh $@ $(ECO_START) $< eco/connect.tcl
+$(ECO_LAYOUT)/1_connect.odb: $(ECO)/stamps/connect
+	mkdir -p $(@D)
+	START_DB=$(ECO_START) CONNECTIONS=$(ECO)/plan/connections.txt TOUCHED=$(@D)/touched.txt OUTPUT_DB=$@ \
+	  $(PNR) eco/connect.tcl > $(@D)/1_connect.log 2>&1 || (tail -20 $(@D)/1_connect.log; false)
+	grep '^eco connect' $(@D)/1_connect.log
+
+$(ECO)/stamps/route: $(ECO_LAYOUT)/1_connect.odb FORCE
+	@scripts/stamp.sh $@ $< $(ECO_LAYOUT)/touched.txt eco/route.tcl
+$(ECO_LAYOUT)/2_route.odb: $(ECO)/stamps/route
+	INPUT_DB=$(@D)/1_connect.odb TOUCHED=$(@D)/touched.txt REPORT_DIR=$(abspath $(@D)) OUTPUT_DB=$@ \
+	  $(PNR) eco/route.tcl > $(@D)/2_route.log 2>&1 || (tail -20 $(@D)/2_route.log; false)
+	scripts/check_logs.sh $(@D) 2_route
+	grep -E '^eco route|DRT-9916|Number of violations' $(@D)/2_route.log | tail -3
+
+# final report, GDS, DEF, netlist and parasitics by the flow's own last steps
+$(ECO)/stamps/final: $(ECO_LAYOUT)/2_route.odb FORCE
+	@scripts/stamp.sh $@ $< $(FLOW_FILES) -- $(ORFS_ECO)
+$(ECO)/final/$(TOP).gds: $(ECO)/stamps/final
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS) && mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(@D)
+	cp $(ECO_LAYOUT)/2_route.odb $(ECO_RESULTS)/5_route.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(ORFS_REPORTS)/clones.txt $(ECO_REPORTS)/
+	$(ORFS_ECO) do-final do-gds
+	scripts/check_logs.sh $(ECO_LOGS) 6_
+	cp $(ECO_RESULTS)/6_final.def $(@D)/$(TOP).def
+	cp $(ECO_RESULTS)/6_final.v $(@D)/$(TOP).v
+	cp $(ECO_RESULTS)/6_final.spef $(@D)/$(TOP).spef
+	cp $(ECO_REPORTS)/final_summary.txt $(ECO_REPORTS)/clones_final.txt $(@D)/
+	cp $(ECO_RESULTS)/6_final.gds $@
+	cat $(@D)/final_summary.txt
+
+eco: $(ECO)/final/$(TOP).gds
+
+# design description of the patched copy for the fix's sign-off configuration
+$(ECO)/design.json: $(ECO)/src/done
+	python3 -c 'import json, sys; design = json.load(open("$(ECO)/src/design.json")); \
+	  copy = lambda path: "$(ECO)/src/" + path if path.startswith(("rtl/", "model/", "tb/")) else path; \
+	  design["files"] = [copy(path) for path in design["files"]]; \
+	  design["model"] = copy(design["model"]); \
+	  design["bench"]["files"] = [copy(path) for path in design["bench"]["files"]]; \
+	  design["bench"]["inc"] = [copy(path + "/").rstrip("/") for path in design["bench"]["inc"]]; \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
+eco-design: $(ECO)/design.json
