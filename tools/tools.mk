@@ -44,12 +44,13 @@ EQUIV_JOB = $(EQUIV_KEYS) \
   "reset_cycles: 4" \
   "budget_wall_s: 120"
 
-# $(1) work folder, $(2) synthesized netlist without scan outputs, $(3) its stages
+# $(1) work folder, $(2) synthesized netlist without scan outputs, $(3) its stages, $(4) RTL
+# files if not those of rtl/
 define equivalence_rtl
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(2) $(1)/in/netlist.v
 	cp -r $(3) $(1)/in/stages
-	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(RTL) > $(1)/ref.log 2>&1
+	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out -o $(1)/in/ref.v --findings $(1)/in/findings.txt $(or $(4),$(RTL)) > $(1)/ref.log 2>&1
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -82,11 +83,11 @@ define equivalence_layout
 endef
 
 # $(1) work folder, $(2) synthesized netlist, $(3) its stages, $(4) netlist of the layout
-# without scan outputs
+# without scan outputs, $(5) RTL files if not those of rtl/
 define run_equivalence
 	mkdir -p $(1)
 	tclsh scripts/remove_port.tcl $(2) $(1)/synth_no_scan.v scan_out
-	$(call equivalence_rtl,$(1)/rtl,$(1)/synth_no_scan.v,$(3))
+	$(call equivalence_rtl,$(1)/rtl,$(1)/synth_no_scan.v,$(3),$(5))
 	$(call equivalence_layout,$(1)/layout,$(1)/synth_no_scan.v,$(1)/rtl/in/ref.v.boxes,$(4))
 endef
 
@@ -196,7 +197,7 @@ SIM_EXE := poppy
 # four-state simulation of the reset bench on RTL
 # $(1) RTL files in the order of design.json
 run_xcheck = $(SIM_EXE) sim --top gmp_xcheck_tb --timescale 1ns/1ps \
-  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(1) $(MEMORY_MODELS) tb/gmp_xcheck_tb.sv
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(1) $(MEMORY_MODELS) $(XCHECK_BENCH)
 
 # scan shift through a netlist, with the files that scripts/scan_bench.tcl wrote
 # $(1) folder of the bench files, $(2) more sources
