@@ -69,7 +69,7 @@ flow-ci: synth floorplan place equivalence early check-floorplan check-floorplan
 # the spares of the placed design, and the failing cases of the spare check and of the
 # scripts that hold tied spares apart
 spare-checks: place
-	$(MAKE) --no-print-directory check-spares check-spares-fails SPARE_DEF=$(BUILD)/place/$(TOP).def
+	$(MAKE) --no-print-directory check-spares check-spares-fails check-spare-flops-fails SPARE_DEF=$(BUILD)/place/$(TOP).def
 	$(MAKE) --no-print-directory spare-class-fails
 
 # A stage's stamp changes only with the content of its inputs, so the stage is redone
@@ -153,14 +153,15 @@ check-floorplan-fails:
 # given as SPARE_FROZEN. The layout is read as it stands and never rebuilt here.
 SPARE_DEF ?= $(BUILD)/final/$(TOP).def
 SPARE_FROZEN ?=
+SPARE_USED ?=
 # bounds from the specification's grid pitch: 29 um outside the bank row, 50 um inside it
 SPARE_BOUNDS := MODULE_BOUND_UM=29 FLOP_BOUND_UM=29 BANK_ROW_BOUND_UM=50
 SPARE_CASES := $(BUILD)/spares
 SPARES_REMOVED := spare_3_0 spare_3_1
 SPARE_CONNECTED := spare_4_2_nand2_0
 
-# $(1) layout, $(2) fix configuration
-check_spares = DEF=$(1) LEFS="$(TECH_LEFS)" $(SPARE_BOUNDS) FROZEN=$(2) openroad -exit -no_init scripts/check_spares.tcl
+# $(1) layout, $(2) fix configuration, $(3) fix's list of used spares
+check_spares = DEF=$(1) LEFS="$(TECH_LEFS)" $(SPARE_BOUNDS) FROZEN=$(2) USED=$(3) openroad -exit -no_init scripts/check_spares.tcl
 
 # $(1) script in tests/cases, $(2) its settings, $(3) layout written
 define spare_case
@@ -168,9 +169,9 @@ define spare_case
 	  > $(3:.def=_def.log) 2>&1 || (tail $(3:.def=_def.log); false)
 endef
 
-.PHONY: check-spares check-spares-fails spare-wire
+.PHONY: check-spares check-spares-fails check-spare-flops-fails spare-wire
 check-spares:
-	$(call check_spares,$(SPARE_DEF),$(SPARE_FROZEN))
+	$(call check_spares,$(SPARE_DEF),$(SPARE_FROZEN),$(SPARE_USED))
 
 # delay that a fix adds at SS through a spare gate and its wire, for the grid pitch
 spare-wire:
@@ -194,6 +195,22 @@ check-spares-fails:
 	$(call check_spares,$(SPARE_CASES)/connected.def,tests/cases/spare_used.toml) > $(SPARE_CASES)/listed.log 2>&1 \
 	  || (grep FAIL $(SPARE_CASES)/listed.log; false)
 	grep -x 'check_spares: pass' $(SPARE_CASES)/listed.log
+
+# The check must pass on a fix that uses five spare flip-flops, with the bounds of their
+# grid cells raised for the grid without them, and fail once one of them is not listed.
+SPARE_FLOPS := spare_2_3_flop spare_5_2_flop spare_6_2_flop spare_6_3_flop spare_7_2_flop
+SPARE_FLOP_UNLISTED := spare_7_2_flop
+
+check-spare-flops-fails:
+	mkdir -p $(SPARE_CASES)
+	$(call spare_case,spare_flops_connected.tcl,FLOPS="$(SPARE_FLOPS)",$(SPARE_CASES)/flops.def)
+	$(call check_spares,$(SPARE_CASES)/flops.def,tests/cases/spare_flops_used.toml) > $(SPARE_CASES)/flops.log 2>&1 \
+	  || (grep FAIL $(SPARE_CASES)/flops.log; false)
+	grep -x 'check_spares: pass' $(SPARE_CASES)/flops.log
+	grep -E '^  spare_6_2 \(.*\): bound [0-9.]+ um' $(SPARE_CASES)/flops.log
+	sed 's/, "$(SPARE_FLOP_UNLISTED)"//' tests/cases/spare_flops_used.toml > $(SPARE_CASES)/flops_unlisted.toml
+	! $(call check_spares,$(SPARE_CASES)/flops.def,$(SPARE_CASES)/flops_unlisted.toml) > $(SPARE_CASES)/flops_unlisted.log 2>&1
+	grep '^FAIL spare output $(SPARE_FLOP_UNLISTED)/.* is not listed as used' $(SPARE_CASES)/flops_unlisted.log
 
 # tied spares as a class of their own in the placement report, clone selection, scan stitch
 # and floorplan check
@@ -641,6 +658,7 @@ latency-fails:
 	grep 'written 13 cycles after its centroid read, expected 12' $(BUILD)/latency-fails/sim.log
 
 # four-state simulation of the RTL: no control output is unknown after reset
+XCHECK_BENCH ?= tb/gmp_xcheck_tb.sv
 xcheck:
 	mkdir -p $(BUILD)/xcheck
 	$(call run_xcheck,$(DESIGN_RTL)) > $(BUILD)/xcheck/rtl.log 2>&1 || (tail -20 $(BUILD)/xcheck/rtl.log; false)

@@ -90,3 +90,71 @@ $(ECO)/design.json: $(ECO)/src/done
 	  design["bench"]["inc"] = [copy(path + "/").rstrip("/") for path in design["bench"]["inc"]]; \
 	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
 eco-design: $(ECO)/design.json
+
+# the fix's routed netlist against the patched RTL, through the patched RTL's synthesis
+# The spare flip-flops take the names of the registers that they hold, from eco/spares.txt,
+# so that the proof pairs them by name.
+.PHONY: eco-equivalence eco-equivalence-fails
+eco-equivalence: $(ECO)/final/$(TOP).gds $(ECO)/synth/$(TOP).v
+	rm -rf $(ECO)/equivalence && mkdir -p $(ECO)/equivalence
+	tclsh scripts/remove_port.tcl $(ECO)/final/$(TOP).v $(ECO)/equivalence/layout_no_scan.v scan_out
+	python3 scripts/eco_register_names.py eco/spares.txt $(ECO)/equivalence/layout_no_scan.v $(ECO)/equivalence/layout.v
+	$(call run_equivalence,$(ECO)/equivalence,$(ECO)/synth/$(TOP).v,$(ECO)/synth/stages,$(ECO)/equivalence/layout.v,$(ECO_RTL))
+
+# the project's own checks on the fix's layout: idle power, SLVT share, scan shift through
+# every chain with the new flip-flops, the four-state reset run, slice latency, the clock
+# report and the spares
+ECO_OWN := $(ECO)/own
+ECO_CHAINS := $(ECO)/plan/scan_chains.txt
+ECO_SCAN_BROKEN := $(shell awk '$$3 == "spare_7_2_flop" { print $$1 }' $(ECO_CHAINS) 2>/dev/null)
+.PHONY: eco-own-checks eco-scan-sim eco-scan-sim-broken eco-clock-report eco-check-spares eco-check-spares-fails
+
+eco-own-checks: $(ECO)/final/$(TOP).gds $(ECO)/design.json
+	$(MAKE) --no-print-directory idle-power BUILD=$(ECO_OWN) DESIGN_JSON=$(ECO)/design.json \
+	  POWER_NETLIST=$(ECO)/final/$(TOP).v POWER_DEF=$(ECO)/final/$(TOP).def POWER_SPEF=$(ECO)/final/$(TOP).spef
+	$(MAKE) --no-print-directory slvt-share SLVT_DEF=$(ECO)/final/$(TOP).def
+	$(MAKE) --no-print-directory eco-scan-sim eco-scan-sim-broken eco-clock-report eco-check-spares eco-check-spares-fails
+	$(MAKE) --no-print-directory xcheck latency BUILD=$(ECO_OWN) DESIGN_JSON=$(ECO)/design.json \
+	  XCHECK_BENCH=$(ECO)/src/tb/gmp_xcheck_tb.sv
+
+eco-scan-sim: $(ECO)/final/$(TOP).gds
+	rm -rf $(ECO_OWN)/scan/pass
+	tclsh scripts/scan_bench.tcl $(ECO_CHAINS) $(ECO)/final/$(TOP).v $(CELL_MODELS) $(ECO_OWN)/scan/pass
+	$(call run_scan_sim,$(ECO_OWN)/scan/pass,$(MEMORY_MODELS) tb/gmp_scan_tb.sv) || (tail -20 $(ECO_OWN)/scan/pass/sim.log; false)
+	grep -q 'scan shift passed' $(ECO_OWN)/scan/pass/sim.log
+	grep -c '^chain' $(ECO_OWN)/scan/pass/sim.log
+
+# the same bench must fail with a flip-flop cut from the chain that holds spare_7_2_flop
+eco-scan-sim-broken: $(ECO)/final/$(TOP).gds
+	rm -rf $(ECO_OWN)/scan/broken
+	test -n "$(ECO_SCAN_BROKEN)"
+	tclsh scripts/scan_break.tcl $(ECO_CHAINS) $(ECO)/final/$(TOP).v $(ECO_OWN)/scan/broken/$(TOP).v $(ECO_SCAN_BROKEN)
+	tclsh scripts/scan_bench.tcl $(ECO_CHAINS) $(ECO_OWN)/scan/broken/$(TOP).v $(CELL_MODELS) $(ECO_OWN)/scan/broken
+	! $(call run_scan_sim,$(ECO_OWN)/scan/broken,$(MEMORY_MODELS) tb/gmp_scan_tb.sv)
+	grep 'scan shift failed' $(ECO_OWN)/scan/broken/sim.log
+
+eco-clock-report: $(ECO)/final/$(TOP).gds
+	mkdir -p $(ECO_OWN)/clock
+	$(foreach corner,slow typical fast,\
+	  DATABASE=$(ECO_RESULTS)/6_final.odb SDC=$(abspath $(SDC_FUNC)) CORNER=$(corner) \
+	    LIBS="$(LIBS_$(corner))" \
+	    PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) BOUNDED_PORTS="$(BOUNDED_PORTS)" \
+	    OUTPUT=$(abspath $(ECO_OWN)/clock/clock_$(corner).txt) \
+	    $(PNR) scripts/clock_report.tcl > $(ECO_OWN)/clock/clock_$(corner).log &&) true
+	cat $(ECO_OWN)/clock/clock_slow.txt $(ECO_OWN)/clock/clock_typical.txt $(ECO_OWN)/clock/clock_fast.txt
+
+# Unused spares to the tie and open rules, and every flip-flop to the bound of the grid
+# without the used flip-flops. The list of used spares is eco/used_spares.txt.
+eco-check-spares: $(ECO)/final/$(TOP).gds
+	mkdir -p $(ECO_OWN)
+	$(MAKE) --no-print-directory check-spares SPARE_DEF=$(ECO)/final/$(TOP).def SPARE_USED=eco/used_spares.txt \
+	  | tee $(ECO_OWN)/spares.log
+	grep -x 'check_spares: pass' $(ECO_OWN)/spares.log
+
+# the check must fail on the fix's layout once a connected spare is left off the list
+ECO_UNLISTED := spare_7_2_flop
+eco-check-spares-fails: $(ECO)/final/$(TOP).gds
+	mkdir -p $(ECO_OWN)
+	grep -v '^$(ECO_UNLISTED) ' eco/used_spares.txt > $(ECO_OWN)/used_unlisted.txt
+	! $(call check_spares,$(ECO)/final/$(TOP).def,,$(ECO_OWN)/used_unlisted.txt) > $(ECO_OWN)/spares_unlisted.log 2>&1
+	grep '^FAIL spare output $(ECO_UNLISTED)/.* is not listed as used' $(ECO_OWN)/spares_unlisted.log

@@ -1,5 +1,5 @@
 # usage: DEF=routed.def LEFS="tech.lef cells.lef.." MODULE_BOUND_UM=.. FLOP_BOUND_UM=.. BANK_ROW_BOUND_UM=..
-#   [FROZEN=fix.toml] openroad -exit -no_init scripts/check_spares.tcl
+#   [FROZEN=fix.toml] [USED=used_spares.txt] openroad -exit -no_init scripts/check_spares.tcl
 # Every failure is printed, and the script exits 1 after the last one.
 
 if {![file exists $::env(DEF)]} {
@@ -76,6 +76,25 @@ print("\n".join(frozen["except"]))
       }
       dict set listed $name 1
     }
+  }
+}
+
+# A fix may keep the list of the spares that it uses in a text file of its own, a name and
+# its function on each line.
+if {[info exists ::env(USED)] && $::env(USED) ne ""} {
+  if {[catch {open $::env(USED)} channel]} {
+    fail "cannot read the used spares: $channel"
+  } else {
+    while {[gets $channel line] >= 0} {
+      set name [lindex [split [string trim $line]] 0]
+      if {$name eq "" || [string match #* $name]} continue
+      if {[spare_module $name] eq "" || [$block findInst $name] eq "NULL"} {
+        fail "$::env(USED) lists spare $name, which is not in the layout"
+        continue
+      }
+      dict set listed $name 1
+    }
+    close $channel
   }
 }
 
@@ -222,6 +241,140 @@ foreach inst $unused_flops {
   lappend flop_centers [$inst getName] {*}[center [$inst getBBox]]
 }
 
+# grid cells
+# Grid points are taken as specified (even column pitch, each row at the mean height of its
+# modules) rather than as legalized, because the bounds already allow for legalization.
+# The bank row is one cell in each column.
+set core [$block getCoreArea]
+set column_count 0
+set row_ys {}
+foreach {module x y} $module_centers {
+  regexp {^spare_(\d+)_(\d+)$} $module -> column row
+  set column_count [expr {max($column_count, $column + 1)}]
+  dict lappend row_ys $row $y
+}
+set pitch [expr {double([$core dx]) / max($column_count, 1)}]
+
+set row_extents {}
+set row_lines {}
+foreach {low high} [list [$core yMin] $bank_bottom $bank_top [$core yMax]] {
+  set band_rows [lsort -real -index 1 [lmap row [dict keys $row_ys] {
+    set ys [dict get $row_ys $row]
+    set mean [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    if {$mean < $low || $mean > $high} continue
+    list $row $mean
+  }]]
+  set bottom $low
+  foreach entry $band_rows next [lrange $band_rows 1 end] {
+    set top [expr {$next eq "" ? $high : ([lindex $entry 1] + [lindex $next 1]) / 2}]
+    dict set row_extents [lindex $entry 0] [list $bottom $top]
+    dict set row_lines {*}$entry
+    set bottom $top
+  }
+}
+
+set grid_points {}
+foreach module [dict keys $modules] {
+  regexp {^spare_(\d+)_(\d+)$} $module -> column row
+  dict set grid_points $module [list [expr {round([$core xMin] + $pitch * ($column + 0.5))}] [dict get $row_lines $row]]
+}
+
+set grid_cells {}
+for {set column 0} {$column < $column_count} {incr column} {
+  set x0 [expr {round([$core xMin] + $pitch * $column)}]
+  set x1 [expr {round([$core xMin] + $pitch * ($column + 1))}]
+  dict for {row extent} $row_extents {
+    dict set grid_cells spare_${column}_$row [list $x0 [lindex $extent 0] $x1 [lindex $extent 1] FLOP_BOUND_UM]
+  }
+  dict set grid_cells "bank row, column $column" [list $x0 $bank_bottom $x1 $bank_top BANK_ROW_BOUND_UM]
+}
+
+proc grid_cell {x y} {
+  global core pitch column_count bank_bottom bank_top row_extents
+  set column [expr {min(max(int(($x - [$core xMin]) / $pitch), 0), $column_count - 1)}]
+  if {$y >= $bank_bottom && $y <= $bank_top} {
+    return "bank row, column $column"
+  }
+  dict for {row extent} $row_extents {
+    if {$y <= [lindex $extent 1]} {
+      return spare_${column}_$row
+    }
+  }
+  return spare_${column}_$row
+}
+
+# Worst distance from a point of the box to the nearest target, sampled every step. Only the
+# targets that can be nearest somewhere in the box are measured.
+proc worst_distance {box targets step} {
+  lassign $box x0 y0 x1 y1
+  set reach ""
+  foreach {x y} $targets {
+    set far [expr {max(abs($x - $x0), abs($x - $x1)) + max(abs($y - $y0), abs($y - $y1))}]
+    if {$reach eq "" || $far < $reach} {
+      set reach $far
+    }
+  }
+  set near {}
+  foreach {x y} $targets {
+    set gap_x [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    set gap_y [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    if {$gap_x + $gap_y <= $reach} {
+      lappend near $x $y
+    }
+  }
+  set steps_x [expr {max(int(ceil(double($x1 - $x0) / $step)), 1)}]
+  set steps_y [expr {max(int(ceil(double($y1 - $y0) / $step)), 1)}]
+  set worst 0
+  for {set i 0} {$i <= $steps_x} {incr i} {
+    set px [expr {$x0 + ($x1 - $x0) * $i / $steps_x}]
+    for {set j 0} {$j <= $steps_y} {incr j} {
+      set py [expr {$y0 + ($y1 - $y0) * $j / $steps_y}]
+      set best ""
+      foreach {x y} $near {
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+        }
+      }
+      if {$best > $worst} {
+        set worst $best
+      }
+    }
+  }
+  return $worst
+}
+
+# flip-flop bound of each grid cell
+# A used flip-flop no longer serves the next fix. A cell's bound rises by as much as its
+# worst distance to the nearest grid point with an unused flip-flop exceeds its worst
+# distance on the full grid, so cells away from the used ones keep the bound as given.
+set remaining {}
+foreach inst $unused_flops {
+  lappend remaining {*}[dict get $grid_points [spare_module [$inst getName]]]
+}
+set used_flops [lmap module [dict keys $modules] {
+  if {[dict exists $modules $module flop] && [dict get $modules $module flop] in $unused_flops} continue
+  set module
+}]
+set cell_bounds {}
+set raised {}
+set derived [expr {[llength $used_flops] && [llength $remaining]
+  && [dict exists $bounds FLOP_BOUND_UM] && [dict exists $bounds BANK_ROW_BOUND_UM]}]
+if {$derived} {
+  set all_points [concat {*}[dict values $grid_points]]
+  set step [expr {round(0.25 * $dbu)}]
+  dict for {cell box} $grid_cells {
+    set base_name [lindex $box 4]
+    set full [worst_distance $box $all_points $step]
+    set after [worst_distance $box $remaining $step]
+    set raise [expr {$after - $full}]
+    dict set cell_bounds $cell [expr {round([dict get $bounds $base_name] * $dbu) + $raise}]
+    if {$raise > 0} {
+      dict set raised $cell [list full $full after $after count 0 worst 0 over 0]
+    }
+  }
+}
+
 proc nearest {x y targets} {
   set best ""
   foreach {name target_x target_y} $targets {
@@ -254,19 +407,51 @@ foreach inst [$block getInsts] {
   lassign [center [$inst getBBox]] x y
   set region [expr {$y >= $bank_bottom && $y <= $bank_top ? "inside" : "outside"}]
   dict incr counts $region
+  set cell [grid_cell $x $y]
   foreach measure {module flop} targets [list $module_centers $flop_centers] {
     if {![llength $targets]} continue
     lassign [nearest $x $y $targets] distance target
     set bound_name [dict get $bound_names $region $measure]
     set result [dict get $results $region $measure]
-    if {[dict exists $bounds $bound_name] && $distance > round([dict get $bounds $bound_name] * $dbu)} {
+    set limit ""
+    if {$measure eq "flop" && [dict exists $cell_bounds $cell]} {
+      set limit [dict get $cell_bounds $cell]
+    } elseif {[dict exists $bounds $bound_name]} {
+      set limit [expr {round([dict get $bounds $bound_name] * $dbu)}]
+    }
+    if {$limit ne "" && $distance > $limit} {
       dict incr result over
     }
     if {$distance > [dict get $result worst]} {
       dict set result worst $distance
       dict set result at "[$inst getName] at ([um $x], [um $y]) um, nearest $target"
     }
+    if {$measure eq "flop" && [dict exists $raised $cell]} {
+      set cell_result [dict get $raised $cell]
+      dict incr cell_result count
+      if {$distance > [dict get $cell_result worst]} {
+        dict set cell_result worst $distance
+      }
+      if {$distance > $limit} {
+        dict incr cell_result over
+      }
+      dict set raised $cell $cell_result
+    }
+    if {$limit ne "" && (![dict exists $result margin] || $limit - $distance < [dict get $result margin])} {
+      dict set result margin [expr {$limit - $distance}]
+      dict set result margin_at "[$inst getName] at ([um $x], [um $y]) um in cell $cell with bound [um $limit] um, nearest $target"
+    }
     dict set results $region $measure $result
+  }
+}
+if {$derived} {
+  puts "spare flip-flops used: [llength $used_flops] ([join [lmap module $used_flops { string cat ${module}_flop }] {, }])"
+  puts "flip-flop bounds: [dict get $bounds FLOP_BOUND_UM] um outside the bank row and [dict get $bounds BANK_ROW_BOUND_UM] um in it, raised in [dict size $raised] of [dict size $grid_cells] grid cells"
+  dict for {cell cell_result} $raised {
+    lassign [dict get $grid_cells $cell] x0 y0 x1 y1
+    set flops [expr {[dict get $cell_result count]
+      ? "[dict get $cell_result count] flip-flops, worst [um [dict get $cell_result worst]] um, [dict get $cell_result over] over" : "no flip-flop"}]
+    puts "  $cell (x [um $x0] to [um $x1] um, y [um $y0] to [um $y1] um): bound [um [dict get $cell_bounds $cell]] um, grid distance [um [dict get $cell_result after]] um against [um [dict get $cell_result full]] um on the full grid, $flops"
   }
 }
 foreach region [dict keys $regions] {
@@ -281,6 +466,18 @@ foreach region [dict keys $regions] {
     if {[dict get $result worst] < 0} continue
     set bound_name [dict get $bound_names $region $measure]
     set bound [expr {[dict exists $bounds $bound_name] ? "[dict get $bounds $bound_name] um" : "unset"}]
+    set cells_raised [lmap cell [dict keys $raised] {
+      if {[string match "bank row*" $cell] != ($region eq "inside")} continue
+      dict get $cell_bounds $cell
+    }]
+    if {$measure eq "flop" && [llength $cells_raised]} {
+      set bound "$bound or the raised bound of the cell (at most [um [tcl::mathfunc::max {*}$cells_raised]] um)"
+      puts "  to [dict get $measures $measure]: worst [um [dict get $result worst]] um ([dict get $result at]), bound $bound, least margin [um [dict get $result margin]] um ([dict get $result margin_at]), [dict get $result over] over"
+      if {[dict get $result over]} {
+        fail "[dict get $result over] of $count flip-flops [dict get $regions $region] are farther than $bound from [dict get $measures $measure], least margin [um [dict get $result margin]] um at [dict get $result margin_at]"
+      }
+      continue
+    }
     puts "  to [dict get $measures $measure]: worst [um [dict get $result worst]] um ([dict get $result at]), bound $bound, [dict get $result over] over"
     if {[dict get $result over]} {
       fail "[dict get $result over] of $count flip-flops [dict get $regions $region] are farther than $bound from [dict get $measures $measure], worst [um [dict get $result worst]] um at [dict get $result at]"

@@ -412,6 +412,21 @@ def main():
         design.connect(following, "SI", output, f"chain {number}")
         design.connect(name, "SE", design.instances[member][1]["SE"], "scan_en")
         report.write(f"scan {name} chain {number} after {member} before {following} clock tier {tier} {gap:.1f} um\n")
+        members = chains[number]
+        index = [member_name for member_name, _, _ in members].index(member)
+        members.insert(index + 1, (name, design.instances[name][0], "core_clk"))
+
+    # chain report of the fix, in the form of the stitch's
+    with open(args.out + "/scan_chains.txt", "w") as text:
+        text.write("chain position instance cell clock\n")
+        for number, members in sorted(chains.items()):
+            for position, (name, cell, clock) in enumerate(members):
+                escaped = name.replace("[", "\\[").replace("]", "\\]")
+                text.write(f"{number} {position} {escaped} {cell} {clock}\n")
+    lengths = sorted({sum(1 for member in members if member[1].startswith("SDF")) for members in chains.values()})
+    if lengths[-1] - lengths[0] > 1:
+        sys.exit(f"eco plan: chain lengths {lengths} differ by more than one")
+    report.write(f"chain lengths {' '.join(map(str, lengths))}\n")
     report.close()
 
     with open(args.out + "/connections.txt", "w") as text:
