@@ -57,7 +57,7 @@ all: flow-ci
 
 # The function checks of the sign-off command run beside the flow and the own checks.
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-signoff ci-flow
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-signoff ci-flow ci-eco
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
@@ -459,13 +459,16 @@ views-check-fails: $(VIEWS)/done
 	! $(call view_check_timing,slow,$(VIEW_CHECK)/broken/$(TOP).lef,$(VIEW_CHECK)/broken/timing.log)
 	grep 'out_last: no pin in' $(VIEW_CHECK)/broken/timing.log
 
-# full sign-off of a fresh checkout, built to GDS
+# full sign-off of a fresh checkout, built to GDS: release 1.3 and then the fix of release
+# 1.4 on its routed layout
 signoff:
 	rm -rf $(BUILD)/checkout
 	git clone --quiet . $(BUILD)/checkout
 	$(MAKE) -C $(BUILD)/checkout final
 	$(MAKE) -C $(BUILD)/checkout own-checks
 	cd $(BUILD)/checkout && signoff run signoff/$(TOP).toml --out $(abspath $(BUILD)/signoff/full) -j $(NUM_CORES)
+	$(MAKE) -C $(BUILD)/checkout eco eco-equivalence eco-own-checks gds-compare gds-compare-fails eco-mutants eco-probe
+	cd $(BUILD)/checkout && signoff run signoff/$(TOP)_eco.toml --out $(abspath $(BUILD)/signoff/full-eco) -j $(NUM_CORES)
 
 # the project's own checks of the final layout, which the sign-off command does not make
 own-checks:

@@ -286,6 +286,20 @@ slice. This is safe because a write to ``ACTIVATION`` takes effect only while
 no group is in flight (see Interface, section Registers). With ``relu`` = 0,
 its value after a core reset, every result is that of release 1.1.
 
+From release 1.4 the block records clipping in ``saturated`` (``STATUS`` bit
+14). A lane's channel is clipped when its sum in cycle 11 overflows the 8-bit
+range and the lane does not take z under ``relu``. In cycle 11 the clip
+conditions of two lanes are ORed into one of four registers ``clip_q`` on
+``pipe_clk``, loaded at the edge that loads the result registers. The pairs are
+lanes 0 and 1, 2 and 5, 3 and 4, and 6 and 7, as the spare flip-flops beside
+the lanes are placed (see Release 1.4 fix). In cycle 12, the cycle in which the
+slice is written into the reorder buffer, the flag takes
+``(!rst_n | clear) ? 0 : flag | (|clip_q)``. It is clocked by the gate of the
+latency monitors in ``gmp_regs``, whose enable is
+``result_valid | clear | !rst_n``, so it changes only in a cycle in which a
+slice is written, a clear is carried out or the core is in reset, and a clear
+wins. No stage is added to the data path, and the slice latency stays 12.
+
 The finish token (group slot, slice, reorder slot and the grant's cycle stamp)
 travels through the scheduler in step with the data and selects the finishing
 tree in cycle 7. The block measures every slice's latency itself, as the
@@ -443,7 +457,9 @@ where a read could pass the end of a three-entry array (run e001), and adds
 spare cells (see Spare cells). Its RTL was frozen at commit b69b423, and later
 RTL changes need a reason from a report, a review or a failing test. It is
 laid out again by the flow on the same outline, pins, macro placement, grid
-and clock gating as release 1.2.
+and clock gating as release 1.2. Release 1.4 adds the saturation flag to the
+routed layout of release 1.3 in the metal and via layers alone, with spare
+cells (see Release 1.4 fix).
 
 The outline is derived from the synthesized netlist of c2c5bfb. Its standard
 cells, with every flip-flop counted as its scan version, and the nine macros
@@ -628,6 +644,156 @@ worst in the bank row (run r018).
 the bank row, 50 um inside it, to a module and to an unused spare flip-flop),
 and checks that every unused spare has each input on a tie net of its own
 module and each output open.
+
+Spares after a fix
+~~~~~~~~~~~~~~~~~~
+
+A spare flip-flop that a fix uses no longer serves the next fix, so the bound
+to an unused spare flip-flop is derived again for the grid without it. The
+core is divided into the cells of the grid. Each column's 25.0 um of width is
+split in each band halfway between its two rows of modules, and the bank row
+forms one cell in each column. In every cell the worst Manhattan distance to
+the nearest grid point is computed on a 0.25 um lattice, once on the full grid
+and once on the grid points whose flip-flop is unused, and the cell's bound
+rises by the difference. The allowance of Grid pitch for legalization and the
+module's width is thus kept, and so is the 21 um inside the bank row. A cell
+that no used flip-flop reaches keeps 29 um, or 50 um in the bank row. The bound
+to a spare module stays at 29 um and 50 um, because a used flip-flop leaves the
+other cells of its module in place.
+
+Release 1.4 uses the flip-flops of spare_5_2, spare_6_2, spare_6_3 and spare_7_2
+beside the requantizer, and that of spare_2_3 beside the register file. This
+raises the bound in eight cells, given below with the worst functional
+flip-flop of the release 1.4 layout (run r019). In these cells the next fix
+that needs a flip-flop can add a wire of up to 60 um each way. That is longer
+than the legs that ``make spare-wire`` measures, so its delay must be checked on
+the path that the fix lands on. The rest of the core keeps the base bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Extent x, y (um)
+     - Worst grid distance, full grid and after (um)
+     - Bound (um)
+     - Worst flip-flop (um)
+   * - spare_2_3
+     - 52.2 to 77.2, 107.2 to 127.4
+     - 22.8, 32.6
+     - 38.8
+     - 32.7
+   * - spare_5_2
+     - 127.2 to 152.2, 85.2 to 107.2
+     - 24.2, 44.8
+     - 49.6
+     - 43.0
+   * - spare_6_2
+     - 152.2 to 177.2, 85.2 to 107.2
+     - 24.2, 55.0
+     - 59.8
+     - 54.9
+   * - spare_6_3
+     - 152.2 to 177.2, 107.2 to 127.4
+     - 22.8, 35.2
+     - 41.4
+     - 33.9
+   * - spare_7_2
+     - 177.2 to 202.2, 85.2 to 107.2
+     - 24.2, 44.8
+     - 49.6
+     - 44.2
+   * - bank row, columns 5 to 7
+     - 127.2 to 202.2, 43.2 to 85.2
+     - 44.7, 55.0
+     - 60.3
+     - 55.0 (column 5 holds no flip-flop)
+
+A fix lists the spares that it uses, with their functions, in a file that
+``make check-spares`` reads as ``SPARE_USED`` (for release 1.4,
+``eco/used_spares.txt``). The sign-off command's ``[frozen]`` except list
+cannot hold them, because it accepts only names of cells that changed, and a
+spare used in place does not change. With the list given, the check prints the
+raised cells with their extent and bound.
+
+Release 1.4 fix
+---------------
+
+The saturation flag is made on release 1.3's routed database by scripted
+stages (``make eco``), with spare cells alone. No cell is added, removed, moved
+or resized, the fill is unchanged, and only wires and vias change. The RTL,
+model and testbench of release 1.3 stay as they are. The change is kept as
+patches in ``eco/`` that make applies to a copy, and ``eco/spares.txt`` names
+the spare module of each function.
+
+Taps. Only register names survive synthesis, so the nets that the fix taps are
+found by function (``scripts/eco_plan.py``). For each lane the script takes the
+cone of the eight result registers back to the registers of cycle 10 and
+``relu``, 19 registers in all, computes the truth table of every net of the
+cone over all 524,288 values of those registers, and checks first that the
+result bits equal the requantizer's function. The table of a net is therefore a
+proof of its function. No lane holds a net for its clip condition alone, and
+only lanes 0 and 6 hold one for the overflow. Every lane holds two nets whose
+OR is the negated clip condition: the output of the AND of ``relu`` and the sign
+of q (fanout 8 to 10), and the select that passes the sum, or z under
+``relu``, to the seven low result bits (fanout 7). An OAI22 of those two nets of two lanes is
+the OR of their clip conditions, so each lane's tap adds one gate and one leg.
+The reset-or-clear net of the latency monitors, the negated ``access_valid``
+and two address decodes of the read multiplexer whose zero sets meet only at
+``STATUS`` are found and proved the same way, over at most 14 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spares
+     - Inputs
+   * - ``clip_q[0]`` to ``clip_q[3]``
+     - ``oai22`` and ``flop`` of spare_5_2, spare_6_2, spare_6_3 and spare_7_2
+     - the two tapped nets of each lane of the pair, ``pipe_clk`` at the
+       nearest leaf
+   * - OR of the four
+     - ``nand2_0`` of spare_6_2 and spare_6_3, ``nor2_0`` and ``buf`` of
+       spare_6_2
+     - ``QN`` of the four flip-flops
+   * - ``saturated_q``
+     - ``aoi21`` and ``flop`` of spare_2_3
+     - the buffered OR, its own ``QN``, the reset-or-clear net, the latency
+       monitors' gated clock
+   * - ``STATUS`` bit 14
+     - ``nor2_0``, ``nor2_1`` and ``ao22`` of spare_3_3
+     - the two decodes, the negated ``access_valid`` and the flag's ``QN``;
+       the AO22 ORs the old next state of ``read_data_core_q[14]`` with their
+       AND
+
+The eight lanes stand within 40 um of one another, and only spare_5_2,
+spare_6_2 and spare_6_3 lie within the 29 um bound of more than one lane, so
+four pairs cannot all stay within it. The pairing above keeps the longest leg
+to 31.9 um, for lanes 6 and 7 into spare_7_2. The leg's delay is part of the
+budget below, which leaves at least 177.9 ps.
+
+Budget. Before any spare is connected, ``make eco-budget`` reads release 1.3's
+routed layout at SS and, for each tapped net, the worst slack through it, that
+slack with the spare's input and the leg's wire loaded on the net, and the
+slack at the new flip-flop's ``D``. The leg costs 1.33 ps per um from the
+figures of Grid pitch, and the gate 16.6 ps. The stage fails on a tap without
+slack. The nets carry 218 to 366 ps of slack through them, 188 ps or more once
+loaded, and the first half leaves 177.9 ps or more at the flip-flops (run r019).
+The set path from the four flip-flops to the flag has a whole cycle and is
+driven across the block by the module's BUFx4.
+
+Clocks and scan. Each ``clip_q`` flip-flop takes the leaf of ``pipe_clk``
+nearest to it, and the flag the net of the latency monitors' gate, so all five
+stay on gated branches as their chain neighbours are. Each is spliced into a
+scan chain of 630 flip-flops in metal, after the nearest flip-flop on its own
+clock leaf where one is free, with ``SE`` on that neighbour's ``scan_en`` net.
+The chains then hold 630 and 631 flip-flops.
+
+Routing. The nets whose pins change lose their wires inside an incremental
+session and are routed again between the wires that stay. The sign-off
+configuration ``gmp-eco`` holds the fix to release 1.3's base layers, ports,
+pins, pin order and outline, to no cell added, removed, moved or resized, and
+to at most 80 nets with new wiring, a bound set before the run from the plan's
+61 touched nets with a quarter more for neighbours that the router moves.
 
 Power grid and layers
 ---------------------

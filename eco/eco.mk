@@ -45,7 +45,7 @@ $(ECO)/plan/connections.txt: $(ECO)/stamps/plan
 eco-plan: $(ECO)/plan/connections.txt
 
 # spares connected in the database, then the touched nets routed again
-$(ECO)/stamps/connect: $(ECO)/plan/connections.txt FORCE
+$(ECO)/stamps/connect: $(ECO)/plan/connections.txt $(ECO)/plan/budget.txt FORCE
 	@scripts/stamp.sh $@ $(ECO_START) $< eco/connect.tcl
 $(ECO_LAYOUT)/1_connect.odb: $(ECO)/stamps/connect
 	mkdir -p $(@D)
@@ -158,3 +158,144 @@ eco-check-spares-fails: $(ECO)/final/$(TOP).gds
 	grep -v '^$(ECO_UNLISTED) ' eco/used_spares.txt > $(ECO_OWN)/used_unlisted.txt
 	! $(call check_spares,$(ECO)/final/$(TOP).def,,$(ECO_OWN)/used_unlisted.txt) > $(ECO_OWN)/spares_unlisted.log 2>&1
 	grep '^FAIL spare output $(ECO_UNLISTED)/.* is not listed as used' $(ECO_OWN)/spares_unlisted.log
+
+# The patched RTL with the flag tied to 0 must equal release 1.3's RTL in strict mode, so
+# that the patch changes nothing else. Without the tie the proof must fail at cfg_rdata[14].
+ECO_TIE_PATCH := tests/cases/saturated_tied.patch
+.PHONY: release-proof-1.4 release-proof-1.4-fails
+$(PROOF)/release_1.3/done: FORCE
+	$(call release_copy,$(@D),release-1.3)
+	touch $@
+
+release-proof-1.4: $(PROOF)/release_1.3/done
+	$(call work_tree_netlist,$(PROOF)/release_1.4,eco/rtl.patch $(ECO_TIE_PATCH))
+	$(call equivalence_strict,$(PROOF)/jobs/release_1.4,$(call release_files,release-1.3,$(PROOF)/release_1.3),\
+	  $(PROOF)/release_1.4/synth_no_scan.v,$(PROOF)/release_1.4/synth/stages)
+
+release-proof-1.4-fails: $(PROOF)/release_1.3/done
+	$(call work_tree_netlist,$(PROOF)/fails_1.4,eco/rtl.patch)
+	$(call equivalence_strict,$(PROOF)/jobs/fails_1.4,$(call release_files,release-1.3,$(PROOF)/release_1.3),\
+	  $(PROOF)/fails_1.4/synth_no_scan.v,$(PROOF)/fails_1.4/synth/stages,cfg_rdata[14])
+
+# picture of the fix: memories, the used spares and the wires that the fix routed
+doc/images/eco.png: $(ECO)/final/$(TOP).gds eco/picture.tcl eco/used_spares.txt
+	LEFS="$(TECH_LEFS)" DEF=$(ECO)/final/$(TOP).def USED=eco/used_spares.txt TOUCHED=$(ECO_LAYOUT)/touched.txt \
+	  IMAGE=$(abspath $@) IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit eco/picture.tcl > $(ECO)/final/picture.log 2>&1 || (tail $(ECO)/final/picture.log; false)
+	grep '^picture:' $(ECO)/final/picture.log
+eco-picture: doc/images/eco.png
+.PHONY: eco-picture
+
+# hand-off views of the fix, opened in their consumers, and its LEF and SDC against those of
+# release 1.3, which make views builds from the same checkout
+.PHONY: eco-views
+eco-views: $(ECO)/final/$(TOP).gds $(ECO)/design.json $(BUILD)/views/done
+	$(MAKE) --no-print-directory views views-check BUILD=$(ECO_OWN) DESIGN_JSON=$(ECO)/design.json \
+	  VIEW_SOURCE=$(ECO)/final VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEWS=$(ECO)/views VIEW_CHECK=$(ECO)/views_check
+	$(foreach view,$(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc,\
+	  cmp $(ECO)/views/$(view) $(BUILD)/views/$(view) && echo "$(view): equal to release 1.3's" &&) true
+	md5sum $(ECO)/views/$(TOP).lef $(BUILD)/views/$(TOP).lef
+
+# slack of every tapped net at SS on release 1.3's routed layout, and the budget of the
+# first half, ahead of any connection
+$(ECO)/stamps/budget: $(ECO)/plan/connections.txt FORCE
+	@scripts/stamp.sh $@ $(ECO)/plan/taps.txt $(BUILD)/final/$(TOP).spef $(SDC_FUNC) eco/budget.tcl
+$(ECO)/plan/budget.txt: $(ECO)/stamps/budget
+	LIBS="$(SLOW_LIBS)" DATABASE=$(ECO_START) SPEF=$(BUILD)/final/$(TOP).spef SDC=$(SDC_FUNC) \
+	  PARASITICS=flow/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) TAPS=$(ECO)/plan/taps.txt OUTPUT=$@.part \
+	  $(PNR) eco/budget.tcl > $(ECO)/plan/budget.log 2>&1 || (tail -20 $(ECO)/plan/budget.log; false)
+	mv $@.part $@
+	cat $@
+	grep '^eco budget' $(ECO)/plan/budget.log
+eco-budget: $(ECO)/plan/budget.txt
+.PHONY: eco-budget
+
+# layer comparison of the fix's GDS with release 1.3's
+BASE_GDS ?= $(BUILD)/final/$(TOP).gds
+ECO_GDS ?= $(ECO)/final/$(TOP).gds
+GDS_COMPARE := $(ECO)/gds_compare
+GDS_MOVED_CELL := SDFHx1_ASAP7_75t_R
+GDS_MOVE_DX := 0.054
+.PHONY: gds-compare gds-compare-fails
+
+gds-compare: $(ECO)/final/$(TOP).gds
+	mkdir -p $(GDS_COMPARE)
+	$(VIEW_PYTHON) scripts/gds_layers.py $(BASE_GDS) $(ECO_GDS) $(TOP) > $(GDS_COMPARE)/fix.log || (grep FAIL $(GDS_COMPARE)/fix.log; false)
+	grep -E '^(differing layers|gds comparison)' $(GDS_COMPARE)/fix.log
+
+# one flip-flop moved by a placement pitch must fail the comparison by name
+gds-compare-fails: $(BUILD)/final/$(TOP).gds
+	rm -rf $(GDS_COMPARE)/moved && mkdir -p $(GDS_COMPARE)/moved
+	$(VIEW_PYTHON) tests/cases/gds_move_cell.py $(BASE_GDS) $(GDS_COMPARE)/moved/$(TOP).gds $(TOP) $(GDS_MOVED_CELL) $(GDS_MOVE_DX) 0
+	$(VIEW_PYTHON) scripts/gds_layers.py $(BASE_GDS) $(GDS_COMPARE)/moved/$(TOP).gds $(TOP) > $(GDS_COMPARE)/moved.log; \
+	  status=$$?; grep -E '^(FAIL|differing|gds comparison)' $(GDS_COMPARE)/moved.log; \
+	  test $$status -eq 1 || { echo "gds-compare-fails: exit $$status on a moved cell, expected 1"; false; }
+	grep -q -E '^FAIL: (instance .* of $(GDS_MOVED_CELL) |base layer )' $(GDS_COMPARE)/moved.log
+
+# the fix's patched copy in CI: lock, design and bench of its configuration, and the mutants
+# of the patched lines
+.PHONY: ci-eco
+ci-eco: $(ECO)/design.json
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench -j 4 --out $(BUILD)/signoff/ci-eco
+	$(MAKE) --no-print-directory eco-mutants eco-probe
+
+# the saturation probe, bound into the patched copy, checks the flag's next state in every
+# cycle and counts the clears that meet a clipped slice's write
+ECO_PROBE = $(ECO)/src/tb/gmp_saturation_probe.sv
+ECO_PROBE_RUN := +test=scale_change +clear_meets_clip
+.PHONY: eco-probe eco-probe-run eco-probe-fails eco-mutants eco-mutants-run
+
+eco-probe: $(ECO)/design.json
+	$(MAKE) --no-print-directory eco-probe-run DESIGN_JSON=$(ECO)/design.json
+
+eco-probe-run:
+	mkdir -p $(ECO)/probe
+	$(call run_bench,$(DESIGN_RTL),$(ECO_PROBE),$(ECO_PROBE_RUN)) > $(ECO)/probe/scale_change.log 2>&1 \
+	  || (tail -20 $(ECO)/probe/scale_change.log; false)
+	grep -qx 'BENCH PASS' $(ECO)/probe/scale_change.log
+	! grep -q 'BENCH FAIL' $(ECO)/probe/scale_change.log
+	grep '^saturation probe:' $(ECO)/probe/scale_change.log
+	$(MAKE) --no-print-directory eco-probe-fails DESIGN_JSON=$(DESIGN_JSON)
+
+# a run in which no clear meets a clipped slice must fail the probe
+eco-probe-fails:
+	! $(call run_bench,$(DESIGN_RTL),$(ECO_PROBE),+test=registers +clear_meets_clip) > $(ECO)/probe/registers.log 2>&1
+	grep 'no clear fell in the cycle of a clipped slice' $(ECO)/probe/registers.log
+
+# Every mutant of the patched lines must fail a run of the testbench or the probe run, all of
+# which pass on the patched copy.
+ECO_MUTANTS := $(sort $(wildcard tests/cases/eco_mutants/*.patch))
+eco-mutants: $(ECO)/design.json
+	$(MAKE) --no-print-directory eco-mutants-run DESIGN_JSON=$(ECO)/design.json
+
+eco-mutants-run:
+	@test -n "$(ECO_MUTANTS)" || { echo "no patches in tests/cases/eco_mutants"; exit 1; }
+	rm -rf $(ECO)/mutants && mkdir -p $(ECO)/mutants/copy
+	@for run in $(BENCH_RUNS); do \
+	  log=$(ECO)/mutants/copy/$$(echo $$run | tr -d +).log; \
+	  if ! { $(call run_bench,$(DESIGN_RTL),,$$(echo $$run | tr , ' ')) > $$log 2>&1 && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; }; then \
+	    echo "patched copy: $$(echo $$run | tr -d +) fails without a mutant, see $$log"; exit 1; \
+	  fi; \
+	done
+	@survivors=0; \
+	for patch in $(ECO_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  dir=$(ECO)/mutants/$$name; \
+	  mkdir -p $$dir && cp -r $(ECO)/src/rtl $$dir/ && patch -s -d $$dir -p1 < $$patch || exit 1; \
+	  rtl="$(patsubst $(ECO)/src/%,$$dir/%,$(DESIGN_RTL))"; \
+	  caught=""; \
+	  for run in $(BENCH_RUNS) probe; do \
+	    log=$$dir/$$(echo $$run | tr -d +).log; \
+	    if [ $$run = probe ]; then \
+	      $(call run_bench,$$rtl,$(ECO_PROBE),$(ECO_PROBE_RUN)) > $$log 2>&1; \
+	    else \
+	      $(call run_bench,$$rtl,,$$(echo $$run | tr , ' ')) > $$log 2>&1; \
+	    fi; \
+	    if [ $$? -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+	      caught=$$(echo $$run | tr -d +); break; \
+	    fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then echo "$$name: caught by $$caught"; else echo "$$name: survived"; survivors=$$((survivors + 1)); fi; \
+	done; \
+	echo "$$survivors of $(words $(ECO_MUTANTS)) mutants of the fix survived"; \
+	test $$survivors -eq 0
