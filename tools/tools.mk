@@ -45,7 +45,7 @@ EQUIV_JOB = $(EQUIV_KEYS) \
   "budget_wall_s: 120"
 
 # $(1) work folder, $(2) synthesized netlist without scan outputs, $(3) its stages, $(4) RTL
-# files if not those of rtl/
+# files if not those of rtl/, $(5) the exit status expected, 0 by default
 define equivalence_rtl
 	rm -rf $(1) && mkdir -p $(1)/in
 	cp $(2) $(1)/in/netlist.v
@@ -60,7 +60,7 @@ define equivalence_rtl
 	  "coarse_cells: true" \
 	  "hints: ['in/stages']" \
 	  $(EQUIV_JOB) > $(1)/job.yaml
-	cd $$(realpath $(1)) && $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1 || (tail -30 eqcheck.log; false)
+	cd $$(realpath $(1)) && { $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; test $$? -eq $(or $(5),0) || { tail -30 eqcheck.log; false; }; }
 	tail -1 $(1)/eqcheck.log
 endef
 
