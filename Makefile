@@ -467,7 +467,7 @@ signoff:
 	$(MAKE) -C $(BUILD)/checkout final
 	$(MAKE) -C $(BUILD)/checkout own-checks
 	cd $(BUILD)/checkout && signoff run signoff/$(TOP).toml --out $(abspath $(BUILD)/signoff/full) -j $(NUM_CORES)
-	$(MAKE) -C $(BUILD)/checkout eco eco-equivalence eco-own-checks gds-compare gds-compare-fails eco-mutants eco-probe
+	$(MAKE) -C $(BUILD)/checkout eco eco-equivalence eco-equivalence-fails eco-own-checks gds-compare gds-compare-fails eco-mutants eco-probe
 	cd $(BUILD)/checkout && signoff run signoff/$(TOP)_eco.toml --out $(abspath $(BUILD)/signoff/full-eco) -j $(NUM_CORES)
 
 # the project's own checks of the final layout, which the sign-off command does not make

@@ -91,15 +91,25 @@ $(ECO)/design.json: $(ECO)/src/done
 	  json.dump(design, open(sys.argv[1], "w"), indent=2)' $@
 eco-design: $(ECO)/design.json
 
-# the fix's routed netlist against the patched RTL, through the patched RTL's synthesis
-# The spare flip-flops take the names of the registers that they hold, from eco/spares.txt,
-# so that the proof pairs them by name.
+# the patched RTL against its synthesized netlist, every compare point proved with the
+# synthesis stages as hints
+# The sign-off command's equiv check proves that netlist against the fix's routed one, and its
+# rtl check rests on random cycles for the multiplier points, which this job proves. The
+# layout job of make equivalence found no relation between the registers of the synthesized
+# and the routed netlist within 900 s, in modes reset and replace (run e003), because the
+# routed netlist holds the register copies made at the clock tree.
 .PHONY: eco-equivalence eco-equivalence-fails
-eco-equivalence: $(ECO)/final/$(TOP).gds $(ECO)/synth/$(TOP).v
+eco-equivalence: $(ECO)/synth/$(TOP).v
 	rm -rf $(ECO)/equivalence && mkdir -p $(ECO)/equivalence
-	tclsh scripts/remove_port.tcl $(ECO)/final/$(TOP).v $(ECO)/equivalence/layout_no_scan.v scan_out
-	python3 scripts/eco_register_names.py eco/spares.txt $(ECO)/equivalence/layout_no_scan.v $(ECO)/equivalence/layout.v
-	$(call run_equivalence,$(ECO)/equivalence,$(ECO)/synth/$(TOP).v,$(ECO)/synth/stages,$(ECO)/equivalence/layout.v,$(ECO_RTL))
+	tclsh scripts/remove_port.tcl $(ECO)/synth/$(TOP).v $(ECO)/equivalence/synth_no_scan.v scan_out
+	$(call equivalence_rtl,$(ECO)/equivalence/rtl,$(ECO)/equivalence/synth_no_scan.v,$(ECO)/synth/stages,$(ECO_RTL))
+
+# the same job must fail on the netlist with the driver of cfg_rdata[14] inverted
+eco-equivalence-fails: $(ECO)/synth/$(TOP).v
+	rm -rf $(ECO)/equivalence_fails && mkdir -p $(ECO)/equivalence_fails
+	tclsh scripts/remove_port.tcl $(ECO)/synth/$(TOP).v $(ECO)/equivalence_fails/synth_no_scan.v scan_out
+	tclsh scripts/change_gate.tcl $(ECO)/equivalence_fails/synth_no_scan.v $(ECO)/equivalence_fails/changed.v 'cfg_rdata[14]'
+	$(call equivalence_rtl,$(ECO)/equivalence_fails/rtl,$(ECO)/equivalence_fails/changed.v,$(ECO)/synth/stages,$(ECO_RTL),1)
 
 # the project's own checks on the fix's layout: idle power, SLVT share, scan shift through
 # every chain with the new flip-flops, the four-state reset run, slice latency, the clock
@@ -299,3 +309,13 @@ eco-mutants-run:
 	done; \
 	echo "$$survivors of $(words $(ECO_MUTANTS)) mutants of the fix survived"; \
 	test $$survivors -eq 0
+
+# slack at the fix's flip-flops and through the tapped nets on the routed fix, at SS and FF
+.PHONY: eco-slack
+eco-slack: $(ECO)/final/$(TOP).gds
+	$(foreach corner,slow fast,\
+	  LIBS="$(LIBS_$(corner))" CORNER=$(corner) DATABASE=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO)/final/$(TOP).spef \
+	    SDC=$(SDC_FUNC) PARASITICS=flow/parasitics.tcl PLATFORM_DIR=$(PLATFORM_DIR) USED=eco/used_spares.txt \
+	    TAPS=$(ECO)/plan/taps.txt OUTPUT=$(ECO)/final/slack_$(corner).txt \
+	    $(PNR) eco/slack.tcl > $(ECO)/final/slack_$(corner).log 2>&1 || (tail $(ECO)/final/slack_$(corner).log; false) &&) true
+	cat $(ECO)/final/slack_slow.txt $(ECO)/final/slack_fast.txt
