@@ -7,7 +7,8 @@ fixes (R2 rows). Architecture changes made later are reviewed the same way (R3
 rows). The clock gating of release 1.1 was reviewed as a plan (P rows) and
 again as RTL before it was laid out (Q rows). The activation register of
 release 1.2 was reviewed as a plan (R rows), and so were the roll-in and the
-spare cells of release 1.3 (S rows). M-1 is the mutant that
+spare cells of release 1.3 (S rows), and the metal-only saturation flag of
+release 1.4 (T rows). M-1 is the mutant that
 survives the testbench. Each row gives a fault that was
 shown with a failing case, the fix now in the specification, and the testbench
 runs (by their plusargs) or flow runs that cover it.
@@ -359,3 +360,61 @@ runs (by their plusargs) or flow runs that cover it.
      - ``make release-proof`` and ``make release-proof-fails`` from the tags
        with the figures of e001; ``make release-proof-1.3`` and its failing
        case (run e002)
+   * - T-1
+     - serious
+     - The set path was planned as one cycle from each lane's overflow in
+       cycle 11 through a ``relu`` qualifier, a three-level OR over eight
+       lanes and a valid gate to the flag, about 122 ps after the latest
+       signal of the stage, and a tap loads a net that can no longer be
+       resized.
+     - The OR of two lanes' qualified clip conditions is registered in cycle
+       11 in one of four spare flip-flops on ``pipe_clk``, so a tap adds one
+       gate (an OAI22) and one leg, and the flag takes their OR in the next
+       cycle. Before any connection, ``make eco-budget`` reads every tapped
+       net's slack at SS and budgets the first half, and fails on a tap
+       without slack. Only three modules lie within 29 um of more than one
+       lane, so the pairing keeps the longest leg to 31.9 um, over the bound,
+       within the budget.
+     - ``make eco-budget``: every tap within its slack, 177.9 ps or more at
+       the new flip-flops (table in run r019); the routed fix's timing at SS:
+       setup +48.0 ps as release 1.3 (run s022), 219.0 ps or more at the
+       ``clip_q`` flip-flops (``make eco-slack``)
+   * - T-2
+     - serious
+     - The spare check holds every flip-flop within 29 um of an unused spare
+       flip-flop, which fails beside each flip-flop that the first fix uses.
+     - The check derives the bound again for the grid without the used
+       flip-flops, cell by cell, and holds the unused spares to the tie and
+       open rules. The command's ``except`` list takes no unchanged cell, so
+       the fix lists its spares in ``eco/used_spares.txt``, which the check
+       reads.
+     - ``make eco-check-spares`` on the fix's layout (eight cells raised, no
+       flip-flop over) and ``make eco-check-spares-fails`` with
+       ``spare_7_2_flop`` left off the list; ``make check-spare-flops-fails``
+       in CI; regions in the README
+   * - T-3
+     - serious
+     - A pipeline flip-flop chosen during layout would have no counterpart in
+       the patched RTL, so a clear meeting a clipped slice would end 0 in the
+       RTL and 1 a cycle later in the layout.
+     - The four ``clip_q`` registers and their lane pairs are in the patched
+       RTL and model, and the flag's cycle is stated: it rises at the edge
+       that ends the cycle in which the slice is written into the reorder
+       buffer, and a clear in that cycle wins.
+     - ``make eco-equivalence`` (patched RTL against its netlist, run e003)
+       and the sign-off's equiv check of that netlist against the routed fix
+       (run s022); ``make eco-probe``, which saw 8 clears meet a clipped
+       slice's write; the mutant ``clear_not_winning`` is caught by the probe
+       (``make eco-mutants``)
+   * - T-4
+     - serious
+     - A flag on a free-running leaf of ``core_clk`` would sit above the
+       gates, so in shift at FF the hold check to its chain successor would
+       lose the gated subtree's delay, where the worst hold is +9.3 ps.
+     - The flag takes the net of the latency monitors' gate and the
+       ``clip_q`` flip-flops the nearest ``pipe_clk`` leaves. Each is
+       spliced after a chain member on its own clock leaf where one is free.
+     - the fix's sign-off hold in func and shift at FF, +9.3 ps as release
+       1.3 (run s022); ``make eco-slack``: 28.0 ps or more at the scan inputs
+       of the new flip-flops at FF; ``make eco-scan-sim`` through all 16
+       chains and its failing case

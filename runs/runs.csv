@@ -47,3 +47,7 @@ r018,2026-12-23,final (release 1.3: activation in the RTL, 32 spare modules),34.
 s018,2026-12-23,signoff (--record),48.0,0.0,9.3,0,0,8065.5,54922,797e208 (uncommitted records)
 s019,2026-12-24,signoff (make signoff from a clean clone),48.0,0.0,9.3,0,0,8065.5,54922,6da4498
 s020,2026-12-24,signoff (--release),48.0,0.0,9.3,0,0,8065.5,54922,6da4498
+r019,2026-12-24,eco final (release 1.4: saturation flag in metal on 17 spares),34.1,0.0,9.0,0,0,8065.5,54922,df0bc56
+s021,2026-12-24,signoff gmp-eco (--only frozen goals timing; frozen except refused),48.0,0.0,9.3,,,,,df0bc56
+s022,2026-12-24,signoff gmp-eco (failed record only),48.0,0.0,9.3,0,0,8065.5,54922,e721800 (uncommitted tree)
+s023,2026-12-24,signoff gmp-eco (--record),48.0,0.0,9.3,0,0,8065.5,54922,577929e (uncommitted records)
