@@ -51,3 +51,5 @@ r019,2026-12-24,eco final (release 1.4: saturation flag in metal on 17 spares),3
 s021,2026-12-24,signoff gmp-eco (--only frozen goals timing; frozen except refused),48.0,0.0,9.3,,,,,df0bc56
 s022,2026-12-24,signoff gmp-eco (failed record only),48.0,0.0,9.3,0,0,8065.5,54922,e721800 (uncommitted tree)
 s023,2026-12-24,signoff gmp-eco (--record),48.0,0.0,9.3,0,0,8065.5,54922,577929e (uncommitted records)
+s024,2026-12-24,signoff gmp and gmp-eco (make signoff from a clean clone),48.0,0.0,9.3,0,0,8065.5,54922,5b8179f
+s025,2026-12-24,signoff gmp-eco (--release),48.0,0.0,9.3,0,0,8065.5,54922,5b8179f
