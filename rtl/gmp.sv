@@ -249,6 +249,7 @@ module gmp
   logic [2:0]       result_slice;
   logic [63:0]      result_data;
   logic [7:0]       result_stamp;
+  logic             result_clipped;
   logic             relu;
 
   gmp_scale_table u_scale_table (
@@ -288,7 +289,8 @@ module gmp
     .result_rob_slot (result_rob_slot),
     .result_slice    (result_slice),
     .result_data     (result_data),
-    .result_stamp    (result_stamp)
+    .result_stamp    (result_stamp),
+    .result_clipped  (result_clipped)
   );
 
   // reorder buffer and output
@@ -330,6 +332,7 @@ module gmp
     .conflict            (conflict),
     .result_valid        (result_valid),
     .result_stamp        (result_stamp),
+    .result_clipped      (result_clipped),
     .cycle_stamp         (cycle_stamp),
     .in_flight           (in_flight),
     .tile_loaded         (tile_loaded),

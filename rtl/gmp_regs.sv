@@ -21,6 +21,7 @@ module gmp_regs
   input  logic            conflict,
   input  logic            result_valid,
   input  logic [7:0]      result_stamp,
+  input  logic            result_clipped,
   input  logic [7:0]      cycle_stamp,
   input  logic [3:0]      in_flight,
   input  logic [1:0]      tile_loaded,
@@ -50,6 +51,7 @@ module gmp_regs
   logic [7:0]  latency;
   logic [7:0]  latency_min_q;
   logic [7:0]  latency_max_q;
+  logic        saturated_q;
   logic        control_clock;
   logic        groups_clock;
   logic        tiles_clock;
@@ -180,6 +182,15 @@ module gmp_regs
     end
   end
 
+  // saturation, on the gate of the latency monitors, which opens for every slice
+  always_ff @(posedge latency_clock) begin
+    if (!rst_n || clear) begin
+      saturated_q <= 1'b0;
+    end else begin
+      saturated_q <= saturated_q | result_clipped;
+    end
+  end
+
   // read
   always_comb begin
     access_rdata = '0;
@@ -188,7 +199,7 @@ module gmp_regs
     end else begin
       case (access_addr)
         CONTROL: access_rdata = {31'd0, enable};
-        STATUS: access_rdata = {12'd0, in_flight, 2'd0, list_groups, tile_num[1], tile_num[0], tile_loaded, refused_q, idle};
+        STATUS: access_rdata = {12'd0, in_flight, 1'b0, saturated_q, list_groups, tile_num[1], tile_num[0], tile_loaded, refused_q, idle};
         GROUPS: access_rdata = groups_q;
         TILES: access_rdata = tiles_q;
         CONFLICTS: access_rdata = conflicts_q;

@@ -22,7 +22,8 @@ module gmp_requant
   output logic [1:0]          result_rob_slot,
   output logic [2:0]          result_slice,
   output logic [63:0]         result_data,
-  output logic [7:0]          result_stamp
+  output logic [7:0]          result_stamp,
+  output logic                result_clipped
 );
 
   logic                 pipe_clk;
@@ -37,6 +38,8 @@ module gmp_requant
   logic [3:0][1:0]      rob_slot_q;
   logic [3:0][2:0]      slice_q;
   logic [3:0][7:0]      stamp_q;
+  logic [7:0]           lane_clip;
+  logic [3:0]           clip_q;
 
   assign scale_slice = finish_slice;
 
@@ -102,8 +105,21 @@ module gmp_requant
       .scale_s       (s_q[lane]),
       .scale_z       (z_q[lane]),
       .relu          (relu),
-      .result        (result_data[8*lane +: 8])
+      .result        (result_data[8*lane +: 8]),
+      .clip          (lane_clip[lane])
     );
   end
+
+  // clipped channels of the slice in stage 11
+  // The lanes are paired as the spare flip-flops beside them are placed, one pair to a
+  // flip-flop, so that each lane reaches its flip-flop through one gate.
+  always_ff @(posedge pipe_clk) begin
+    clip_q[0] <= lane_clip[0] | lane_clip[1];
+    clip_q[1] <= lane_clip[2] | lane_clip[5];
+    clip_q[2] <= lane_clip[3] | lane_clip[4];
+    clip_q[3] <= lane_clip[6] | lane_clip[7];
+  end
+
+  assign result_clipped = |clip_q;
 
 endmodule

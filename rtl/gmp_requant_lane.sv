@@ -5,7 +5,8 @@ module gmp_requant_lane (
   input  logic [4:0]  scale_s,
   input  logic [7:0]  scale_z,
   input  logic        relu,
-  output logic [7:0]  result
+  output logic [7:0]  result,
+  output logic        clip
 );
 
   logic signed [9:0]  multiplier_low;
@@ -90,6 +91,7 @@ module gmp_requant_lane (
   // stage 11: add offset and saturate, or the offset alone for a negative value under relu
   assign sum = clamped_q + {{2{offset_10_q[7]}}, offset_10_q};
   assign overflow = (sum[9:7] != {3{sum[7]}});
+  assign clip = overflow && !(relu && clamped_q[9]);
 
   always_ff @(posedge clk) begin
     if (relu && clamped_q[9]) begin

@@ -176,6 +176,11 @@ module gmp_xcheck_tb;
       end
     join
 
+    // saturated known and 0 after reset
+    reg_access(1'b0, 8'h41, 32'h0, value);
+    if ($isunknown(value) || value[14] !== 1'b0)
+      fail($sformatf("STATUS reads %h after reset, saturated must be 0", value));
+
     for (int c = 0; c < 64; c++)
       reg_access(1'b1, 8'(c), {8'(c), 3'b000, 5'd4, 16'd24}, value);
     reg_access(1'b1, 8'h40, 32'h1, value);
