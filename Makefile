@@ -57,12 +57,13 @@ all: flow-ci
 
 # The function checks of the sign-off command run beside the flow and the own checks.
 ci:
-	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-signoff ci-flow ci-eco
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-signoff ci-flow
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
 
-ci-flow: flow-ci equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails latency latency-fails activation-mutants
+ci-flow: flow-ci equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails latency latency-fails activation-mutants \
+         saturation-probe saturation-probe-fails saturation-mutants
 
 flow-ci: synth floorplan place equivalence early check-floorplan check-floorplan-fails spare-checks
 
@@ -436,19 +437,16 @@ views-check: $(VIEWS)/done
 # gds in the layout viewer
 	$(VIEW_PYTHON) scripts/view_check_gds.py $(VIEWS)/$(TOP).gds $(TOP) $(DIE_SIZE)
 
-# the LEF and SDC views against those of release 1.2, rebuilt from its tag in a clean clone
-# Release 1.2's views come from its ECO layout, which make eco-views builds there.
-FOOTPRINT_RELEASE := release-1.2
-FOOTPRINT_CLONE := $(BUILD)/footprint/$(FOOTPRINT_RELEASE)
+# the LEF and SDC views against those of release 1.4, rebuilt from its commit in a clean clone
+# Release 1.4's views come from its metal fix, which make eco-views builds in that clone.
+FOOTPRINT_RELEASE := 1.4
+FOOTPRINT_CLONE = $(RELEASE_BUILDS)/release-$(FOOTPRINT_RELEASE)
 .PHONY: footprint-check
 footprint-check: $(VIEWS)/done
-	git rev-parse --quiet --verify $(FOOTPRINT_RELEASE)^{commit} > /dev/null || { echo "tag $(FOOTPRINT_RELEASE) is missing" >&2; false; }
-	rm -rf $(FOOTPRINT_CLONE) && mkdir -p $(dir $(FOOTPRINT_CLONE))
-	git clone --quiet . $(FOOTPRINT_CLONE)
-	git -C $(FOOTPRINT_CLONE) checkout --quiet $(FOOTPRINT_RELEASE)
-	$(MAKE) -C $(FOOTPRINT_CLONE) eco-views > $(FOOTPRINT_CLONE).log 2>&1 || (tail -20 $(FOOTPRINT_CLONE).log; false)
+	$(call release_clone,$(FOOTPRINT_CLONE),$(FOOTPRINT_RELEASE))
+	$(MAKE) -C $(FOOTPRINT_CLONE) eco-views > $(FOOTPRINT_CLONE)-views.log 2>&1 || (tail -20 $(FOOTPRINT_CLONE)-views.log; false)
 	$(foreach view,$(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc,\
-	  cmp $(VIEWS)/$(view) $(FOOTPRINT_CLONE)/build/eco/views/$(view) && echo "$(view): equal to $(FOOTPRINT_RELEASE)'s" &&) true
+	  cmp $(VIEWS)/$(view) $(FOOTPRINT_CLONE)/build/eco/views/$(view) && echo "$(view): equal to release $(FOOTPRINT_RELEASE)'s" &&) true
 	md5sum $(VIEWS)/$(TOP).lef $(FOOTPRINT_CLONE)/build/eco/views/$(TOP).lef
 
 # the check must fail on a LEF without the pin out_last
@@ -459,16 +457,13 @@ views-check-fails: $(VIEWS)/done
 	! $(call view_check_timing,slow,$(VIEW_CHECK)/broken/$(TOP).lef,$(VIEW_CHECK)/broken/timing.log)
 	grep 'out_last: no pin in' $(VIEW_CHECK)/broken/timing.log
 
-# full sign-off of a fresh checkout, built to GDS: release 1.3 and then the fix of release
-# 1.4 on its routed layout
+# full sign-off of a fresh checkout, built to GDS
 signoff:
 	rm -rf $(BUILD)/checkout
 	git clone --quiet . $(BUILD)/checkout
 	$(MAKE) -C $(BUILD)/checkout final
 	$(MAKE) -C $(BUILD)/checkout own-checks
 	cd $(BUILD)/checkout && signoff run signoff/$(TOP).toml --out $(abspath $(BUILD)/signoff/full) -j $(NUM_CORES)
-	$(MAKE) -C $(BUILD)/checkout eco eco-equivalence eco-equivalence-fails eco-own-checks gds-compare gds-compare-fails eco-mutants eco-probe
-	cd $(BUILD)/checkout && signoff run signoff/$(TOP)_eco.toml --out $(abspath $(BUILD)/signoff/full-eco) -j $(NUM_CORES)
 
 # the project's own checks of the final layout, which the sign-off command does not make
 own-checks:
@@ -491,38 +486,75 @@ equivalence-fails: $(BUILD)/equivalence/done
 	tclsh scripts/change_gate.tcl $(BUILD)/place/$(TOP)_no_scan.v $(BUILD)/equivalence/changed.v feat_ready
 	$(call run_equivalence_fails,$(BUILD)/equivalence,$(BUILD)/equivalence/changed.v)
 
-# equivalence of release 1.1 with release 1.0, and of release 1.3 with release 1.2
-# Releases 1.0 to 1.2 are read from their tags and release 1.3 from rtl/, and each proof
-# builds its own netlist of a copy.
+# releases and their commits
+# Tags stay in the repository that made them, so every target that reads an earlier release
+# takes its commit from releases.csv, and stops where a tag of that release names another.
+RELEASE_LIST := releases.csv
+RELEASE_BUILDS := build/releases
+release_commit = $(or $(shell scripts/release_commit.sh $(1)),$(error release $(1): see the message above))
+
+# a clean clone of a release at its commit, kept between runs so that its stages are redone
+# only where their inputs changed
+# $(1) folder, $(2) release
+define release_clone
+	scripts/release_commit.sh $(2) > /dev/null
+	test -d $(1)/.git || { mkdir -p $(dir $(1)) && git clone --quiet . $(1); }
+	git -C $(1) cat-file -e $(call release_commit,$(2))^{commit} 2> /dev/null || git -C $(1) fetch --quiet $(CURDIR)
+	git -C $(1) checkout --quiet --detach $(call release_commit,$(2))
+	test -z "$$(git -C $(1) status --porcelain)"
+endef
+
+# an earlier release's layout, rebuilt in its own clone: make release-layout RELEASE=1.2
+# A release made as a metal fix is built by its eco target on its base.
+.PHONY: release-layout
+release-layout:
+	@test -n "$(RELEASE)" || { echo "release-layout: give RELEASE, one of $$(awk -F, 'NR > 1 { print $$1 }' $(RELEASE_LIST))"; false; }
+	$(call release_clone,$(RELEASE_BUILDS)/release-$(RELEASE),$(RELEASE))
+	$(MAKE) -C $(RELEASE_BUILDS)/release-$(RELEASE) $$(scripts/release_commit.sh $(RELEASE) layout) \
+	  > $(RELEASE_BUILDS)/release-$(RELEASE).log 2>&1 || (tail -20 $(RELEASE_BUILDS)/release-$(RELEASE).log; false)
+	ls -l $(RELEASE_BUILDS)/release-$(RELEASE)/build/$$(test $$(scripts/release_commit.sh $(RELEASE) layout) = eco && echo eco || echo flow)/final
+
+# equivalence of each release with the one before
+# Every proof builds its own netlist of a copy, and every earlier release is read from its
+# commit.
 # The reads past the third slot of the reorder buffer are unknown in the RTL of releases 1.0
 # to 1.2, and the equivalence check finds no relation between the registers while they are,
-# so the copies of those releases read 0 there, as release 1.3's RTL does. No state of any
-# release reaches that slot.
+# so the copies of those releases read 0 there, as the RTL from release 1.3 on does. No state
+# of any release reaches that slot.
 PROOF := $(BUILD)/proof
 TIE_PATCH := tests/cases/rob_reads_in_range.patch
 LIST_BUFFER_RTL := rtl/gmp_clock_gate.sv rtl/gmp_sram_list.sv rtl/gmp_list_buffer.sv
 
-.PHONY: release-proof release-proof-fails release-proof-1.3 release-proof-1.3-fails survivor-proof
+.PHONY: release-proof release-proof-fails release-proof-1.3 release-proof-1.3-fails release-proof-1.4 \
+        release-proof-1.4-fails release-proof-1.5 release-proof-1.5-fails survivor-proof
 
-# RTL files of a tagged release in the order of its design description
-# $(1) tag, $(2) folder of its copy
-release_files = $(addprefix $(2)/,$(or $(shell git show $(1):design.json 2> /dev/null | \
+# RTL files of a release in the order of its design description
+# $(1) release, $(2) folder of its copy
+release_files = $(addprefix $(2)/,$(or $(shell git show $(call release_commit,$(1)):design.json 2> /dev/null | \
   python3 -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))' 2> /dev/null),\
-  $(error tag $(1) is missing or has no design.json)))
+  $(error release $(1) has no design.json)))
 
 # $(1) folder, $(2) patches
 apply_patches = $(foreach patch,$(2),patch -s -d $(1) -p1 --no-backup-if-mismatch < $(patch) &&) true
 
-# $(1) folder, $(2) tag, $(3) patches
+# the RTL of a release, with patches
+# $(1) folder, $(2) release, $(3) patches
 define release_copy
-	git rev-parse --quiet --verify $(2)^{commit} > /dev/null || { echo "tag $(2) is missing" >&2; false; }
+	scripts/release_commit.sh $(2) > /dev/null
 	rm -rf $(1) && mkdir -p $(1)
-	git archive $(2) rtl | tar -x -C $(1)
+	git archive $(call release_commit,$(2)) rtl | tar -x -C $(1)
 	$(call apply_patches,$(1),$(3))
 endef
 
+# a release's metal fix, as the patch of its own commit
+# $(1) file, $(2) release
+define release_patch
+	mkdir -p $(dir $(1))
+	git show $(call release_commit,$(2)):eco/rtl.patch > $(1)
+endef
+
 # a netlist of a release's copy, and the same netlist with the memories on the free clock
-# $(1) folder, $(2) tag, $(3) further patches
+# $(1) folder, $(2) release, $(3) further patches
 define proof_netlist
 	$(call release_copy,$(1),$(2),$(TIE_PATCH) $(3))
 	$(call run_synthesis,$(1)/synth,$(call release_files,$(2),$(1)))
@@ -531,63 +563,108 @@ define proof_netlist
 	tail -1 $(1)/memory_enables.log
 endef
 
-# a netlist of a copy of rtl/ without scan outputs
+# a netlist of a copy of RTL without scan outputs
+# $(1) folder with the copy in rtl/, $(2) patches, $(3) files in the order of the design
+# description
+define copy_netlist
+	$(call apply_patches,$(1),$(2))
+	$(call run_synthesis,$(1)/synth,$(3))
+	tclsh scripts/remove_port.tcl $(1)/synth/$(TOP).v $(1)/synth_no_scan.v scan_out
+endef
+
 # $(1) folder, $(2) patches
 define work_tree_netlist
 	rm -rf $(1) && mkdir -p $(1)
 	cp -r rtl $(1)/
-	$(call apply_patches,$(1),$(2))
-	$(call run_synthesis,$(1)/synth,$(addprefix $(1)/,$(RTL)))
-	tclsh scripts/remove_port.tcl $(1)/synth/$(TOP).v $(1)/synth_no_scan.v scan_out
+	$(call copy_netlist,$(1),$(2),$(addprefix $(1)/,$(RTL)))
 endef
 
-# The copies are made again on every run, so that a missing tag stops the proof.
+# The copies are made again on every run, so that a release missing from the list, or a
+# tag that names another commit, stops the proof.
 $(PROOF)/release_1.0/done: $(TIE_PATCH) FORCE
-	$(call release_copy,$(@D),release-1.0,$(TIE_PATCH))
+	$(call release_copy,$(@D),1.0,$(TIE_PATCH))
 	touch $@
 
-# release 1.2 is release 1.1's RTL with the ECO's patch of its own tag
+# release 1.2 is release 1.1's RTL with the fix's patch of its own commit
 $(PROOF)/release_1.2/done: $(TIE_PATCH) FORCE
-	mkdir -p $(PROOF)
-	git show release-1.2:eco/rtl.patch > $(PROOF)/release_1.2_eco.patch
-	$(call release_copy,$(@D),release-1.1,$(PROOF)/release_1.2_eco.patch $(TIE_PATCH))
+	$(call release_patch,$(PROOF)/release_1.2_eco.patch,1.2)
+	$(call release_copy,$(@D),1.1,$(PROOF)/release_1.2_eco.patch $(TIE_PATCH))
+	touch $@
+
+$(PROOF)/release_1.3/done: FORCE
+	$(call release_copy,$(@D),1.3)
+	touch $@
+
+# release 1.4 is release 1.3's RTL with the fix's patch of its own commit
+$(PROOF)/release_1.4/done: FORCE
+	$(call release_patch,$(PROOF)/release_1.4_eco.patch,1.4)
+	$(call release_copy,$(@D),1.3,$(PROOF)/release_1.4_eco.patch)
 	touch $@
 
 # memory gates, then the netlist against the RTL of release 1.1 and that of release 1.0
 release-proof: $(PROOF)/release_1.0/done
-	$(call release_copy,$(PROOF)/reference_1.1,release-1.1)
+	$(call release_copy,$(PROOF)/reference_1.1,1.1)
 	$(call equivalence_memory,$(PROOF)/memory/fakeram_256x64,enabled_fakeram_256x64,\
 	  tests/cases/enabled_fakeram_256x64.sv models/fakeram_256x64.sv,gated_fakeram_256x64,\
 	  $(PROOF)/reference_1.1/rtl/gmp_clock_gate.sv tests/cases/gated_fakeram_256x64.sv models/fakeram_256x64.sv)
 	$(call equivalence_memory,$(PROOF)/memory/fakeregfile_128x64,enabled_fakeregfile_128x64,\
 	  tests/cases/enabled_fakeregfile_128x64.sv models/fakeregfile_128x64.sv,gated_fakeregfile_128x64,\
 	  $(PROOF)/reference_1.1/rtl/gmp_clock_gate.sv tests/cases/gated_fakeregfile_128x64.sv models/fakeregfile_128x64.sv)
-	$(call proof_netlist,$(PROOF)/release_1.1,release-1.1)
-	$(call equivalence_strict,$(PROOF)/jobs/release_1.1,$(call release_files,release-1.1,$(PROOF)/reference_1.1),\
+	$(call proof_netlist,$(PROOF)/release_1.1,1.1)
+	$(call equivalence_strict,$(PROOF)/jobs/release_1.1,$(call release_files,1.1,$(PROOF)/reference_1.1),\
 	  $(PROOF)/release_1.1/synth_no_scan.v,$(PROOF)/release_1.1/synth/stages)
-	$(call equivalence_strict,$(PROOF)/jobs/release_1.0,$(call release_files,release-1.0,$(PROOF)/release_1.0),\
+	$(call equivalence_strict,$(PROOF)/jobs/release_1.0,$(call release_files,1.0,$(PROOF)/release_1.0),\
 	  $(PROOF)/release_1.1/memory_enables.v,$(PROOF)/release_1.1/synth/stages)
 
 # the last job must fail on a copy whose register port gate lost the request
 release-proof-fails: $(PROOF)/release_1.0/done
-	$(call proof_netlist,$(PROOF)/fails,release-1.1,tests/cases/handshake_gate_no_request.patch)
-	$(call equivalence_strict,$(PROOF)/jobs/fails,$(call release_files,release-1.0,$(PROOF)/release_1.0),\
+	$(call proof_netlist,$(PROOF)/fails,1.1,tests/cases/handshake_gate_no_request.patch)
+	$(call equivalence_strict,$(PROOF)/jobs/fails,$(call release_files,1.0,$(PROOF)/release_1.0),\
 	  $(PROOF)/fails/memory_enables.v,$(PROOF)/fails/synth/stages,cfg_ack)
 
 # release 1.3's RTL against release 1.2's
 # Both gate the memories alike, so the netlist is compared as synthesized.
 release-proof-1.3: $(PROOF)/release_1.2/done
-	$(call work_tree_netlist,$(PROOF)/release_1.3)
-	$(call equivalence_strict,$(PROOF)/jobs/release_1.3,$(call release_files,release-1.1,$(PROOF)/release_1.2),\
-	  $(PROOF)/release_1.3/synth_no_scan.v,$(PROOF)/release_1.3/synth/stages)
+	$(call release_copy,$(PROOF)/release_1.3_netlist,1.3)
+	$(call copy_netlist,$(PROOF)/release_1.3_netlist,,$(call release_files,1.3,$(PROOF)/release_1.3_netlist))
+	$(call equivalence_strict,$(PROOF)/jobs/release_1.3,$(call release_files,1.1,$(PROOF)/release_1.2),\
+	  $(PROOF)/release_1.3_netlist/synth_no_scan.v,$(PROOF)/release_1.3_netlist/synth/stages)
 
 # the same job must fail on a copy of release 1.3 whose register port gate lost the request
 # A relu select on the wrong sign bit also failed, at out_data[0], but only after 744 s of the
 # job's 900 s budget (run e002), so the failing case keeps the gate next to cfg_ack.
 release-proof-1.3-fails: $(PROOF)/release_1.2/done
-	$(call work_tree_netlist,$(PROOF)/fails_1.3,tests/cases/handshake_gate_no_request.patch)
-	$(call equivalence_strict,$(PROOF)/jobs/fails_1.3,$(call release_files,release-1.1,$(PROOF)/release_1.2),\
+	$(call release_copy,$(PROOF)/fails_1.3,1.3)
+	$(call copy_netlist,$(PROOF)/fails_1.3,tests/cases/handshake_gate_no_request.patch,$(call release_files,1.3,$(PROOF)/fails_1.3))
+	$(call equivalence_strict,$(PROOF)/jobs/fails_1.3,$(call release_files,1.1,$(PROOF)/release_1.2),\
 	  $(PROOF)/fails_1.3/synth_no_scan.v,$(PROOF)/fails_1.3/synth/stages,cfg_ack)
+
+# release 1.4's patched RTL, with the flag's flip-flop tied to 0, against release 1.3's
+# Without the tie the proof must fail at cfg_rdata[14].
+SATURATED_TIE_PATCH := tests/cases/saturated_tied.patch
+release-proof-1.4: $(PROOF)/release_1.3/done $(PROOF)/release_1.4/done
+	rm -rf $(PROOF)/release_1.4_netlist && cp -r $(PROOF)/release_1.4 $(PROOF)/release_1.4_netlist
+	$(call copy_netlist,$(PROOF)/release_1.4_netlist,$(SATURATED_TIE_PATCH),$(call release_files,1.4,$(PROOF)/release_1.4_netlist))
+	$(call equivalence_strict,$(PROOF)/jobs/release_1.4,$(call release_files,1.3,$(PROOF)/release_1.3),\
+	  $(PROOF)/release_1.4_netlist/synth_no_scan.v,$(PROOF)/release_1.4_netlist/synth/stages)
+
+release-proof-1.4-fails: $(PROOF)/release_1.3/done $(PROOF)/release_1.4/done
+	rm -rf $(PROOF)/fails_1.4 && cp -r $(PROOF)/release_1.4 $(PROOF)/fails_1.4
+	$(call copy_netlist,$(PROOF)/fails_1.4,,$(call release_files,1.4,$(PROOF)/fails_1.4))
+	$(call equivalence_strict,$(PROOF)/jobs/fails_1.4,$(call release_files,1.3,$(PROOF)/release_1.3),\
+	  $(PROOF)/fails_1.4/synth_no_scan.v,$(PROOF)/fails_1.4/synth/stages,cfg_rdata[14])
+
+# release 1.5's RTL, from rtl/, against release 1.4's patched RTL
+release-proof-1.5: $(PROOF)/release_1.4/done
+	$(call work_tree_netlist,$(PROOF)/release_1.5)
+	$(call equivalence_strict,$(PROOF)/jobs/release_1.5,$(call release_files,1.4,$(PROOF)/release_1.4),\
+	  $(PROOF)/release_1.5/synth_no_scan.v,$(PROOF)/release_1.5/synth/stages)
+
+# the same job must fail on a copy of rtl/ whose flag's flip-flop is tied to 0
+release-proof-1.5-fails: $(PROOF)/release_1.4/done
+	$(call work_tree_netlist,$(PROOF)/fails_1.5,$(SATURATED_TIE_PATCH))
+	$(call equivalence_strict,$(PROOF)/jobs/fails_1.5,$(call release_files,1.4,$(PROOF)/release_1.4),\
+	  $(PROOF)/fails_1.5/synth_no_scan.v,$(PROOF)/fails_1.5/synth/stages,cfg_rdata[14])
 
 # the surviving list buffer mutant, bit 25 of the word 2 field inverted, and the same bit of
 # word 3
@@ -706,6 +783,75 @@ activation-mutants:
 	echo "$$survivors of $(words $(ACTIVATION_MUTANTS)) activation mutants survived"; \
 	test $$survivors -eq 0
 
+# the saturation flag's probe, bound into the RTL, checks the flag's next state in every cycle
+# and counts the clears that meet a clipped slice's write
+SATURATION_PROBE := tb/gmp_saturation_probe.sv
+SATURATION_PROBE_RUN := +test=scale_change +clear_meets_clip
+SATURATION := $(BUILD)/saturation
+.PHONY: saturation-probe saturation-probe-fails saturation-mutants saturation-mutants-fails
+
+saturation-probe:
+	mkdir -p $(SATURATION)/probe
+	$(call run_bench,$(DESIGN_RTL),$(SATURATION_PROBE),$(SATURATION_PROBE_RUN)) > $(SATURATION)/probe/scale_change.log 2>&1 \
+	  || (tail -20 $(SATURATION)/probe/scale_change.log; false)
+	grep -qx 'BENCH PASS' $(SATURATION)/probe/scale_change.log
+	! grep -q 'BENCH FAIL' $(SATURATION)/probe/scale_change.log
+	grep '^saturation probe:' $(SATURATION)/probe/scale_change.log
+
+# a run in which no clear meets a clipped slice must fail the probe
+saturation-probe-fails:
+	mkdir -p $(SATURATION)/probe
+	! $(call run_bench,$(DESIGN_RTL),$(SATURATION_PROBE),+test=registers +clear_meets_clip) > $(SATURATION)/probe/registers.log 2>&1
+	grep 'no clear fell in the cycle of a clipped slice' $(SATURATION)/probe/registers.log
+
+# Every mutant of the flag's lines must fail a run of the testbench or the probe run, all of
+# which pass on rtl/. The harness takes its patches and its report from the caller.
+# $(1) patches, $(2) work folder
+define saturation_mutants
+	@test -n "$(1)" || { echo "no mutant patches given"; exit 1; }
+	rm -rf $(2) && mkdir -p $(2)/rtl
+	@for run in $(BENCH_RUNS); do \
+	  log=$(2)/rtl/$$(echo $$run | tr -d +).log; \
+	  if ! { $(call run_bench,$(DESIGN_RTL),,$$(echo $$run | tr , ' ')) > $$log 2>&1 && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; }; then \
+	    echo "rtl: $$(echo $$run | tr -d +) fails without a mutant, see $$log"; exit 1; \
+	  fi; \
+	done
+	@survivors=0; \
+	for patch in $(1); do \
+	  name=$$(basename $$patch .patch); \
+	  dir=$(2)/$$name; \
+	  mkdir -p $$dir && cp -r rtl $$dir/ && patch -s -d $$dir -p1 < $$patch || exit 1; \
+	  rtl="$(addprefix $$dir/,$(DESIGN_RTL))"; \
+	  caught=""; \
+	  for run in $(BENCH_RUNS) probe; do \
+	    log=$$dir/$$(echo $$run | tr -d +).log; \
+	    if [ $$run = probe ]; then \
+	      $(call run_bench,$$rtl,$(SATURATION_PROBE),$(SATURATION_PROBE_RUN)) > $$log 2>&1; \
+	    else \
+	      $(call run_bench,$$rtl,,$$(echo $$run | tr , ' ')) > $$log 2>&1; \
+	    fi; \
+	    if [ $$? -ne 0 ] || ! grep -qx 'BENCH PASS' $$log || grep -q 'BENCH FAIL' $$log; then \
+	      caught=$$(echo $$run | tr -d +); break; \
+	    fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then echo "$$name: caught by $$caught"; else echo "$$name: survived"; survivors=$$((survivors + 1)); fi; \
+	done; \
+	echo "$$survivors of $(words $(1)) mutants of the saturation flag survived"; \
+	test $$survivors -eq 0
+endef
+
+SATURATION_MUTANTS := $(sort $(wildcard tests/cases/saturation_mutants/*.patch))
+saturation-mutants:
+	$(call saturation_mutants,$(SATURATION_MUTANTS),$(SATURATION)/mutants)
+
+# A change that no run can see must survive, so that the harness is seen to fail: the patch
+# only ORs a constant 0 into the flag's next state.
+saturation-mutants-fails:
+	mkdir -p $(SATURATION)
+	! $(MAKE) --no-print-directory saturation-mutants SATURATION_MUTANTS=tests/cases/saturation_unseen.patch \
+	  SATURATION=$(SATURATION)/fails > $(SATURATION)/fails.log 2>&1
+	grep -x 'saturation_unseen: survived' $(SATURATION)/fails.log
+
 # share of SLVT cells in a layout, taps, fill and decaps aside
 SLVT_DEF ?= $(BUILD)/place/$(TOP).def
 SLVT_LIMIT_PCT := 32
@@ -738,7 +884,7 @@ endef
 power_report = (LEFS="$(TECH_LEFS)" LIBS="$(LIBS_$(or $(2),typical))" SDC=$(SDC_FUNC) NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
   DEF=$(POWER_DEF) PLATFORM_DIR=$(PLATFORM_DIR) FULL_VCD=$(1)/full.vcd IDLE_VCD=$(1)/idle.vcd \
   SCOPE=gmp_power_tb/bench/dut LIMIT_PCT=$(if $(filter slow,$(2)),none,$(IDLE_LIMIT_PCT)) \
-  INSTANCE_REPORT=$(1)/idle_instances_$(or $(2),typical).txt \
+  INSTANCE_REPORT=$(1)/idle_instances_$(or $(2),typical).txt FULL_INSTANCE_REPORT=$(1)/full_instances_$(or $(2),typical).txt \
   $(PNR) scripts/idle_power.tcl > $(1)/power_$(or $(2),typical).log 2>&1; \
   status=$$?; grep -E '^(full load|idle load|idle power)' $(1)/power_$(or $(2),typical).log | sed 's/^/$(or $(2),typical): /'; exit $$status)
 
@@ -769,4 +915,3 @@ idle-power-fails: $(POWER_NETLIST)
 	! $(call power_report,$(BUILD)/power/busy)
 	grep -q 'idle power: FAIL' $(BUILD)/power/busy/power_typical.log
 
-include eco/eco.mk

@@ -40,6 +40,9 @@ foreach window {full idle} {
   if {$window eq "idle" && [info exists ::env(INSTANCE_REPORT)]} {
     report_power -instances [get_cells *] -digits 6 > $::env(INSTANCE_REPORT)
   }
+  if {$window eq "full" && [info exists ::env(FULL_INSTANCE_REPORT)] && $::env(FULL_INSTANCE_REPORT) ne ""} {
+    report_power -instances [get_cells *] -digits 6 > $::env(FULL_INSTANCE_REPORT)
+  }
   lassign [cell_power] cells memories
   dict set figures $window $cells
   puts [format "%s load: standard cells %.3f mW, memories %.3f mW" $window [expr {$cells * 1e3}] [expr {$memories * 1e3}]]
