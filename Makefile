@@ -852,6 +852,56 @@ saturation-mutants-fails:
 	  SATURATION=$(SATURATION)/fails > $(SATURATION)/fails.log 2>&1
 	grep -x 'saturation_unseen: survived' $(SATURATION)/fails.log
 
+# scan links and hold buffers of a layout at FF
+# The sign-off view is the routed database in shift with its extraction. The repair steps
+# are seen as the flow saw them, in the functional SDC with the flow's estimate after the
+# tree and after global routing, and their slack at each scan input is set against the
+# sign-off view's.
+CENSUS := $(BUILD)/census
+.PHONY: hold-census hold-census-releases
+
+# $(1) output folder, $(2) database, $(3) SDC, $(4) chain report, $(5) parasitics setting
+define scan_links
+	mkdir -p $(1)
+	DATABASE=$(2) LIBS="$(FAST_LIBS)" SDC=$(abspath $(3)) CHAINS=$(4) $(5) PARASITICS=$(abspath flow/parasitics.tcl) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(abspath $(1)) $(PNR) scripts/scan_links.tcl > $(1)/run.log 2>&1 \
+	  || (tail -20 $(1)/run.log; false)
+	sed -n '/^scan links:/,$$p' $(1)/run.log
+endef
+
+# $(1) output folder, $(2) flow results, $(3) routed database, $(4) extraction, $(5) chain report
+define hold_census
+	$(call scan_links,$(1)/signoff,$(3),$(SDC_SHIFT),$(5),SPEF=$(abspath $(4)))
+	$(call scan_links,$(1)/cts,$(2)/4_cts.odb,$(SDC_FUNC),$(5),ESTIMATE=placement)
+	$(call scan_links,$(1)/grt,$(2)/5_1_grt.odb,$(SDC_FUNC),$(5),ESTIMATE=global_routing)
+	python3 scripts/hold_margin.py $(1)/cts/si_slack.tsv $(1)/signoff/si_slack.tsv > $(1)/margin_cts.txt
+	python3 scripts/hold_margin.py $(1)/grt/si_slack.tsv $(1)/signoff/si_slack.tsv > $(1)/margin_grt.txt
+	cat $(1)/margin_cts.txt $(1)/margin_grt.txt
+endef
+
+hold-census: $(BUILD)/final/$(TOP).gds
+	$(call hold_census,$(CENSUS)/current,$(RESULTS),$(RESULTS)/6_final.odb,$(BUILD)/final/$(TOP).spef,$(ORFS_REPORTS)/scan_chains.txt)
+
+# release 1.4's base (release 1.3's layout) and release 1.2's layout, each rebuilt from its
+# commit
+# Release 1.2's fix added a flip-flop to a chain and wrote its own chain report, so its
+# sign-off view is read with that report, and the repair steps are those of its base.
+CENSUS_1.4 := $(RELEASE_BUILDS)/release-1.4/build/flow
+CENSUS_1.4_RESULTS := $(CENSUS_1.4)/orfs/results/asap7/$(TOP)/base
+CENSUS_1.4_CHAINS := $(CENSUS_1.4)/orfs/reports/asap7/$(TOP)/base/scan_chains.txt
+CENSUS_1.2 := $(RELEASE_BUILDS)/release-1.2/build
+CENSUS_1.2_FIX := $(CENSUS_1.2)/flow/orfs/results/asap7/$(TOP)/eco/6_final.odb
+CENSUS_1.2_BASE := $(CENSUS_1.2)/flow/orfs/results/asap7/$(TOP)/base
+CENSUS_1.2_CHAINS := $(CENSUS_1.2)/flow/orfs/reports/asap7/$(TOP)/base/scan_chains.txt
+hold-census-releases:
+	$(MAKE) --no-print-directory release-layout RELEASE=1.4
+	$(MAKE) --no-print-directory release-layout RELEASE=1.2
+	$(call hold_census,$(CENSUS)/release-1.4,$(CENSUS_1.4_RESULTS),$(CENSUS_1.4_RESULTS)/6_final.odb,$(CENSUS_1.4)/final/$(TOP).spef,$(CENSUS_1.4_CHAINS))
+	$(call scan_links,$(CENSUS)/release-1.2/signoff,$(CENSUS_1.2_FIX),$(SDC_SHIFT),$(CENSUS_1.2)/eco/final/scan_chains.txt,SPEF=$(abspath $(CENSUS_1.2)/eco/final/$(TOP).spef))
+	$(call scan_links,$(CENSUS)/release-1.2/cts,$(CENSUS_1.2_BASE)/4_cts.odb,$(SDC_FUNC),$(CENSUS_1.2_CHAINS),ESTIMATE=placement)
+	python3 scripts/scan_order_estimate.py $(CENSUS_1.4)/final/$(TOP).def $(CENSUS)/release-1.4/signoff/links.tsv \
+	  0 64 128 256 100000 | tee $(CENSUS)/order_estimate.txt
+
 # share of SLVT cells in a layout, taps, fill and decaps aside
 SLVT_DEF ?= $(BUILD)/place/$(TOP).def
 SLVT_LIMIT_PCT := 32

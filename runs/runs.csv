@@ -53,3 +53,5 @@ s022,2026-12-24,signoff gmp-eco (failed record only),48.0,0.0,9.3,0,0,8065.5,549
 s023,2026-12-24,signoff gmp-eco (--record),48.0,0.0,9.3,0,0,8065.5,54922,577929e (uncommitted records)
 s024,2026-12-24,signoff gmp and gmp-eco (make signoff from a clean clone),48.0,0.0,9.3,0,0,8065.5,54922,5b8179f
 s025,2026-12-24,signoff gmp-eco (--release),48.0,0.0,9.3,0,0,8065.5,54922,5b8179f
+m001,2026-12-24,census of release 1.3's layout and of release 1.2's (3571 scan-input hold buffers; target 592),48.0,0.0,9.3,0,0,8065.5,54922,5b8179f and 04f2fed rebuilt
+r020,2026-12-24,final (roll-in with the serpentine stitch; 3808 hold buffers),27.8,0.0,9.8,0,0,7926.5,53139,a4137bd
