@@ -89,6 +89,22 @@ proc scan_clock_root {iterm} {
   return ""
 }
 
+# Returns the clock gate behind a clock pin, through buffers and inverters, or the input
+# port for a cell on a free clock.
+proc scan_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|INV|HB|CKINV)} $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return [scan_clock_root $iterm]
+}
+
 proc scan_center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -118,6 +134,50 @@ proc scan_drop_tie {net} {
     odb::dbInst_destroy [$iterm getInst]
   }
   odb::dbNet_destroy $net
+}
+
+# A first synchronizer stage may still be settling when it is captured, so the last
+# cell of a chain that is not one moves to the end.
+proc scan_chain_end {port members first_stages} {
+  set last [llength $members]
+  while {$last > 0 && [dict exists $first_stages [[lindex $members [expr {$last - 1}] 0] getName]]} {
+    incr last -1
+  }
+  if {$last == 0} {
+    error "scan stitch: chain $port holds only first synchronizer stages"
+  }
+  if {$last < [llength $members]} {
+    set moved [lindex $members [expr {$last - 1}]]
+    set members [concat [lreplace $members [expr {$last - 1}] [expr {$last - 1}]] [list $moved]]
+  }
+  return $members
+}
+
+# Returns the links of a chain between cells of different clock gates, and its length
+# between cell centers in database units. A member without an instance stands for a
+# lockup latch that is not built, at the place and on the gate of the cell before it.
+proc scan_links {members lockup_master} {
+  set crossings 0
+  set wire 0
+  set previous ""
+  foreach member $members {
+    set inst [lindex $member 0]
+    if {$inst ne ""} {
+      set tail $inst
+      set here [scan_center $inst]
+      set gate [scan_gate [$inst findITerm CLK]]
+    } else {
+      lassign [$tail getLocation] x y
+      set here [list [expr {$x + [$lockup_master getWidth] / 2}] [expr {$y + [$lockup_master getHeight] / 2}]]
+    }
+    if {$previous ne ""} {
+      incr crossings [expr {$gate ne $previous_gate}]
+      incr wire [expr {abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
+    }
+    set previous $here
+    set previous_gate $gate
+  }
+  return [list $crossings $wire]
 }
 
 # reset synchronizers
@@ -259,6 +319,46 @@ foreach clock $domain_order {
   }
 }
 
+# clock gate groups
+# Every gate is open in shift, so a link between two gated branches sees the skew between
+# them, and hold repair pays for it with buffers on the scan inputs. Within each window of
+# the serpentine, the flip-flops of one gate (or of one clock port) come before those of the
+# next, in serpentine order, and the groups follow in the order of their mean place in the
+# window. A window starts with the gate that ended the one before. A gate's flip-flops can
+# spread over a whole strip, so the window bounds the jumps that grouping adds.
+set window 128
+set serpentine_pieces $pieces
+set pieces {}
+foreach piece $serpentine_pieces {
+  lassign $piece owner clock insts
+  set ordered {}
+  set last_gate ""
+  for {set start 0} {$start < [llength $insts]} {incr start $window} {
+    set groups [dict create]
+    set places [dict create]
+    set place 0
+    foreach inst [lrange $insts $start [expr {$start + $window - 1}]] {
+      set gate [scan_gate [$inst findITerm CLK]]
+      dict lappend groups $gate $inst
+      dict lappend places $gate $place
+      incr place
+    }
+    set means {}
+    dict for {gate group_places} $places {
+      set mean [expr {[tcl::mathop::+ {*}$group_places] / double([llength $group_places])}]
+      if {$gate eq $last_gate} {
+        set mean -1
+      }
+      lappend means [list $gate $mean]
+    }
+    foreach entry [lsort -real -index 1 $means] {
+      lappend ordered {*}[dict get $groups [lindex $entry 0]]
+    }
+    set last_gate [lindex [lsort -real -index 1 $means] end 0]
+  }
+  lappend pieces [list $owner $clock $ordered]
+}
+
 # ports
 # The strips go to the chains in the order of their scan_in and scan_out pins along
 # the south edge, west to east.
@@ -319,20 +419,8 @@ foreach piece $pieces {
 global_connect
 
 # chain ends
-# A first synchronizer stage may still be settling when it is captured, so the last
-# cell of a chain that is not one moves to the end.
 dict for {port members} $chains {
-  set last [llength $members]
-  while {$last > 0 && [dict exists $first_stages [[lindex $members [expr {$last - 1}] 0] getName]]} {
-    incr last -1
-  }
-  if {$last == 0} {
-    error "scan stitch: chain $port holds only first synchronizer stages"
-  }
-  if {$last < [llength $members]} {
-    set moved [lindex $members [expr {$last - 1}]]
-    dict set chains $port [concat [lreplace $members [expr {$last - 1}] [expr {$last - 1}]] [list $moved]]
-  }
+  dict set chains $port [scan_chain_end $port $members $first_stages]
 }
 
 # stitch: scan_in to SI, QN (or the latch's Q) to the next SI, the last output to scan_out
@@ -400,15 +488,41 @@ dict for {port members} [lsort -integer -stride 2 -index 0 $chains] {
 }
 close $report
 
-set wire 0
-dict for {port members} $chains {
-  set previous [scan_center [lindex $members 0 0]]
-  foreach member [lrange $members 1 end] {
-    set here [scan_center [lindex $member 0]]
-    incr wire [expr {abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
-    set previous $here
+# serpentine order for comparison
+set serpentine [dict create]
+foreach piece $serpentine_pieces {
+  lassign $piece owner clock insts
+  set port [dict get $port_of $owner]
+  if {[dict exists $serpentine $port]} {
+    dict lappend serpentine $port [list "" [lindex [dict get $serpentine $port] end 1]]
+  }
+  foreach inst $insts {
+    dict lappend serpentine $port [list $inst $clock]
   }
 }
+dict for {port members} $serpentine {
+  dict set serpentine $port [scan_chain_end $port $members $first_stages]
+}
+
+# links and wire of both orders
+set links 0
+foreach order {chains serpentine} {
+  set crossings($order) 0
+  set wire($order) 0
+  dict for {port members} [set $order] {
+    lassign [scan_links $members $lockup_master] chain_crossings chain_wire
+    incr crossings($order) $chain_crossings
+    incr wire($order) $chain_wire
+    if {$order eq "chains"} {
+      incr links [expr {[llength $members] - 1}]
+    }
+  }
+  set wire($order) [expr {$wire($order) / double([$block getDbUnitsPerMicron])}]
+}
 puts [format "scan stitch: %d flip-flops in %d chains of %d to %d, %d lockup latches, %d first synchronizer stages kept off the ends, %.0f um between cells" \
-  $total $chain_count [lindex $lengths end] [lindex $lengths 0] $latches [dict size $first_stages] \
-  [expr {$wire / double([$block getDbUnitsPerMicron])}]]
+  $total $chain_count [lindex $lengths end] [lindex $lengths 0] $latches [dict size $first_stages] $wire(chains)]
+
+# About 10 um of scan wire costs as much as one hold buffer.
+set added [expr {$wire(chains) - $wire(serpentine)}]
+puts [format "scan stitch: %d of %d links join different clock gates (%d in serpentine order), %.0f um between cells (%.0f um in serpentine order), %.0f um added, about %.0f hold buffers at 10 um each" \
+  $crossings(chains) $links $crossings(serpentine) $wire(chains) $wire(serpentine) $added [expr {$added / 10.0}]]
