@@ -213,6 +213,37 @@ check-spare-flops-fails:
 	! $(call check_spares,$(SPARE_CASES)/flops.def,$(SPARE_CASES)/flops_unlisted.toml) > $(SPARE_CASES)/flops_unlisted.log 2>&1
 	grep '^FAIL spare output $(SPARE_FLOP_UNLISTED)/.* is not listed as used' $(SPARE_CASES)/flops_unlisted.log
 
+# scan chains of the routed layout, traced against the stitch's chain report
+CHAIN_DEF ?= $(BUILD)/final/$(TOP).def
+CHAIN_REPORT ?= $(ORFS_REPORTS)/scan_chains.txt
+CHAIN_CASES := $(BUILD)/chains
+CHAIN_SWAPPED := 5
+CHAIN_END_STAGE := u_cfg_port.u_request_sync.stage_q*
+
+# $(1) layout
+check_chains = DEF=$(1) LEFS="$(TECH_LEFS)" CHAINS=$(CHAIN_REPORT) openroad -exit -no_init scripts/check_chains.tcl
+
+# $(1) script in tests/cases, $(2) its settings, $(3) layout written
+define chain_case
+	$(2) DEF=$(CHAIN_DEF) LEFS="$(TECH_LEFS)" OUTPUT=$(3) openroad -exit -no_init tests/cases/$(1) \
+	  > $(3:.def=_def.log) 2>&1 || (tail $(3:.def=_def.log); false)
+endef
+
+.PHONY: check-chains check-chains-fails
+check-chains:
+	$(call check_chains,$(CHAIN_DEF))
+
+# The check must fail on two neighbours of a chain that exchanged places, and on a chain
+# that ends on a first synchronizer stage.
+check-chains-fails:
+	mkdir -p $(CHAIN_CASES)
+	$(call chain_case,chain_swap.tcl,CHAIN=$(CHAIN_SWAPPED),$(CHAIN_CASES)/swap.def)
+	! $(call check_chains,$(CHAIN_CASES)/swap.def) > $(CHAIN_CASES)/swap.log 2>&1
+	grep '^FAIL chain $(CHAIN_SWAPPED) differs from the report at position ' $(CHAIN_CASES)/swap.log
+	$(call chain_case,chain_end.tcl,STAGE='$(CHAIN_END_STAGE)',$(CHAIN_CASES)/end.def)
+	! $(call check_chains,$(CHAIN_CASES)/end.def) > $(CHAIN_CASES)/end.log 2>&1
+	grep '^FAIL chain [0-9]* ends on first synchronizer stage $(subst *,,$(CHAIN_END_STAGE))' $(CHAIN_CASES)/end.log
+
 # tied spares as a class of their own in the placement report, clone selection, scan stitch
 # and floorplan check
 # Each must fail on a copy of the layout with one functional scan flip-flop unclocked or off
@@ -471,7 +502,7 @@ own-checks:
 	  POWER_SPEF=$(BUILD)/final/$(TOP).spef
 	$(MAKE) --no-print-directory slvt-share SLVT_DEF=$(BUILD)/final/$(TOP).def
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/$(TOP).v
-	$(MAKE) --no-print-directory xcheck latency clock-report check-spares
+	$(MAKE) --no-print-directory xcheck latency clock-report check-spares check-chains check-chains-fails
 
 # picture of the routed design
 picture: doc/images/layout.png
