@@ -500,6 +500,7 @@ signoff:
 own-checks:
 	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(BUILD)/final/$(TOP).v POWER_DEF=$(BUILD)/final/$(TOP).def \
 	  POWER_SPEF=$(BUILD)/final/$(TOP).spef
+	$(MAKE) --no-print-directory hold-census power-classes
 	$(MAKE) --no-print-directory slvt-share SLVT_DEF=$(BUILD)/final/$(TOP).def
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/$(TOP).v
 	$(MAKE) --no-print-directory xcheck latency clock-report check-spares check-chains check-chains-fails
@@ -932,6 +933,30 @@ hold-census-releases:
 	$(call scan_links,$(CENSUS)/release-1.2/cts,$(CENSUS_1.2_BASE)/4_cts.odb,$(SDC_FUNC),$(CENSUS_1.2_CHAINS),ESTIMATE=placement)
 	python3 scripts/scan_order_estimate.py $(CENSUS_1.4)/final/$(TOP).def $(CENSUS)/release-1.4/signoff/links.tsv \
 	  0 64 128 256 100000 | tee $(CENSUS)/order_estimate.txt
+
+# full-load standard-cell power of a layout split by class, from the power check's reports
+# and the census of its scan links
+# $(1) folder of power_activity, $(2) netlist, $(3) DEF, $(4) SPEF, $(5) census folder
+define power_classes
+	python3 scripts/power_classes.py toggles $(2) $(1)/full.vcd > $(1)/toggles.tsv
+	python3 scripts/power_classes.py split $(2) $(1)/full_instances_typical.txt $(5)/hold_buffers.tsv $(1)/toggles.tsv \
+	  --spef $(4) --def $(3) --liberty $(TYPICAL_LIBS) --log $(1)/power_typical.log --links $(5)/links.tsv \
+	  > $(1)/classes.txt || (cat $(1)/classes.txt; false)
+	cat $(1)/classes.txt
+endef
+
+.PHONY: power-classes power-classes-releases
+power-classes:
+	$(call power_classes,$(BUILD)/power/netlist,$(BUILD)/final/$(TOP).v,$(BUILD)/final/$(TOP).def,$(BUILD)/final/$(TOP).spef,$(CENSUS)/current/signoff)
+
+# the same on release 1.4's base and on release 1.2, after make hold-census-releases
+power-classes-releases:
+	$(MAKE) --no-print-directory idle-power BUILD=$(CENSUS)/release-1.4 POWER_NETLIST=$(CENSUS_1.4)/final/$(TOP).v \
+	  POWER_DEF=$(CENSUS_1.4)/final/$(TOP).def POWER_SPEF=$(CENSUS_1.4)/final/$(TOP).spef
+	$(call power_classes,$(CENSUS)/release-1.4/power/netlist,$(CENSUS_1.4)/final/$(TOP).v,$(CENSUS_1.4)/final/$(TOP).def,$(CENSUS_1.4)/final/$(TOP).spef,$(CENSUS)/release-1.4/signoff)
+	$(MAKE) --no-print-directory idle-power BUILD=$(CENSUS)/release-1.2 POWER_NETLIST=$(CENSUS_1.2)/eco/final/$(TOP).v \
+	  POWER_DEF=$(CENSUS_1.2)/eco/final/$(TOP).def POWER_SPEF=$(CENSUS_1.2)/eco/final/$(TOP).spef
+	$(call power_classes,$(CENSUS)/release-1.2/power/netlist,$(CENSUS_1.2)/eco/final/$(TOP).v,$(CENSUS_1.2)/eco/final/$(TOP).def,$(CENSUS_1.2)/eco/final/$(TOP).spef,$(CENSUS)/release-1.2/signoff)
 
 # share of SLVT cells in a layout, taps, fill and decaps aside
 SLVT_DEF ?= $(BUILD)/place/$(TOP).def
