@@ -500,7 +500,7 @@ signoff:
 own-checks:
 	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(BUILD)/final/$(TOP).v POWER_DEF=$(BUILD)/final/$(TOP).def \
 	  POWER_SPEF=$(BUILD)/final/$(TOP).spef
-	$(MAKE) --no-print-directory hold-census power-classes
+	$(MAKE) --no-print-directory hold-census power-classes power-classes-fails
 	$(MAKE) --no-print-directory slvt-share SLVT_DEF=$(BUILD)/final/$(TOP).def
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/$(TOP).v
 	$(MAKE) --no-print-directory xcheck latency clock-report check-spares check-chains check-chains-fails
@@ -945,9 +945,18 @@ define power_classes
 	cat $(1)/classes.txt
 endef
 
-.PHONY: power-classes power-classes-releases
+.PHONY: power-classes power-classes-fails power-classes-releases
 power-classes:
 	$(call power_classes,$(BUILD)/power/netlist,$(BUILD)/final/$(TOP).v,$(BUILD)/final/$(TOP).def,$(BUILD)/final/$(TOP).spef,$(CENSUS)/current/signoff)
+
+# the split must fail on a report that lost the line of one hold buffer
+power-classes-fails:
+	awk '!done && $$NF ~ /^hold[0-9]+$$/ { done = 1; next } { print }' $(BUILD)/power/netlist/full_instances_typical.txt \
+	  > $(BUILD)/power/netlist/full_instances_short.txt
+	! python3 scripts/power_classes.py split $(BUILD)/final/$(TOP).v $(BUILD)/power/netlist/full_instances_short.txt \
+	  $(CENSUS)/current/signoff/hold_buffers.tsv $(BUILD)/power/netlist/toggles.tsv --spef $(BUILD)/final/$(TOP).spef \
+	  --def $(BUILD)/final/$(TOP).def --liberty $(TYPICAL_LIBS) > $(BUILD)/power/netlist/classes_short.log 2>&1
+	cat $(BUILD)/power/netlist/classes_short.log
 
 # the same on release 1.4's base and on release 1.2, after make hold-census-releases
 power-classes-releases:
