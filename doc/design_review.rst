@@ -7,8 +7,9 @@ fixes (R2 rows). Architecture changes made later are reviewed the same way (R3
 rows). The clock gating of release 1.1 was reviewed as a plan (P rows) and
 again as RTL before it was laid out (Q rows). The activation register of
 release 1.2 was reviewed as a plan (R rows), and so were the roll-in and the
-spare cells of release 1.3 (S rows), and the metal-only saturation flag of
-release 1.4 (T rows). M-1 is the mutant that
+spare cells of release 1.3 (S rows), the metal-only saturation flag of
+release 1.4 (T rows), whose targets stand at release 1.4's commit, and the
+roll-in and scan hold buffers of release 1.5 (V rows). M-1 is the mutant that
 survives the testbench. Each row gives a fault that was
 shown with a failing case, the fix now in the specification, and the testbench
 runs (by their plusargs) or flow runs that cover it.
@@ -418,3 +419,69 @@ runs (by their plusargs) or flow runs that cover it.
        1.3 (run s022); ``make eco-slack``: 28.0 ps or more at the scan inputs
        of the new flip-flops at FF; ``make eco-scan-sim`` through all 16
        chains and its failing case
+   * - V-1
+     - serious
+     - The plan set full load below release 1.2's 16.908 mW on the claim that
+       release 1.3's 1,090 extra hold buffers carry most of its 0.24 mW rise.
+       598 of them sit before scale-table registers that the workload loads
+       before its full-load window, and release 1.3 also has a new tree and
+       544 spares and ties, so the count could be met with power still above
+       16.908 mW.
+     - The first run measures full-load power by class on release 1.2's and
+       1.3's layouts, and the target is below release 1.4's 17.163 mW with
+       the reduction attributed by class.
+     - run m001 (``make power-classes-releases``): of the 0.244 mW rise the
+       hold buffers carry 0.060 mW and the tree below the gates 0.114 mW;
+       run r021 (``make power-classes``): 16.939 mW, 0.168 mW less in
+       scan-input buffers, 0.011 mW more in scan wire, and the tree's share
+       given by class
+   * - V-2
+     - serious
+     - Setting the repair margin from the flow's worst hold against the
+       sign-off's at FF compares +9.0 ps with +9.3 ps and gives a margin near
+       0 ps, while the 15 ps covers up to 30 ps lost on a chain's first hold
+       path after global routing, and the memory inputs would lose their
+       guard.
+     - A changed margin is derived per scan input from the repair step's
+       slack against the sign-off slack at FF and applied to scan inputs
+       alone; memory and functional endpoints keep 15 ps.
+     - run m001: the repair steps read the scan inputs within 3.8 ps (after
+       the tree) and 4.2 ps (after global routing) of sign-off at the 99th
+       percentile; the order met the target alone, so the margin stays 15 ps
+       everywhere; worst scan-input hold at FF 12.63 ps in release 1.3 and
+       13.59 ps in r021; sign-off hold in s026
+   * - V-3
+     - serious
+     - A reorder after the tree leaves the chain report stale, the scan
+       simulation still passes, the chain-end rule exists only in the stitch,
+       the register copies keep their old scan inputs, and no check runs on
+       the final chains.
+     - The clock-aware stitch is taken, so the chain-end, latch and spare
+       rules and CI's checks apply to it. A chain check of the final layout
+       joins the own checks with its failing cases.
+     - ``make check-chains`` on r021 and ``make check-chains-fails`` (two
+       neighbours swapped; a chain ending on a first synchronizer stage);
+       ``make scan-sim`` on the routed netlist, 16 chains
+   * - V-4
+     - serious
+     - A BUFx2-class hold buffer costs about ten times a micron of wire, so a
+       gate-first order that doubles the scan wire adds the power of about
+       2,400 buffers.
+     - Each order is priced with its wire and the added wire is bounded
+       before the run.
+     - run m001: grouping whole strips would add 12.6 mm, windows of 128
+       flip-flops add 7.4 mm on release 1.3's places and give the least
+       buffers and wire together; measured 0.633 fJ a buffer transition and
+       0.043 fJ/um, so one buffer weighs about 15 um; r021: 26.9 mm of scan
+       wire on the links against 23.5 mm, 0.011 mW
+   * - V-5
+     - minor
+     - The 2,400 target is the specification's rate on the planned 9,500
+       flip-flops, priced on an HB cell that the flow never uses; on 10,070
+       links the rate gives 2,518, and every layout had at least 4,391 hold
+       buffers.
+     - The estimate is restated on 10,070 links with the repair's actual cell,
+       and the release target is derived from the measurement before any fix
+       run, at most 2,518.
+     - the specification's Hold buffers section (BUFx2, 2,518 for scan);
+       run m001: target 592; run r021: 329 scan-input hold buffers

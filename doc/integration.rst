@@ -171,7 +171,8 @@ result byte has been clipped to -128 or 127 since the last clear (see
 Interface, section Registers). To measure a layer's clipping, software writes
 ``CONTROL`` with ``clear`` before the layer, runs it, and reads ``STATUS``
 after the last word of the layer has left the output port. The bit read 0 in
-release 1.3 and earlier, and nothing else changes at any port.
+release 1.3 and earlier, and nothing else changes at any port. Release 1.5
+carries the bit in its RTL with the same function in every cycle.
 
 Throughput and latency
 ----------------------
@@ -328,36 +329,19 @@ replace release 1.2's together. Release 1.2's views are rebuilt from its tag
 (see the README). The figures of this chapter were measured on release 1.1
 unless a release 1.3 run is named, and release 1.3's own are in the README.
 
-Release 1.4 is a metal-only fix of release 1.3's routed layout (see
-Specification, section Release 1.4 fix). Its LEF and its two SDC files are
-equal byte for byte to release 1.3's (run v003). Its GDS differs from release
-1.3's in these layers alone, by ``make gds-compare`` (run r019):
+Release 1.4 was a metal-only fix of release 1.3's routed layout, with new
+masks for M2 to M7 and V1 to V6 alone. Its views are rebuilt from its commit
+(see the README).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Layers
-     - GDS layer/datatype
-     - Change
-   * - M2, M3, M4, M5, M6, M7
-     - 20/0, 30/0, 40/0, 50/0, 60/0, 70/0
-     - new and rerouted wires
-   * - V1, V2, V3, V4, V5, V6
-     - 21/0, 25/0, 35/0, 45/0, 55/0, 65/0
-     - new and moved vias
-   * - M1
-     - 19/0
-     - 45 shapes added, the M1 enclosures of new V1 vias, all inside the
-       existing M1 of the pins that they reach, so the merged M1 geometry is
-       unchanged
-
-Every base layer, every cell instance and its placement, the fill, M8, M9 and
-the pin shapes are unchanged. An NPU that holds release 1.3 thus needs new
-masks for M2 to M7 and V1 to V6, and the M1 mask is unchanged in geometry. The
-comparison fails on a GDS with one flip-flop moved by 0.054 um
-(``make gds-compare-fails``). The netlist, SPEF, both Liberty files, the
-timing and power reports and the GDS are new, and replace release 1.3's
-together.
+Release 1.5 is laid out again on the outline, pins, pin order, macro placement,
+grid and clock gating of release 1.4, with the scan chains in a new order.
+Its LEF and its two SDC files are equal byte for byte to release 1.4's (run
+v004, ``make footprint-check``), so the NPU's floorplan, its four instances and
+its routing to the block stay as they are. Every layer of the GDS is new, and
+the netlist, SPEF, both Liberty files, the timing and power reports and the
+clone list replace release 1.4's together. The chains keep their ports and
+lengths and hold the same flip-flops, in another order, so test patterns must
+be generated again from the new netlist.
 
 Spare cells and metal fixes
 ---------------------------
@@ -373,12 +357,10 @@ and their outputs are open, so they draw leakage only: 0.06 uW at TT and
 on the layout of run r018). The specification gives the module contents, the grid and the delay
 that a fix may add (see Specification, section Spare cells).
 
-Release 1.4 uses 17 of the spares, in modules spare_2_3, spare_3_3, spare_5_2,
-spare_6_2, spare_6_3 and spare_7_2, among them five of the 32 spare
-flip-flops. They are listed with their functions in ``eco/used_spares.txt``.
-The next fix that needs a flip-flop in the north-east quarter of the core, or
-beside the register file in spare_2_3's grid cell, may need a wire of up to
-60 um each way (see Specification, section Spares after a fix).
+Release 1.5 places a fresh grid of the same 32 modules on its new layout,
+with none used, so every flip-flop lies within the base bounds of the spare
+grid (29 um, 50 um in the bank row, ``make check-spares`` on run r021). The
+spares that release 1.4 used belong to its own layout.
 
 Estimates
 ---------

@@ -292,7 +292,9 @@ range and the lane does not take z under ``relu``. In cycle 11 the clip
 conditions of two lanes are ORed into one of four registers ``clip_q`` on
 ``pipe_clk``, loaded at the edge that loads the result registers. The pairs are
 lanes 0 and 1, 2 and 5, 3 and 4, and 6 and 7, as the spare flip-flops beside
-the lanes are placed (see Release 1.4 fix). In cycle 12, the cycle in which the
+the lanes lay when release 1.4 made the flag in metal on release 1.3's layout.
+Release 1.5 carries the same registers in its RTL, proved equal to release
+1.4's patched RTL (``make release-proof-1.5``). In cycle 12, the cycle in which the
 slice is written into the reorder buffer, the flag takes
 ``(!rst_n | clear) ? 0 : flag | (|clip_q)``. It is clocked by the gate of the
 latency monitors in ``gmp_regs``, whose enable is
@@ -433,6 +435,21 @@ flip-flop on one of 16 chains, whose lengths differ by at most one. A chain that
 holds the last bit for half a shift cycle to avoid a hold race between the two
 clock trees.
 
+The stitch runs after the first global placement, before the clock tree. It
+cuts each chain from x-sorted strips of flip-flops, ``cfg_clk`` first, and runs
+a serpentine through each strip, north through its west half and back south
+through its east half, so that both ends lie near the chain's ports on the
+south edge. Within each window of 128 flip-flops along the serpentine, the
+flip-flops of one clock gate come before those of the next, in serpentine
+order, and each window starts with the gate that ended the one before. A chain
+then crosses from one gate's branch to another's only at the end of a group,
+so that about 530 of the 10,075 links cross, against about 4,400 in place
+order. A gate's flip-flops spread over a whole strip, and grouping a whole
+strip at once would add a jump of up to the strip's length for every gate. The
+window of 128 gives the least hold buffers and scan wire together, pricing
+10 um of wire as one buffer (run m001): about 4.6 mm of wire is added to about
+23.5 mm. No chain ends on a first synchronizer stage.
+
 ``test_mode`` = 1 holds both internal resets inactive. ``scan_en`` = 1 selects
 the scan inputs and forces every clock gate open through its test enable. In
 shift both are held at 1 by case analysis and both clocks run at 10 ns
@@ -457,9 +474,12 @@ where a read could pass the end of a three-entry array (run e001), and adds
 spare cells (see Spare cells). Its RTL was frozen at commit b69b423, and later
 RTL changes need a reason from a report, a review or a failing test. It is
 laid out again by the flow on the same outline, pins, macro placement, grid
-and clock gating as release 1.2. Release 1.4 adds the saturation flag to the
+and clock gating as release 1.2. Release 1.4 added the saturation flag to the
 routed layout of release 1.3 in the metal and via layers alone, with spare
-cells (see Release 1.4 fix).
+cells, and is rebuilt from its commit (``make release-layout RELEASE=1.4``).
+Release 1.5 rolls the flag into the RTL, as release 1.4's patches had it, and
+is laid out again on the same outline, pins, macro placement, grid and clock
+gating, with a fresh grid of spares and the scan order of section Test.
 
 The outline is derived from the synthesized netlist of c2c5bfb. Its standard
 cells, with every flip-flop counted as its scan version, and the nine macros
@@ -661,139 +681,16 @@ that no used flip-flop reaches keeps 29 um, or 50 um in the bank row. The bound
 to a spare module stays at 29 um and 50 um, because a used flip-flop leaves the
 other cells of its module in place.
 
-Release 1.4 uses the flip-flops of spare_5_2, spare_6_2, spare_6_3 and spare_7_2
-beside the requantizer, and that of spare_2_3 beside the register file. This
-raises the bound in eight cells, given below with the worst functional
-flip-flop of the release 1.4 layout (run r019). In these cells the next fix
-that needs a flip-flop can add a wire of up to 60 um each way. That is longer
-than the legs that ``make spare-wire`` measures, so its delay must be checked on
-the path that the fix lands on. The rest of the core keeps the base bounds.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Cell
-     - Extent x, y (um)
-     - Worst grid distance, full grid and after (um)
-     - Bound (um)
-     - Worst flip-flop (um)
-   * - spare_2_3
-     - 52.2 to 77.2, 107.2 to 127.4
-     - 22.8, 32.6
-     - 38.8
-     - 32.7
-   * - spare_5_2
-     - 127.2 to 152.2, 85.2 to 107.2
-     - 24.2, 44.8
-     - 49.6
-     - 43.0
-   * - spare_6_2
-     - 152.2 to 177.2, 85.2 to 107.2
-     - 24.2, 55.0
-     - 59.8
-     - 54.9
-   * - spare_6_3
-     - 152.2 to 177.2, 107.2 to 127.4
-     - 22.8, 35.2
-     - 41.4
-     - 33.9
-   * - spare_7_2
-     - 177.2 to 202.2, 85.2 to 107.2
-     - 24.2, 44.8
-     - 49.6
-     - 44.2
-   * - bank row, columns 5 to 7
-     - 127.2 to 202.2, 43.2 to 85.2
-     - 44.7, 55.0
-     - 60.3
-     - 55.0 (column 5 holds no flip-flop)
+Release 1.4 used five spare flip-flops and raised the bound in eight cells.
+Release 1.5 places a fresh grid on a new layout, with no spare used, so the
+base bounds hold in every cell.
 
 A fix lists the spares that it uses, with their functions, in a file that
-``make check-spares`` reads as ``SPARE_USED`` (for release 1.4,
-``eco/used_spares.txt``). The sign-off command's ``[frozen]`` except list
+``make check-spares`` reads as ``SPARE_USED`` (release 1.4 kept its list in
+``eco/used_spares.txt`` at its own commit). The sign-off command's ``[frozen]`` except list
 cannot hold them, because it accepts only names of cells that changed, and a
 spare used in place does not change. With the list given, the check prints the
 raised cells with their extent and bound.
-
-Release 1.4 fix
----------------
-
-The saturation flag is made on release 1.3's routed database by scripted
-stages (``make eco``), with spare cells alone. No cell is added, removed, moved
-or resized, the fill is unchanged, and only wires and vias change. The RTL,
-model and testbench of release 1.3 stay as they are. The change is kept as
-patches in ``eco/`` that make applies to a copy, and ``eco/spares.txt`` names
-the spare module of each function.
-
-Taps. Only register names survive synthesis, so the nets that the fix taps are
-found by function (``scripts/eco_plan.py``). For each lane the script takes the
-cone of the eight result registers back to the registers of cycle 10 and
-``relu``, 19 registers in all, computes the truth table of every net of the
-cone over all 524,288 values of those registers, and checks first that the
-result bits equal the requantizer's function. The table of a net is therefore a
-proof of its function. No lane holds a net for its clip condition alone, and
-only lanes 0 and 6 hold one for the overflow. Every lane holds two nets whose
-OR is the negated clip condition: the output of the AND of ``relu`` and the sign
-of q (fanout 8 to 10), and the select that passes the sum, or z under
-``relu``, to the seven low result bits (fanout 7). An OAI22 of those two nets of two lanes is
-the OR of their clip conditions, so each lane's tap adds one gate and one leg.
-The reset-or-clear net of the latency monitors, the negated ``access_valid``
-and two address decodes of the read multiplexer whose zero sets meet only at
-``STATUS`` are found and proved the same way, over at most 14 registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Function
-     - Spares
-     - Inputs
-   * - ``clip_q[0]`` to ``clip_q[3]``
-     - ``oai22`` and ``flop`` of spare_5_2, spare_6_2, spare_6_3 and spare_7_2
-     - the two tapped nets of each lane of the pair, ``pipe_clk`` at the
-       nearest leaf
-   * - OR of the four
-     - ``nand2_0`` of spare_6_2 and spare_6_3, ``nor2_0`` and ``buf`` of
-       spare_6_2
-     - ``QN`` of the four flip-flops
-   * - ``saturated_q``
-     - ``aoi21`` and ``flop`` of spare_2_3
-     - the buffered OR, its own ``QN``, the reset-or-clear net, the latency
-       monitors' gated clock
-   * - ``STATUS`` bit 14
-     - ``nor2_0``, ``nor2_1`` and ``ao22`` of spare_3_3
-     - the two decodes, the negated ``access_valid`` and the flag's ``QN``;
-       the AO22 ORs the old next state of ``read_data_core_q[14]`` with their
-       AND
-
-The eight lanes stand within 40 um of one another, and only spare_5_2,
-spare_6_2 and spare_6_3 lie within the 29 um bound of more than one lane, so
-four pairs cannot all stay within it. The pairing above keeps the longest leg
-to 31.9 um, for lanes 6 and 7 into spare_7_2. The leg's delay is part of the
-budget below, which leaves at least 177.9 ps.
-
-Budget. Before any spare is connected, ``make eco-budget`` reads release 1.3's
-routed layout at SS and, for each tapped net, the worst slack through it, that
-slack with the spare's input and the leg's wire loaded on the net, and the
-slack at the new flip-flop's ``D``. The leg costs 1.33 ps per um from the
-figures of Grid pitch, and the gate 16.6 ps. The stage fails on a tap without
-slack. The nets carry 218 to 366 ps of slack through them, 188 ps or more once
-loaded, and the first half leaves 177.9 ps or more at the flip-flops (run r019).
-The set path from the four flip-flops to the flag has a whole cycle and is
-driven across the block by the module's BUFx4.
-
-Clocks and scan. Each ``clip_q`` flip-flop takes the leaf of ``pipe_clk``
-nearest to it, and the flag the net of the latency monitors' gate, so all five
-stay on gated branches as their chain neighbours are. Each is spliced into a
-scan chain of 630 flip-flops in metal, after the nearest flip-flop on its own
-clock leaf where one is free, with ``SE`` on that neighbour's ``scan_en`` net.
-The chains then hold 630 and 631 flip-flops.
-
-Routing. The nets whose pins change lose their wires inside an incremental
-session and are routed again between the wires that stay. The sign-off
-configuration ``gmp-eco`` holds the fix to release 1.3's base layers, ports,
-pins, pin order and outline, to no cell added, removed, moved or resized, and
-to at most 80 nets with new wiring, a bound set before the run from the plan's
-61 touched nets with a quarter more for neighbours that the router moves.
 
 Power grid and layers
 ---------------------
@@ -1041,13 +938,27 @@ Hold buffers
 The SRAM view gives a hold time of 50 ps at its inputs and is used unchanged
 at FF (estimate). With the hold uncertainty of 8 ps and up to 30 ps of clock
 skew allowed between a register and the macro's clock pin, a scan flip-flop
-with about 35 ps from clock to output at FF leaves about 53 ps to make up. A
-hold buffer (HB1xp67) gives about 12 ps at FF, so an input can need five. A
-bank has 74 inputs besides its clock (8 address, 64 data, write and chip
-enable), and the list buffer 80 that are not tied (7 and 7 address, two
-enables, 64 data). The macros may thus need 8 x 74 x 5 + 80 x 5 = 3,360 hold
-buffers. Scan shift adds about one for every four chain links, about 2,400.
-The total of about 6,000 is an estimate.
+with about 35 ps from clock to output at FF leaves about 53 ps to make up. The
+repair uses BUFx2_ASAP7_75t_R and BUFx4_ASAP7_75t_R, since every HB cell is on
+the don't-use list, and a BUFx2 gives about 15 ps at FF with one input's
+load, so an input can need four. A bank has 74 inputs besides its clock
+(8 address, 64 data, write and chip enable), and the list buffer 80 that are
+not tied (7 and 7 address, two enables, 64 data). The macros may thus need
+8 x 74 x 4 + 80 x 4 = 2,688 hold buffers. Scan shift adds about one for every
+four of the 10,070 chain links, 2,518. The total of about 5,200 is an
+estimate. The layouts carry far fewer at the memories: 1,329 in release 1.3
+(run m001) and 1,466 in release 1.5 (run r021).
+
+The repair holds every endpoint to 15 ps in the functional SDC, which checks
+the scan inputs too, because the scan flip-flop's view gives ``SI`` a hold
+check with no condition. On a chain link the data has the launching
+flip-flop's clock to ``QN`` and the wire, about 43 ps at FF, against the
+capture flip-flop's hold time, the 8 ps of uncertainty, the margin and the
+skew. Within one clock leaf the skew is under 1 ps and a link needs no buffer.
+Between the gated branches of two clock gates it averaged 14.6 ps in release
+1.3, and such links took 0.71 buffers each, against 0.044 between two leaves
+of one gate (run m001). The scan order below therefore keeps the links within
+a gate.
 
 Since release 1.1 each memory's clock passes the gate in its wrapper. The tree
 builder balances those gates with the others, so the gate's delay is taken up

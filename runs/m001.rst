@@ -131,10 +131,77 @@ Buffers and wire taken together (10 um as one buffer), windows of 128 give the
 least (592 plus 739), so the stitch takes them. The release target for
 scan-input hold buffers is therefore 592, well under the bound of 2,518.
 
+Power by class
+--------------
+
+``make power-classes-releases`` ran the power check's workload on both
+layouts and split full-load standard-cell power at TT by class
+(``scripts/power_classes.py``). A scan input's wire is its branch's share of
+the launching net's load, moved out of the flip-flops' figure, and the classes
+add up to the check's total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (mW at TT)
+     - Release 1.2
+     - Release 1.3
+     - Change
+   * - hold buffers on scan inputs (cells)
+     - 0.137 (2,227)
+     - 0.192 (3,421)
+     - +0.055
+   * - hold buffers on memory inputs
+     - 0.091
+     - 0.064
+     - -0.027
+   * - hold buffers on functional paths, and mixed
+     - 0.073
+     - 0.105
+     - +0.032
+   * - scan-input wire
+     - 0.176
+     - 0.177
+     - +0.001
+   * - clock tree above the gates, gates
+     - 0.635
+     - 0.648
+     - +0.013
+   * - clock tree below the gates
+     - 3.620
+     - 3.734
+     - +0.114
+   * - spares and ties
+     - 0.000
+     - 0.000
+     - 0
+   * - flip-flops
+     - 8.513
+     - 8.549
+     - +0.037
+   * - the rest
+     - 3.663
+     - 3.682
+     - +0.019
+   * - total
+     - 16.908
+     - 17.152
+     - +0.244
+
+Of the 0.244 mW by which release 1.3 rose over release 1.2, the hold buffers
+carry 0.060 mW and the tree below the gates 0.114 mW, so the buffers are not
+most of it. A scan-input buffer switches exactly as its launching register, and
+1,059 of release 1.3's 3,421 have a launching register that never switched in
+the full-load window (the scale table's, loaded before it). The 567 whose
+register toggles more than 0.2 times a cycle take 0.134 mW. A BUFx2 hold
+buffer on a scan input takes 0.633 fJ a transition at its median load, and
+routed wire 0.043 fJ per um, so one buffer weighs as much as about 15 um of
+wire, not the 10 um that the order above was priced with. At release 1.3's
+mean launch toggle rate of 0.076 a cycle, scan wire costs about 3.5 uW per mm.
+
 Not measured here
 -----------------
 
-The power split by class and the toggle rates of the buffers' launching
-flip-flops are added to this record below once measured. The leaves of a new
-tree will differ from release 1.3's, so the expected count holds only as far as
-the tree clusters the flip-flops of one gate by place as it does today.
+The split was made at TT only. The leaves of a new tree will differ from
+release 1.3's, so the expected count holds only as far as the tree clusters the
+flip-flops of one gate by place as it does today.
