@@ -55,14 +55,7 @@ outputs and 746 memory pins were compared. The netlist's 10,157 stores are
 10,088 flip-flops and 69 clock gates. Release 1.0 has 39 gates, so 30 gates
 are new. The target took 3 min 14 s with ``NUM_CORES=4``.
 
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
-   with registers free (not paired one to one), assuming inputs held at constants:
-   scan_en=0, test_mode=0; golden_x: dont_care (an x in the golden may be any value);
-   control_rule: off (glitches on clocks and resets are not looked for); clock_gates:
-   as_enables (a library clock gate may stand for the enable of its flip-flops); boxes,
-   compared at their pins alone: 9
+The checker's own lines for this job are kept in ``tools/log_excerpts.rst``.
 
 Memories
 --------
@@ -116,13 +109,7 @@ Failing case
 enable of ``u_cfg_port.u_handshake_gate`` and requires exit 1 and a difference
 at ``cfg_ack``. It took 1 min 31 s, 74.6 s of it in the job.
 
-.. code-block:: text
-
-   Found difference for PO: cfg_ack (index 0)
-   diagnosis: points that differ, with registers paired by name or behaviour (39)
-   diagnosis: suspect: u_cfg_port.u_handshake_gate.u_icg (ICGx1_ASAP7_75t_R) net _010665_,
-     may have to be the golden's cfg_clk
-   Verdict: NOT-EQUIVALENT (exit 1)
+The checker's own lines for this job are kept in ``tools/log_excerpts.rst``.
 
 Mode ``strict`` takes no reset, so its search for a trace starts with every
 register unknown. With ``group_sent`` removed from ``u_regs.u_groups_gate``, or

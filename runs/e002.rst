@@ -46,15 +46,7 @@ netlist's 10,158 stores are 10,089 flip-flops and 69 clock gates, one
 flip-flop (``relu``) more than release 1.1's netlist. The target took 13.9 s
 in a fresh clone with ``NUM_CORES=4``, and 20.7 s in the work tree.
 
-.. code-block:: text
-
-   No difference was found.
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
-   with registers free (not paired one to one), assuming inputs held at constants:
-   scan_en=0, test_mode=0; golden_x: dont_care (an x in the golden may be any value);
-   control_rule: off (glitches on clocks and resets are not looked for); clock_gates:
-   as_enables (a library clock gate may stand for the enable of its flip-flops); boxes,
-   compared at their pins alone: 9
+The checker's own lines for this job are kept in ``tools/log_excerpts.rst``.
 
 Failing case
 ------------
@@ -64,14 +56,7 @@ removed from the enable of ``u_cfg_port.u_handshake_gate``
 (``tests/cases/handshake_gate_no_request.patch``) and requires exit 1 and a
 difference at ``cfg_ack``. It took 44.3 s, 38.0 s of it in the job.
 
-.. code-block:: text
-
-   Found difference for PO: cfg_ack (index 0)
-   diagnosis: points that differ, with registers paired by name or behaviour (1):
-     u_cfg_port.u_handshake_gate.u_icg:input
-   diagnosis: suspect: _049632_ (OR4x1_ASAP7_75t_R) net _014092_, should be the golden's _40_;
-     a change here can mend all
-   Verdict: NOT-EQUIVALENT (exit 1)
+The checker's own lines for this job are kept in ``tools/log_excerpts.rst``.
 
 A copy with the relu select on the wrong sign bit
 (``tests/cases/activation_mutants/select_wrong_sign_bit.patch``) also failed, but
@@ -79,12 +64,7 @@ late. The job needed 743.8 s of its 900 s budget, with the machine loaded by
 other runs, so a slower run could end in exit 2. The failing case therefore
 keeps the gate next to ``cfg_ack``.
 
-.. code-block:: text
-
-   Found difference for PO: out_data[0] (index 0)
-   diagnosis: suspect: u_requant.g_lane[0].u_lane.result[0]$_DFF_P_ (DFFHQNx1_ASAP7_75t_R)
-     net at its data
-   Verdict: NOT-EQUIVALENT (exit 1)
+The checker's own lines for this job are kept in ``tools/log_excerpts.rst``.
 
 Release 1.1 proof from its tags
 -------------------------------

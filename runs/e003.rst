@@ -59,16 +59,7 @@ past 420 s of the 900 s budget and was stopped: mode strict takes no reset, so
 the unpaired flip-flop may start at 1 and show at ``cfg_rdata[14]``. The tie
 now removes the flip-flop itself, as the plan states.
 
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict,
-   with registers free (not paired one to one), assuming inputs held at constants:
-   scan_en=0, test_mode=0; golden_x: dont_care (an x in the golden may be any value);
-   control_rule: off (glitches on clocks and resets are not looked for); clock_gates:
-   as_enables (a library clock gate may stand for the enable of its flip-flops); boxes,
-   compared at their pins alone: 9
-   Found difference for PO: cfg_rdata[14] (index 0)
-   Verdict: NOT-EQUIVALENT (exit 1)
+The checker's own lines for this job are kept in ``tools/log_excerpts.rst``.
 
 Failed: the layout job
 ----------------------

@@ -36,5 +36,6 @@ job on a copy of ``rtl/`` whose flag flip-flop is tied to 0
      - exit 1 at ``cfg_rdata[14]``
      - 119.5 s
 
+The checker's own lines for both jobs are kept in ``tools/log_excerpts.rst``.
 The roll-in therefore changes nothing at any port in any cycle. Not proved
 here: glitches, crossings and scan, which the mode leaves out, as in e002.
