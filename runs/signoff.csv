@@ -7,19 +7,19 @@ gmp,bench_idle_end_ns,12882.8
 gmp,bench_idle_start_ns,10682.8
 gmp,bench_max_slice_latency,12
 gmp,bench_repeat_cycles_per_group,44.8
-gmp,cell_area_um2,8065.45
+gmp,cell_area_um2,7762.25
 gmp,core_area_um2,25058
 gmp,die_area_um2,26481.9
-gmp,excepted_endpoints,30264
+gmp,excepted_endpoints,29738
 gmp,exceptions,12
-gmp,hold_slack_ns,0.009259
+gmp,hold_slack_ns,0.009213
 gmp,max_delays_ns,0.943
 gmp,period_ns,0.943
-gmp,power_mw,62.7008
-gmp,setup_slack_ns,0.047998
-gmp,synth_cells,44869
-gmp,timed_endpoints,52774
-gmp,wire_length_um,365565
+gmp,power_mw,62.4012
+gmp,setup_slack_ns,0.033242
+gmp,synth_cells,44907
+gmp,timed_endpoints,52516
+gmp,wire_length_um,350724
 gmp-eco,bench_cycles_per_group,48.01
 gmp-eco,bench_full_end_ns,9300.34
 gmp-eco,bench_full_start_ns,4954.05
