@@ -493,7 +493,7 @@ signoff:
 	rm -rf $(BUILD)/checkout
 	git clone --quiet . $(BUILD)/checkout
 	$(MAKE) -C $(BUILD)/checkout final
-	$(MAKE) -C $(BUILD)/checkout own-checks
+	$(MAKE) -C $(BUILD)/checkout own-checks release-list-fails
 	cd $(BUILD)/checkout && signoff run signoff/$(TOP).toml --out $(abspath $(BUILD)/signoff/full) -j $(NUM_CORES)
 
 # the project's own checks of the final layout, which the sign-off command does not make
@@ -535,6 +535,18 @@ define release_clone
 	git -C $(1) checkout --quiet --detach $(call release_commit,$(2))
 	test -z "$$(git -C $(1) status --porcelain)"
 endef
+
+# The list must refuse a release whose tag names another commit, and one that it does not
+# name. The tag is made in a clone of its own, so the project's tags stay as they are.
+.PHONY: release-list-fails
+release-list-fails:
+	rm -rf $(RELEASE_BUILDS)/tag-check && mkdir -p $(RELEASE_BUILDS)
+	git clone --quiet . $(RELEASE_BUILDS)/tag-check
+	git -C $(RELEASE_BUILDS)/tag-check tag -f release-1.2 $(call release_commit,1.3) > /dev/null
+	! (cd $(RELEASE_BUILDS)/tag-check && scripts/release_commit.sh 1.2) 2> $(RELEASE_BUILDS)/tag-check.log
+	grep 'tag release-1.2 names $(call release_commit,1.3), releases.csv names $(call release_commit,1.2)' $(RELEASE_BUILDS)/tag-check.log
+	! scripts/release_commit.sh 0.9 2>> $(RELEASE_BUILDS)/tag-check.log
+	grep 'release 0.9 is not in releases.csv' $(RELEASE_BUILDS)/tag-check.log
 
 # an earlier release's layout, rebuilt in its own clone: make release-layout RELEASE=1.2
 # A release made as a metal fix is built by its eco target on its base.
