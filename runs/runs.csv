@@ -57,3 +57,5 @@ m001,2026-12-24,census of release 1.3's layout and of release 1.2's (3571 scan-i
 r020,2026-12-24,final (roll-in with the serpentine stitch; 3808 hold buffers),27.8,0.0,9.8,0,0,7926.5,53139,a4137bd
 r021,2026-12-24,final (release 1.5: clock-aware scan order; 2237 hold buffers; 329 on scan inputs),24.2,0.0,9.2,0,0,7762.2,51155,e72ace6
 s026,2026-12-24,signoff (--record),33.2,0.0,9.2,0,0,7762.2,51155,04382bb (uncommitted README)
+s027,2026-12-24,signoff (make signoff from a clean clone),33.2,0.0,9.2,0,0,7762.2,51155,df376bf
+s028,2026-12-24,signoff (--release),33.2,0.0,9.2,0,0,7762.2,51155,df376bf
