@@ -2,10 +2,14 @@ include = "signoff/gmp.limits.toml"
 design = "design.json"
 patience = 3
 
+# the layout under judgement: -D layout=FOLDER for a trial build
+[vars]
+layout = "build/flow"
+
 [files]
-synth = "build/flow/synth/gmp.v"
-def = "build/flow/final/gmp.def"
-gds = "build/flow/final/gmp.gds"
+synth = "$layout/synth/gmp.v"
+def = "$layout/final/gmp.def"
+gds = "$layout/final/gmp.gds"
 
 [[mode]]
 name = "func"
