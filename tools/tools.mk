@@ -17,7 +17,7 @@ define run_synthesis
 	mkdir -p $(1)
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(abspath $(1)) NUM_CORES=$(NUM_CORES) \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-	SYNTH_RTL="$(or $(2),$(RTL))" SYNTH_SDC="$(SDC_FUNC)" \
+	SYNTH_RTL="$(or $(2),$(RTL))" SYNTH_SDC="$(SDC_FLOW)" \
 	$(SYNTH_EXE) tools/synth.tcl > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; false)
 	! grep -E '^(ERROR|Error)' $(1)/synth.log
 endef
@@ -154,6 +154,36 @@ define equivalence_strict
 	$(call equivalence_run,$(1),$(5))
 endef
 
+# equivalence from the reset on, for changes that move registers
+# Mode reset starts both designs from the reset of both clock domains, with registers free,
+# and compares every output in every tick after it, unbounded. Only exit 0 passes.
+# $(1) work folder, $(2) RTL files of the reference, $(3) netlist without scan outputs,
+# $(4) its stages, $(5) for a job that must fail, its exit status, $(6) and a line of its log
+define equivalence_sequential
+	rm -rf $(1) && mkdir -p $(1)/in
+	cp $(3) $(1)/in/netlist.v
+	cp -r $(4) $(1)/in/stages
+	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out -o $(1)/in/ref.v \
+	  --findings $(1)/in/findings.txt $(2) > $(1)/ref.log 2>&1
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	  "registers: free" \
+	  "mode: reset" \
+	  "reset: {core_rst_n: 0, cfg_rst_n: 0}" \
+	  "reset_cycles: 4" \
+	  "clock_gates: as_enables" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "hints: ['in/stages']" \
+	  "budget_wall_s: $(or $(SEQUENTIAL_BUDGET),900)" \
+	  $(EQUIV_KEYS) > $(1)/job.yaml
+	cd $$(realpath $(1)) && { $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; test $$? -eq $(or $(5),0) || { tail -30 eqcheck.log; false; }; }
+	$(if $(6),grep -F '$(6)' $(1)/eqcheck.log)
+	tail -1 $(1)/eqcheck.log
+endef
+
 # a block of the RTL against a synthesized copy, from the reset on
 # $(1) work folder, $(2) top, $(3) RTL files, $(4) RTL files of the copy, $(5) for a job
 # that must fail, the port that differs
@@ -204,16 +234,17 @@ run_xcheck = $(SIM_EXE) sim --top gmp_xcheck_tb --timescale 1ns/1ps \
 run_scan_sim = $(SIM_EXE) sim -f $(1)/files.f -I$(1) $(2) --top gmp_scan_tb -nospecify > $(1)/sim.log 2>&1
 
 # sustained workload on RTL, for the times of its windows
-# $(1) RTL files in the order of design.json
+# $(1) RTL files in the order of design.json, $(2) core clock period in ns if not the bench's
 run_workload = $(SIM_EXE) sim --top gmp_tb --timescale 1ns/1ps \
-  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(1) $(BENCH_FILES) -Itb +test=workload
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(1) $(BENCH_FILES) -Itb +test=workload \
+  $(if $(2),+period_ns=$(2))
 
 # sustained workload on a netlist, with the activity of one window dumped
 # $(1) folder of the files that scripts/cell_models.tcl wrote, $(2) window name, $(3) start and
-# $(4) end in ns
+# $(4) end in ns, $(5) core clock period in ns if not the bench's
 run_power_sim = $(SIM_EXE) sim -f $(1)/files.f $(BENCH_FILES) tb/gmp_power_tb.sv -Itb --top gmp_power_tb \
   --timescale 1ns/1ps -nospecify +test=workload +dump_file=$(1)/$(2).vcd +dump_from_ns=$(3) +dump_to_ns=$(4) \
-  > $(1)/$(2).log 2>&1
+  $(if $(5),+period_ns=$(5)) > $(1)/$(2).log 2>&1
 
 # a bench run on RTL
 # $(1) RTL files in the order of design.json, $(2) more bench files, $(3) plusargs
