@@ -843,7 +843,7 @@ def main():
     toggles.add_argument('vcd')
     toggles.add_argument('--scope', default='gmp_power_tb.bench.dut')
     toggles.add_argument('--clock', default='core_clk')
-    toggles.add_argument('--period-ps', type=float, default=943.0)
+    toggles.add_argument('--period-ns', type=float, required=True)
     toggles.set_defaults(run=write_toggles)
 
     hold = commands.add_parser('hold-table')
@@ -863,10 +863,12 @@ def main():
     split.add_argument('--links-out')
     split.add_argument('--clock-ports', nargs='+', default=['core_clk', 'cfg_clk'])
     split.add_argument('--buffer-cell', default='BUFx2_ASAP7_75t_R')
-    split.add_argument('--period-ps', type=float, default=943.0)
+    split.add_argument('--period-ns', type=float, required=True)
     split.set_defaults(run=split_power)
 
     arguments = parser.parse_args()
+    if 'period_ns' in arguments:
+        arguments.period_ps = arguments.period_ns * 1e3
     arguments.run(arguments)
 
 
