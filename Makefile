@@ -12,7 +12,13 @@ include tools/tools.mk
 # sources
 RTL := rtl/gmp_pkg.sv $(filter-out rtl/gmp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/gmp_func.sdc
+SDC_FAST := constraints/gmp_fast_func.sdc
 SDC_SHIFT := constraints/gmp_shift.sdc
+# One layout serves both grades, so it is synthesized, built and repaired at the fast
+# grade's period. The standard grade's SDC differs only in the period and its bounds.
+SDC_FLOW := $(SDC_FAST)
+# sign-off levels of the one layout, the standard grade first
+LEVELS := $(TOP) $(TOP)-fast
 
 # kit views at the slow corner, LVT first since the first file sets the units
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -61,6 +67,7 @@ ci:
 
 ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
+	signoff run signoff/$(TOP)-fast.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci-fast
 
 ci-flow: flow-ci equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails latency latency-fails activation-mutants \
          saturation-probe saturation-probe-fails saturation-mutants
@@ -76,13 +83,13 @@ spare-checks: place
 # A stage's stamp changes only with the content of its inputs, so the stage is redone
 # on a change of content, not of dates.
 $(BUILD)/stamps/synth: FORCE
-	@scripts/stamp.sh $@ $(RTL) $(SDC_FUNC) $(SYNTH_TOOL_FILES) -- $(SLOW_LIBS) $(TECH_LEFS)
+	@scripts/stamp.sh $@ $(RTL) $(SDC_FLOW) $(SYNTH_TOOL_FILES) -- $(SLOW_LIBS) $(TECH_LEFS)
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/$(TOP).v FORCE
-	@scripts/stamp.sh $@ $< $(SDC_FUNC) $(FLOW_FILES) scripts/write_def.tcl scripts/check_logs.sh -- $(ORFS)
+	@scripts/stamp.sh $@ $< $(SDC_FLOW) $(FLOW_FILES) scripts/write_def.tcl scripts/check_logs.sh -- $(ORFS)
 $(BUILD)/stamps/place: $(BUILD)/floorplan/$(TOP).def FORCE
-	@scripts/stamp.sh $@ $< $(SDC_FUNC) $(FLOW_FILES) scripts/place_report.tcl scripts/check_logs.sh -- $(ORFS)
+	@scripts/stamp.sh $@ $< $(SDC_FLOW) $(FLOW_FILES) scripts/place_report.tcl scripts/check_logs.sh -- $(ORFS)
 $(BUILD)/stamps/cts: $(BUILD)/place/$(TOP).def FORCE
-	@scripts/stamp.sh $@ $< $(SDC_FUNC) $(FLOW_FILES) scripts/check_logs.sh -- $(ORFS)
+	@scripts/stamp.sh $@ $< $(SDC_FLOW) $(FLOW_FILES) scripts/check_logs.sh -- $(ORFS)
 $(BUILD)/stamps/route: $(BUILD)/cts/clones.txt FORCE
 	@scripts/stamp.sh $@ $(RESULTS)/4_cts.odb $(FLOW_FILES) -- $(ORFS)
 $(BUILD)/stamps/final: $(BUILD)/route/done FORCE
@@ -90,7 +97,7 @@ $(BUILD)/stamps/final: $(BUILD)/route/done FORCE
 $(BUILD)/stamps/equivalence: $(BUILD)/place/$(TOP).def FORCE
 	@scripts/stamp.sh $@ $(BUILD)/place/$(TOP)_no_scan.v $(BUILD)/synth/$(TOP).v $(RTL) scripts/remove_port.tcl $(EQUIV_TOOL_FILES)
 $(BUILD)/stamps/early: $(BUILD)/place/$(TOP).def FORCE
-	@scripts/stamp.sh $@ $< $(SDC_FUNC) $(SDC_SHIFT) signoff/$(TOP).toml signoff/$(TOP).limits.toml
+	@scripts/stamp.sh $@ $< $(SDC_FUNC) $(SDC_FAST) $(SDC_SHIFT) $(foreach level,$(LEVELS),signoff/$(level).toml signoff/$(level).limits.toml)
 $(BUILD)/stamps/check: $(BUILD)/place/$(TOP).def FORCE
 	@scripts/stamp.sh $@ $< scripts/check_floorplan.tcl flow/config.mk
 
@@ -106,7 +113,7 @@ floorplan: $(BUILD)/floorplan/$(TOP).def
 $(BUILD)/floorplan/$(TOP).def: $(BUILD)/stamps/floorplan
 	mkdir -p $(RESULTS) $(@D)
 	cp $(BUILD)/synth/$(TOP).v $(RESULTS)/1_2_yosys.v
-	cp $(SDC_FUNC) $(RESULTS)/1_2_yosys.sdc
+	cp $(SDC_FLOW) $(RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth do-floorplan
 	scripts/check_logs.sh $(ORFS_WORK)/logs/asap7/$(TOP)/base 1_ 2_
 	DATABASE=$(RESULTS)/2_floorplan.odb OUTPUT=$(abspath $@) $(PNR) scripts/write_def.tcl > $(@D)/write_def.log
@@ -118,7 +125,7 @@ $(BUILD)/place/$(TOP).def: $(BUILD)/stamps/place
 	$(ORFS) do-place
 	scripts/check_logs.sh $(ORFS_WORK)/logs/asap7/$(TOP)/base 3_
 	DATABASE=$(RESULTS)/3_place.odb OUTPUT=$(abspath $(@D)/$(TOP).def) NETLIST=$(abspath $(@D)/$(TOP).v) NETLIST_NO_SCAN=$(abspath $(@D)/$(TOP)_no_scan.v) \
-	  REPORT_DIR=$(abspath $(@D)) SDC=$(abspath $(SDC_FUNC)) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  REPORT_DIR=$(abspath $(@D)) SDC=$(abspath $(SDC_FLOW)) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) BOUNDED_PORTS="$(BOUNDED_PORTS)" $(PNR) scripts/place_report.tcl > $(@D)/report.log
 	cat $(@D)/summary.txt
 
@@ -131,7 +138,7 @@ $(BUILD)/equivalence/done: $(BUILD)/stamps/equivalence
 # constraints and taps on the placed design
 early: $(BUILD)/early/done
 $(BUILD)/early/done: $(BUILD)/stamps/early
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/early/signoff
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/early/$(level) &&) true
 	mkdir -p $(@D) && touch $@
 
 # floorplan and scan targets on the placed design
@@ -155,10 +162,11 @@ check-floorplan-fails:
 SPARE_DEF ?= $(BUILD)/final/$(TOP).def
 SPARE_FROZEN ?=
 SPARE_USED ?=
-# bounds from the specification's grid pitch: 29 um outside the bank row, 50 um inside it
-SPARE_BOUNDS := MODULE_BOUND_UM=29 FLOP_BOUND_UM=29 BANK_ROW_BOUND_UM=50
+# bounds from the specification's grid pitch at 833 ps: 24.5 um outside the bank row,
+# 45.5 um inside it
+SPARE_BOUNDS := MODULE_BOUND_UM=24.5 FLOP_BOUND_UM=24.5 BANK_ROW_BOUND_UM=45.5
 SPARE_CASES := $(BUILD)/spares
-SPARES_REMOVED := spare_3_0 spare_3_1
+SPARES_REMOVED := spare_6_0 spare_6_1 spare_7_0 spare_7_1
 SPARE_CONNECTED := spare_4_2_nand2_0
 
 # $(1) layout, $(2) fix configuration, $(3) fix's list of used spares
@@ -174,21 +182,24 @@ endef
 check-spares:
 	$(call check_spares,$(SPARE_DEF),$(SPARE_FROZEN),$(SPARE_USED))
 
-# delay that a fix adds at SS through a spare gate and its wire, for the grid pitch
+# delay that a fix adds at SS through a spare gate and its wire, for the grid pitch, with
+# the longest leg that meets a tenth of each grade's period and the delay at the bounds
+SPARE_PERIODS_PS := 943 833
 spare-wire:
 	mkdir -p $(SPARE_CASES)
 	LIBS="$(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz %RVT_SS_nldm_220123.lib,$(SLOW_LIBS))" \
-	  WORK=$(abspath $(SPARE_CASES)) $(PNR) scripts/spare_wire.tcl > $(SPARE_CASES)/wire.log 2>&1 || (tail $(SPARE_CASES)/wire.log; false)
+	  PERIODS="$(SPARE_PERIODS_PS)" $(SPARE_BOUNDS) WORK=$(abspath $(SPARE_CASES)) \
+	  $(PNR) scripts/spare_wire.tcl > $(SPARE_CASES)/wire.log 2>&1 || (tail $(SPARE_CASES)/wire.log; false)
 	sed -n '/^length_um/,$$p' $(SPARE_CASES)/wire.log
 
-# The check must fail without the two south modules of column 3, on a flip-flop whose nearest
-# module is then in column 2 or 4. It must fail on a spare that drives a gate and is not
+# The check must fail without the south modules of columns 6 and 7, on a flip-flop whose
+# nearest module is then in column 5 or 8. It must fail on a spare that drives a gate and is not
 # listed, and pass on the same layout once the fix lists it.
 check-spares-fails:
 	mkdir -p $(SPARE_CASES)
 	$(call spare_case,spares_removed.tcl,MODULES="$(SPARES_REMOVED)",$(SPARE_CASES)/removed.def)
 	! $(call check_spares,$(SPARE_CASES)/removed.def,) > $(SPARE_CASES)/removed.log 2>&1
-	grep -E '^FAIL .* outside the bank row are farther than .* from a spare module, .* nearest spare_[24]_[01]$$' \
+	grep -E '^FAIL .* outside the bank row are farther than .* from a spare module, .* nearest spare_[58]_[01]$$' \
 	  $(SPARE_CASES)/removed.log
 	$(call spare_case,spare_connected.tcl,SPARE=$(SPARE_CONNECTED),$(SPARE_CASES)/connected.def)
 	! $(call check_spares,$(SPARE_CASES)/connected.def,) > $(SPARE_CASES)/connected.log 2>&1
@@ -199,8 +210,8 @@ check-spares-fails:
 
 # The check must pass on a fix that uses five spare flip-flops, with the bounds of their
 # grid cells raised for the grid without them, and fail once one of them is not listed.
-SPARE_FLOPS := spare_2_3_flop spare_5_2_flop spare_6_2_flop spare_6_3_flop spare_7_2_flop
-SPARE_FLOP_UNLISTED := spare_7_2_flop
+SPARE_FLOPS := spare_4_3_flop spare_8_2_flop spare_10_2_flop spare_10_3_flop spare_12_2_flop
+SPARE_FLOP_UNLISTED := spare_12_2_flop
 
 check-spare-flops-fails:
 	mkdir -p $(SPARE_CASES)
@@ -208,7 +219,7 @@ check-spare-flops-fails:
 	$(call check_spares,$(SPARE_CASES)/flops.def,tests/cases/spare_flops_used.toml) > $(SPARE_CASES)/flops.log 2>&1 \
 	  || (grep FAIL $(SPARE_CASES)/flops.log; false)
 	grep -x 'check_spares: pass' $(SPARE_CASES)/flops.log
-	grep -E '^  spare_6_2 \(.*\): bound [0-9.]+ um' $(SPARE_CASES)/flops.log
+	grep -E '^  spare_10_2 \(.*\): bound [0-9.]+ um' $(SPARE_CASES)/flops.log
 	sed 's/, "$(SPARE_FLOP_UNLISTED)"//' tests/cases/spare_flops_used.toml > $(SPARE_CASES)/flops_unlisted.toml
 	! $(call check_spares,$(SPARE_CASES)/flops.def,$(SPARE_CASES)/flops_unlisted.toml) > $(SPARE_CASES)/flops_unlisted.log 2>&1
 	grep '^FAIL spare output $(SPARE_FLOP_UNLISTED)/.* is not listed as used' $(SPARE_CASES)/flops_unlisted.log
@@ -253,13 +264,13 @@ SPARE_CLASS := $(BUILD)/spare_class
 
 # $(1) database, $(2) folder
 spare_class_report = DATABASE=$(1) OUTPUT=$(2)/$(TOP).def NETLIST=$(2)/$(TOP).v NETLIST_NO_SCAN=$(2)/$(TOP)_no_scan.v \
-  REPORT_DIR=$(2) SDC=$(SDC_FUNC) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
+  REPORT_DIR=$(2) SDC=$(SDC_FLOW) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" PLATFORM_DIR=$(PLATFORM_DIR) \
   BOUNDED_PORTS="$(BOUNDED_PORTS)" $(PNR) scripts/place_report.tcl > $(2)/report.log 2>&1
 
 # a flow hook on a database loaded with both corners and the functional SDC
 # $(1) database, $(2) folder, $(3) scripts in the order sourced
 spare_class_step = PROJECT_DIR=$(CURDIR) CLONE_TCL=$(CURDIR)/flow/clone.tcl REPORTS_DIR=$(abspath $(2)) \
-  DATABASE=$(1) SDC=$(SDC_FUNC) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+  DATABASE=$(1) SDC=$(SDC_FLOW) SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
   PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) STEP_SCRIPTS="$(3)" \
   $(PNR) tests/cases/flow_step.tcl > $(2)/step.log 2>&1
 
@@ -362,7 +373,7 @@ $(BUILD)/cts/clones.txt: $(BUILD)/stamps/cts
 clock-report: $(BUILD)/cts/clock.txt
 $(BUILD)/cts/clock.txt: $(BUILD)/cts/clones.txt scripts/clock_report.tcl
 	$(foreach corner,slow typical fast,\
-	  DATABASE=$(RESULTS)/4_cts.odb SDC=$(abspath $(SDC_FUNC)) CORNER=$(corner) \
+	  DATABASE=$(RESULTS)/4_cts.odb SDC=$(abspath $(SDC_FLOW)) CORNER=$(corner) \
 	    LIBS="$(LIBS_$(corner))" \
 	    PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) BOUNDED_PORTS="$(BOUNDED_PORTS)" \
 	    OUTPUT=$(abspath $(@D)/clock_$(corner).txt) \
@@ -370,10 +381,26 @@ $(BUILD)/cts/clock.txt: $(BUILD)/cts/clones.txt scripts/clock_report.tcl
 	cat $(@D)/clock_slow.txt $(@D)/clock_typical.txt $(@D)/clock_fast.txt > $@
 	cat $@
 
+# setup paths of a routed layout by class at SS, with the depth, wire and hold cells of each
+# class's worst path, on the parasitics of a sign-off run; SETUP_SLACK_MAX widens it to paths
+# that meet by less than that many ps
+SETUP_DEF ?= $(BUILD)/final/$(TOP).def
+SETUP_SPEF ?= build/signoff/$(TOP)-fast/parasitics/SS.spef
+SETUP_SDC ?= $(SDC_FAST)
+SETUP_SLACK_MAX ?= 0
+SETUP_OUT ?= $(BUILD)/setup
+.PHONY: setup-classes
+setup-classes:
+	mkdir -p $(SETUP_OUT)
+	DEF=$(SETUP_DEF) LEFS="$(TECH_LEFS)" LIBS="$(SLOW_LIBS)" SPEF=$(SETUP_SPEF) SDC=$(SETUP_SDC) SLACK_MAX=$(SETUP_SLACK_MAX) \
+	  OUTPUT=$(SETUP_OUT)/paths.tsv openroad -exit -no_init scripts/setup_classes.tcl > $(SETUP_OUT)/setup.log 2>&1 \
+	  || (tail $(SETUP_OUT)/setup.log; false)
+	sed -n '/^setup_classes:/,$$p' $(SETUP_OUT)/setup.log
+
 # slack, loads and spread of the broadcast, tag, scale and token registers of the routed design
 clone-report: $(BUILD)/final/broadcast.txt
 $(BUILD)/final/broadcast.txt: $(BUILD)/final/$(TOP).gds scripts/clone_report.tcl
-	DATABASE=$(RESULTS)/6_final.odb SDC=$(abspath $(SDC_FUNC)) SPEF=$(abspath $(BUILD)/final/$(TOP).spef) \
+	DATABASE=$(RESULTS)/6_final.odb SDC=$(abspath $(SDC_FLOW)) SPEF=$(abspath $(BUILD)/final/$(TOP).spef) \
 	  LIBS="$(SLOW_LIBS)" PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  OUTPUT=$(abspath $@) $(PNR) scripts/clone_report.tcl > $(@D)/broadcast.log
 	cat $(BUILD)/final/clones_final.txt $@
@@ -418,11 +445,12 @@ VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
 .PHONY: views-check views-check-fails
 
 views: $(VIEWS)/done
-$(VIEWS)/done: $(FINAL_FILES) scripts/views.tcl scripts/view_timing.tcl $(SDC_FUNC) $(SDC_SHIFT)
+$(VIEWS)/done: $(FINAL_FILES) scripts/views.tcl scripts/view_timing.tcl $(SDC_FUNC) $(SDC_FAST) $(SDC_SHIFT)
 	rm -rf $(VIEWS) && mkdir -p $(VIEW_LOGS) $(VIEWS)/timing
 	cp $(VIEW_SOURCE)/$(TOP).gds $(VIEW_SOURCE)/$(TOP).v $(VIEW_SOURCE)/$(TOP).spef $(VIEWS)/
 	cp $(VIEW_SOURCE)/clones_final.txt $(VIEWS)/$(TOP)_clones.txt
 	cp $(SDC_FUNC) $(VIEWS)/$(TOP)_func.sdc
+	cp $(SDC_FAST) $(VIEWS)/$(TOP)_fast_func.sdc
 	cp $(SDC_SHIFT) $(VIEWS)/$(TOP)_shift.sdc
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_LOGS)/$(TOP)_model.sdc
 # liberty at each corner, abstract with the slow one
@@ -430,16 +458,16 @@ $(VIEWS)/done: $(FINAL_FILES) scripts/views.tcl scripts/view_timing.tcl $(SDC_FU
 	  $(VIEW_SESSION) SDC=$(abspath $(VIEW_LOGS)/$(TOP)_model.sdc) LIBS="$(LIBS_$(corner))" CORNER=$(corner) \
 	    OUT=$(abspath $(VIEWS)) $(PNR) scripts/views.tcl > $(VIEW_LOGS)/liberty_$(corner).log &&) true
 	grep -h 'arc through a memory' $(VIEW_LOGS)/liberty_*.log
-# setup and hold of each mode
-	$(foreach mode,func shift,$(foreach corner,slow fast,\
+# setup and hold of each mode, the functional one at each grade
+	$(foreach mode,func fast_func shift,$(foreach corner,slow fast,\
 	  $(VIEW_SESSION) SDC=$(abspath constraints/$(TOP)_$(mode).sdc) LIBS="$(LIBS_$(corner))" MODE=$(mode) CORNER=$(corner) \
 	    OUT=$(abspath $(VIEWS)/timing) $(PNR) scripts/view_timing.tcl > $(VIEW_LOGS)/timing_$(mode)_$(corner).log &&)) true
-	cat $(foreach mode,func shift,$(foreach corner,slow fast,$(VIEWS)/timing/$(mode)_$(corner).txt))
-# power at full load and idle, from the project's own check on the final layout
-	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(VIEW_SOURCE)/$(TOP).v POWER_DEF=$(VIEW_SOURCE)/$(TOP).def \
-	  POWER_SPEF=$(VIEW_SOURCE)/$(TOP).spef
-	cp $(BUILD)/power/netlist/power_typical.log $(VIEWS)/$(TOP)_power.txt
-	cp $(BUILD)/power/netlist/power_slow.log $(VIEWS)/$(TOP)_power_slow.txt
+	cat $(foreach mode,func fast_func shift,$(foreach corner,slow fast,$(VIEWS)/timing/$(mode)_$(corner).txt))
+# power at full load and idle at each grade, from the project's own check on the final layout
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory idle-power GRADE=$(grade) POWER_NETLIST=$(VIEW_SOURCE)/$(TOP).v \
+	  POWER_DEF=$(VIEW_SOURCE)/$(TOP).def POWER_SPEF=$(VIEW_SOURCE)/$(TOP).spef && \
+	  cp $(BUILD)/power/$(grade)/netlist/power_typical.log $(VIEWS)/$(TOP)_power_$(grade).txt && \
+	  cp $(BUILD)/power/$(grade)/netlist/power_slow.log $(VIEWS)/$(TOP)_power_$(grade)_slow.txt &&) true
 	ls -l $(VIEWS)
 	touch $@
 
@@ -468,17 +496,20 @@ views-check: $(VIEWS)/done
 # gds in the layout viewer
 	$(VIEW_PYTHON) scripts/view_check_gds.py $(VIEWS)/$(TOP).gds $(TOP) $(DIE_SIZE)
 
-# the LEF and SDC views against those of release 1.4, rebuilt from its commit in a clean clone
-# Release 1.4's views come from its metal fix, which make eco-views builds in that clone.
-FOOTPRINT_RELEASE := 1.4
+# the LEF and SDC views against those of release 1.5, rebuilt from its commit in a clean clone
+# A release made as a metal fix writes its views with its eco target.
+FOOTPRINT_RELEASE := 1.5
 FOOTPRINT_CLONE = $(RELEASE_BUILDS)/release-$(FOOTPRINT_RELEASE)
+FOOTPRINT_KIND = $(shell scripts/release_commit.sh $(FOOTPRINT_RELEASE) layout)
+FOOTPRINT_VIEWS = $(FOOTPRINT_CLONE)/build/$(if $(filter eco,$(FOOTPRINT_KIND)),eco,flow)/views
 .PHONY: footprint-check
 footprint-check: $(VIEWS)/done
 	$(call release_clone,$(FOOTPRINT_CLONE),$(FOOTPRINT_RELEASE))
-	$(MAKE) -C $(FOOTPRINT_CLONE) eco-views > $(FOOTPRINT_CLONE)-views.log 2>&1 || (tail -20 $(FOOTPRINT_CLONE)-views.log; false)
+	$(MAKE) -C $(FOOTPRINT_CLONE) $(if $(filter eco,$(FOOTPRINT_KIND)),eco-views,views) > $(FOOTPRINT_CLONE)-views.log 2>&1 \
+	  || (tail -20 $(FOOTPRINT_CLONE)-views.log; false)
 	$(foreach view,$(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc,\
-	  cmp $(VIEWS)/$(view) $(FOOTPRINT_CLONE)/build/eco/views/$(view) && echo "$(view): equal to release $(FOOTPRINT_RELEASE)'s" &&) true
-	md5sum $(VIEWS)/$(TOP).lef $(FOOTPRINT_CLONE)/build/eco/views/$(TOP).lef
+	  cmp $(VIEWS)/$(view) $(FOOTPRINT_VIEWS)/$(view) && echo "$(view): equal to release $(FOOTPRINT_RELEASE)'s" &&) true
+	md5sum $(VIEWS)/$(TOP).lef $(FOOTPRINT_VIEWS)/$(TOP).lef
 
 # the check must fail on a LEF without the pin out_last
 views-check-fails: $(VIEWS)/done
@@ -494,14 +525,17 @@ signoff:
 	git clone --quiet . $(BUILD)/checkout
 	$(MAKE) -C $(BUILD)/checkout final
 	$(MAKE) -C $(BUILD)/checkout own-checks release-list-fails
-	cd $(BUILD)/checkout && signoff run signoff/$(TOP).toml --out $(abspath $(BUILD)/signoff/full) -j $(NUM_CORES)
+	cd $(BUILD)/checkout && $(foreach level,$(LEVELS),\
+	  signoff run signoff/$(level).toml --out $(abspath $(BUILD)/signoff/full-$(level)) -j $(NUM_CORES) &&) true
 
 # the project's own checks of the final layout, which the sign-off command does not make
 own-checks:
-	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(BUILD)/final/$(TOP).v POWER_DEF=$(BUILD)/final/$(TOP).def \
+	$(MAKE) --no-print-directory hold-census
+	$(MAKE) --no-print-directory power-grades POWER_NETLIST=$(BUILD)/final/$(TOP).v POWER_DEF=$(BUILD)/final/$(TOP).def \
 	  POWER_SPEF=$(BUILD)/final/$(TOP).spef
-	$(MAKE) --no-print-directory hold-census power-classes power-classes-fails
+	$(MAKE) --no-print-directory power-classes-fails GRADE=fast
 	$(MAKE) --no-print-directory slvt-share SLVT_DEF=$(BUILD)/final/$(TOP).def
+	$(MAKE) --no-print-directory vt-classes
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/$(TOP).v
 	$(MAKE) --no-print-directory xcheck latency clock-report check-spares check-chains check-chains-fails
 
@@ -698,17 +732,49 @@ release-proof-1.4-fails: $(PROOF)/release_1.3/done $(PROOF)/release_1.4/done
 	$(call equivalence_strict,$(PROOF)/jobs/fails_1.4,$(call release_files,1.3,$(PROOF)/release_1.3),\
 	  $(PROOF)/fails_1.4/synth_no_scan.v,$(PROOF)/fails_1.4/synth/stages,cfg_rdata[14])
 
-# release 1.5's RTL, from rtl/, against release 1.4's patched RTL
+# release 1.5's RTL against release 1.4's patched RTL
 release-proof-1.5: $(PROOF)/release_1.4/done
-	$(call work_tree_netlist,$(PROOF)/release_1.5)
+	$(call release_copy,$(PROOF)/release_1.5_netlist,1.5)
+	$(call copy_netlist,$(PROOF)/release_1.5_netlist,,$(call release_files,1.5,$(PROOF)/release_1.5_netlist))
 	$(call equivalence_strict,$(PROOF)/jobs/release_1.5,$(call release_files,1.4,$(PROOF)/release_1.4),\
-	  $(PROOF)/release_1.5/synth_no_scan.v,$(PROOF)/release_1.5/synth/stages)
+	  $(PROOF)/release_1.5_netlist/synth_no_scan.v,$(PROOF)/release_1.5_netlist/synth/stages)
 
-# the same job must fail on a copy of rtl/ whose flag's flip-flop is tied to 0
+# the same job must fail on a copy of release 1.5 whose flag's flip-flop is tied to 0
 release-proof-1.5-fails: $(PROOF)/release_1.4/done
-	$(call work_tree_netlist,$(PROOF)/fails_1.5,$(SATURATED_TIE_PATCH))
+	$(call release_copy,$(PROOF)/fails_1.5,1.5,$(SATURATED_TIE_PATCH))
+	$(call copy_netlist,$(PROOF)/fails_1.5,,$(call release_files,1.5,$(PROOF)/fails_1.5))
 	$(call equivalence_strict,$(PROOF)/jobs/fails_1.5,$(call release_files,1.4,$(PROOF)/release_1.4),\
 	  $(PROOF)/fails_1.5/synth_no_scan.v,$(PROOF)/fails_1.5/synth/stages,cfg_rdata[14])
+
+$(PROOF)/release_1.5/done: FORCE
+	$(call release_copy,$(@D),1.5)
+	touch $@
+
+# rtl/ against release 1.5's RTL, register by register
+release-proof-2.0: $(PROOF)/release_1.5/done
+	$(call work_tree_netlist,$(PROOF)/release_2.0)
+	$(call equivalence_strict,$(PROOF)/jobs/release_2.0,$(call release_files,1.5,$(PROOF)/release_1.5),\
+	  $(PROOF)/release_2.0/synth_no_scan.v,$(PROOF)/release_2.0/synth/stages)
+
+# the same job must fail on a copy of rtl/ whose register port gate lost the request
+release-proof-2.0-fails: $(PROOF)/release_1.5/done
+	$(call work_tree_netlist,$(PROOF)/fails_2.0,tests/cases/handshake_gate_no_request.patch)
+	$(call equivalence_strict,$(PROOF)/jobs/fails_2.0,$(call release_files,1.5,$(PROOF)/release_1.5),\
+	  $(PROOF)/fails_2.0/synth_no_scan.v,$(PROOF)/fails_2.0/synth/stages,cfg_ack)
+
+# rtl/ against release 1.5's RTL from the reset on, for changes that move registers
+release-proof-2.0-sequential: $(PROOF)/release_1.5/done
+	$(call work_tree_netlist,$(PROOF)/sequential_2.0)
+	$(call equivalence_sequential,$(PROOF)/jobs/sequential_2.0,$(call release_files,1.5,$(PROOF)/release_1.5),\
+	  $(PROOF)/sequential_2.0/synth_no_scan.v,$(PROOF)/sequential_2.0/synth/stages)
+
+# experiment: a patched copy of release 1.5 from the reset on
+SEQUENTIAL_TRY ?=
+sequential-try: $(PROOF)/release_1.5/done
+	$(call release_copy,$(PROOF)/try_$(basename $(notdir $(SEQUENTIAL_TRY))),1.5,$(SEQUENTIAL_TRY))
+	$(call copy_netlist,$(PROOF)/try_$(basename $(notdir $(SEQUENTIAL_TRY))),,$(call release_files,1.5,$(PROOF)/try_$(basename $(notdir $(SEQUENTIAL_TRY)))))
+	$(call equivalence_sequential,$(PROOF)/jobs/try_$(basename $(notdir $(SEQUENTIAL_TRY))),$(call release_files,1.5,$(PROOF)/release_1.5),\
+	  $(PROOF)/try_$(basename $(notdir $(SEQUENTIAL_TRY)))/synth_no_scan.v,$(PROOF)/try_$(basename $(notdir $(SEQUENTIAL_TRY)))/synth/stages,$(TRY_STATUS))
 
 # the surviving list buffer mutant, bit 25 of the word 2 field inverted, and the same bit of
 # word 3
@@ -946,38 +1012,63 @@ hold-census-releases:
 	python3 scripts/scan_order_estimate.py $(CENSUS_1.4)/final/$(TOP).def $(CENSUS)/release-1.4/signoff/links.tsv \
 	  0 64 128 256 100000 | tee $(CENSUS)/order_estimate.txt
 
+# speed grades of the one layout
+# The workload runs at the grade's period, so the windows and the activity follow its clock,
+# and the power report reads the grade's SDC.
+GRADE ?= standard
+GRADES := standard fast
+GRADE_PERIOD_NS_standard := 0.943
+GRADE_PERIOD_NS_fast := 0.833
+GRADE_SDC_standard := $(SDC_FUNC)
+GRADE_SDC_fast := $(SDC_FAST)
+GRADE_FULL_LIMIT_MW_standard := 18.63
+GRADE_FULL_LIMIT_MW_fast := 21.09
+POWER_PERIOD_NS = $(GRADE_PERIOD_NS_$(GRADE))
+POWER_SDC = $(GRADE_SDC_$(GRADE))
+POWER_FULL_LIMIT_MW = $(GRADE_FULL_LIMIT_MW_$(GRADE))
+POWER_DIR = $(BUILD)/power/$(GRADE)
+grade_check = $(if $(POWER_PERIOD_NS),,$(error GRADE is one of $(GRADES), not $(GRADE)))
+
+# layout of the class splits, the final one by default
+CLASS_NETLIST ?= $(BUILD)/final/$(TOP).v
+CLASS_DEF ?= $(BUILD)/final/$(TOP).def
+CLASS_SPEF ?= $(BUILD)/final/$(TOP).spef
+CLASS_CENSUS ?= $(CENSUS)/current/signoff
+
 # full-load standard-cell power of a layout split by class, from the power check's reports
 # and the census of its scan links
 # $(1) folder of power_activity, $(2) netlist, $(3) DEF, $(4) SPEF, $(5) census folder
 define power_classes
-	python3 scripts/power_classes.py toggles $(2) $(1)/full.vcd > $(1)/toggles.tsv
+	$(grade_check)
+	python3 scripts/power_classes.py toggles $(2) $(1)/full.vcd --period-ns $(POWER_PERIOD_NS) > $(1)/toggles.tsv
 	python3 scripts/power_classes.py split $(2) $(1)/full_instances_typical.txt $(5)/hold_buffers.tsv $(1)/toggles.tsv \
 	  --spef $(4) --def $(3) --liberty $(TYPICAL_LIBS) --log $(1)/power_typical.log --links $(5)/links.tsv \
-	  > $(1)/classes.txt || (cat $(1)/classes.txt; false)
+	  --period-ns $(POWER_PERIOD_NS) > $(1)/classes.txt || (cat $(1)/classes.txt; false)
 	cat $(1)/classes.txt
 endef
 
-.PHONY: power-classes power-classes-fails power-classes-releases
+.PHONY: power-classes power-classes-fails power-classes-releases power-grades vt-classes vt-classes-fails \
+        idle-power-full-fails idle-power-period-fails
 power-classes:
-	$(call power_classes,$(BUILD)/power/netlist,$(BUILD)/final/$(TOP).v,$(BUILD)/final/$(TOP).def,$(BUILD)/final/$(TOP).spef,$(CENSUS)/current/signoff)
+	$(call power_classes,$(POWER_DIR)/netlist,$(CLASS_NETLIST),$(CLASS_DEF),$(CLASS_SPEF),$(CLASS_CENSUS))
 
 # the split must fail on a report that lost the line of one hold buffer
 power-classes-fails:
-	awk '!done && $$NF ~ /^hold[0-9]+$$/ { done = 1; next } { print }' $(BUILD)/power/netlist/full_instances_typical.txt \
-	  > $(BUILD)/power/netlist/full_instances_short.txt
-	! python3 scripts/power_classes.py split $(BUILD)/final/$(TOP).v $(BUILD)/power/netlist/full_instances_short.txt \
-	  $(CENSUS)/current/signoff/hold_buffers.tsv $(BUILD)/power/netlist/toggles.tsv --spef $(BUILD)/final/$(TOP).spef \
-	  --def $(BUILD)/final/$(TOP).def --liberty $(TYPICAL_LIBS) > $(BUILD)/power/netlist/classes_short.log 2>&1
-	cat $(BUILD)/power/netlist/classes_short.log
+	awk '!done && $$NF ~ /^hold[0-9]+$$/ { done = 1; next } { print }' $(POWER_DIR)/netlist/full_instances_typical.txt \
+	  > $(POWER_DIR)/netlist/full_instances_short.txt
+	! python3 scripts/power_classes.py split $(CLASS_NETLIST) $(POWER_DIR)/netlist/full_instances_short.txt \
+	  $(CLASS_CENSUS)/hold_buffers.tsv $(POWER_DIR)/netlist/toggles.tsv --spef $(CLASS_SPEF) \
+	  --def $(CLASS_DEF) --liberty $(TYPICAL_LIBS) --period-ns $(POWER_PERIOD_NS) > $(POWER_DIR)/netlist/classes_short.log 2>&1
+	cat $(POWER_DIR)/netlist/classes_short.log
 
 # the same on release 1.4's base and on release 1.2, after make hold-census-releases
 power-classes-releases:
 	$(MAKE) --no-print-directory idle-power BUILD=$(CENSUS)/release-1.4 POWER_NETLIST=$(CENSUS_1.4)/final/$(TOP).v \
 	  POWER_DEF=$(CENSUS_1.4)/final/$(TOP).def POWER_SPEF=$(CENSUS_1.4)/final/$(TOP).spef
-	$(call power_classes,$(CENSUS)/release-1.4/power/netlist,$(CENSUS_1.4)/final/$(TOP).v,$(CENSUS_1.4)/final/$(TOP).def,$(CENSUS_1.4)/final/$(TOP).spef,$(CENSUS)/release-1.4/signoff)
+	$(call power_classes,$(CENSUS)/release-1.4/power/$(GRADE)/netlist,$(CENSUS_1.4)/final/$(TOP).v,$(CENSUS_1.4)/final/$(TOP).def,$(CENSUS_1.4)/final/$(TOP).spef,$(CENSUS)/release-1.4/signoff)
 	$(MAKE) --no-print-directory idle-power BUILD=$(CENSUS)/release-1.2 POWER_NETLIST=$(CENSUS_1.2)/eco/final/$(TOP).v \
 	  POWER_DEF=$(CENSUS_1.2)/eco/final/$(TOP).def POWER_SPEF=$(CENSUS_1.2)/eco/final/$(TOP).spef
-	$(call power_classes,$(CENSUS)/release-1.2/power/netlist,$(CENSUS_1.2)/eco/final/$(TOP).v,$(CENSUS_1.2)/eco/final/$(TOP).def,$(CENSUS_1.2)/eco/final/$(TOP).spef,$(CENSUS)/release-1.2/signoff)
+	$(call power_classes,$(CENSUS)/release-1.2/power/$(GRADE)/netlist,$(CENSUS_1.2)/eco/final/$(TOP).v,$(CENSUS_1.2)/eco/final/$(TOP).def,$(CENSUS_1.2)/eco/final/$(TOP).spef,$(CENSUS)/release-1.2/signoff)
 
 # share of SLVT cells in a layout, taps, fill and decaps aside
 SLVT_DEF ?= $(BUILD)/place/$(TOP).def
@@ -988,43 +1079,74 @@ slvt-share: $(SLVT_DEF)
 slvt-share-fails:
 	! tclsh scripts/slvt_share.tcl tests/cases/slvt_heavy.def $(SLVT_LIMIT_PCT)
 
+# cells of each Vt by path class and their leakage at SS, from the kit's views and from the
+# idle window's report at SS of the standard grade, which make idle-power writes
+# VT_REPORT= leaves the report out.
+VT_LIBS := $(filter-out $(LIB_DIR)/fake%,$(SLOW_LIBS))
+VT_REPORT ?= $(BUILD)/power/standard/netlist/idle_instances_slow.txt
+vt-classes: $(CLASS_NETLIST) $(CLASS_DEF)
+	mkdir -p $(BUILD)/vt
+	python3 scripts/vt_classes.py $(CLASS_NETLIST) $(CLASS_DEF) --liberty $(VT_LIBS) $(if $(VT_REPORT),--report $(VT_REPORT)) \
+	  > $(BUILD)/vt/classes.txt
+	cat $(BUILD)/vt/classes.txt
+
+# the split must fail on a master that the kit's views lack and on an empty netlist
+vt-classes-fails:
+	mkdir -p $(BUILD)/vt
+	! python3 scripts/vt_classes.py tests/cases/vt_unknown_master.v tests/cases/vt_unknown_master.def --liberty $(VT_LIBS) \
+	  > $(BUILD)/vt/unknown_master.log 2>&1
+	grep 'unknown master NAND2xp5_ASAP7_75t_SRAM' $(BUILD)/vt/unknown_master.log
+	! python3 scripts/vt_classes.py /dev/null tests/cases/vt_unknown_master.def --liberty $(VT_LIBS) > $(BUILD)/vt/empty.log 2>&1
+	grep 'is empty' $(BUILD)/vt/empty.log
+
 # standard-cell power with no groups pending against full load, from the workload's activity
 # The windows come from the workload on RTL, which the netlist follows cycle for cycle. The
 # parasitics are estimated from POWER_DEF unless POWER_SPEF is given.
 POWER_NETLIST ?= $(BUILD)/place/$(TOP).v
 POWER_DEF ?= $(BUILD)/place/$(TOP).def
 POWER_SPEF ?=
-IDLE_LIMIT_PCT := 8
+# The idle limit includes leakage at 100 C, so it holds at SS as well as at TT. The
+# full-load bound holds at TT.
+IDLE_LIMIT_PCT_typical := 8
+IDLE_LIMIT_PCT_slow := 12
 
 # $(1) work folder, $(2) log with the FIGURE lines of the windows
 define power_activity
 	rm -rf $(1) && mkdir -p $(1)
 	tclsh scripts/cell_models.tcl $(POWER_NETLIST) $(CELL_MODELS) $(1)
-	$(call run_power_sim,$(1),full,$$(awk '$$2 == "full_start_ns" { print $$3 }' $(2)),$$(awk '$$2 == "full_end_ns" { print $$3 }' $(2))) & \
-	$(call run_power_sim,$(1),idle,$$(awk '$$2 == "idle_start_ns" { print $$3 }' $(2)),$$(awk '$$2 == "idle_end_ns" { print $$3 }' $(2))) & \
+	$(call run_power_sim,$(1),full,$$(awk '$$2 == "full_start_ns" { print $$3 }' $(2)),$$(awk '$$2 == "full_end_ns" { print $$3 }' $(2)),$(POWER_PERIOD_NS)) & \
+	$(call run_power_sim,$(1),idle,$$(awk '$$2 == "idle_start_ns" { print $$3 }' $(2)),$$(awk '$$2 == "idle_end_ns" { print $$3 }' $(2)),$(POWER_PERIOD_NS)) & \
 	wait
 	grep -q 'written to' $(1)/full.log || (tail -20 $(1)/full.log; false)
 	grep -q 'written to' $(1)/idle.log || (tail -20 $(1)/idle.log; false)
 endef
 
-# $(1) work folder of power_activity, $(2) corner, typical or slow; the limit applies at typical
-power_report = (LEFS="$(TECH_LEFS)" LIBS="$(LIBS_$(or $(2),typical))" SDC=$(SDC_FUNC) NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
+# $(1) work folder of power_activity, $(2) corner, typical or slow, $(3) full-load bound in mW
+# if not the grade's
+power_report = (LEFS="$(TECH_LEFS)" LIBS="$(LIBS_$(2))" SDC=$(POWER_SDC) NETLIST=$(POWER_NETLIST) SPEF=$(POWER_SPEF) \
   DEF=$(POWER_DEF) PLATFORM_DIR=$(PLATFORM_DIR) FULL_VCD=$(1)/full.vcd IDLE_VCD=$(1)/idle.vcd \
-  SCOPE=gmp_power_tb/bench/dut LIMIT_PCT=$(if $(filter slow,$(2)),none,$(IDLE_LIMIT_PCT)) \
-  INSTANCE_REPORT=$(1)/idle_instances_$(or $(2),typical).txt FULL_INSTANCE_REPORT=$(1)/full_instances_$(or $(2),typical).txt \
-  $(PNR) scripts/idle_power.tcl > $(1)/power_$(or $(2),typical).log 2>&1; \
-  status=$$?; grep -E '^(full load|idle load|idle power)' $(1)/power_$(or $(2),typical).log | sed 's/^/$(or $(2),typical): /'; exit $$status)
+  SCOPE=gmp_power_tb/bench/dut LIMIT_PCT=$(IDLE_LIMIT_PCT_$(2)) \
+  FULL_LIMIT_MW=$(if $(filter typical,$(2)),$(or $(3),$(POWER_FULL_LIMIT_MW)),none) \
+  INSTANCE_REPORT=$(1)/idle_instances_$(2).txt FULL_INSTANCE_REPORT=$(1)/full_instances_$(2).txt \
+  $(PNR) scripts/idle_power.tcl > $(1)/power_$(2).log 2>&1; \
+  status=$$?; grep -E '^(activity|full load|idle load|idle power)' $(1)/power_$(2).log | sed 's/^/$(2): /'; exit $$status)
 
 idle-power: $(POWER_NETLIST)
-	mkdir -p $(BUILD)/power
-	$(call run_workload,$(DESIGN_RTL)) > $(BUILD)/power/rtl.log 2>&1 || (tail -20 $(BUILD)/power/rtl.log; false)
-	grep -q 'BENCH PASS' $(BUILD)/power/rtl.log
-	$(call power_activity,$(BUILD)/power/netlist,$(BUILD)/power/rtl.log)
-	$(call power_report,$(BUILD)/power/netlist)
-# the same windows at the slow corner, where leakage is several times larger, as a report
-	$(call power_report,$(BUILD)/power/netlist,slow)
+	$(grade_check)
+	mkdir -p $(POWER_DIR)
+	$(call run_workload,$(DESIGN_RTL),$(POWER_PERIOD_NS)) > $(POWER_DIR)/rtl.log 2>&1 || (tail -20 $(POWER_DIR)/rtl.log; false)
+	grep -q 'BENCH PASS' $(POWER_DIR)/rtl.log
+	$(call power_activity,$(POWER_DIR)/netlist,$(POWER_DIR)/rtl.log)
+# both corners are reported before either verdict stops the run
+	$(call power_report,$(POWER_DIR)/netlist,typical); typical=$$?; \
+	  $(call power_report,$(POWER_DIR)/netlist,slow) && test $$typical -eq 0
 # what the clock gates cut off at idle, as a report beside the figure
-	python3 scripts/idle_split.py $(POWER_NETLIST) $(BUILD)/power/netlist/idle_instances_typical.txt | tee $(BUILD)/power/netlist/split.txt
+	python3 scripts/idle_split.py $(POWER_NETLIST) $(POWER_DIR)/netlist/idle_instances_typical.txt | tee $(POWER_DIR)/netlist/split.txt
+
+# both grades of one layout, with make hold-census run on it first
+power-grades:
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory idle-power GRADE=$(grade) && \
+	  $(MAKE) --no-print-directory power-classes GRADE=$(grade) &&) true
 
 # The drawn mutant that holds the tag gate of bank 1 open changes no port, so its only
 # trace is in the idle figure, which this run measures on the final netlist with that
@@ -1036,9 +1158,29 @@ idle-power-gate-open: $(BUILD)/final/$(TOP).v
 	$(MAKE) --no-print-directory idle-power BUILD=$(BUILD)/gate_open POWER_NETLIST=$(BUILD)/gate_open/$(TOP).v \
 	  POWER_DEF=$(BUILD)/final/$(TOP).def POWER_SPEF=$(BUILD)/final/$(TOP).spef
 
-# the check must fail when its idle window lies inside the full load
+# the check must fail at both corners when its idle window lies inside the full load
+# The case's windows are times of the standard grade's workload.
+idle-power-fails: override GRADE := standard
 idle-power-fails: $(POWER_NETLIST)
-	$(call power_activity,$(BUILD)/power/busy,tests/cases/busy_idle_window.txt)
-	! $(call power_report,$(BUILD)/power/busy)
-	grep -q 'idle power: FAIL' $(BUILD)/power/busy/power_typical.log
+	$(call power_activity,$(POWER_DIR)/busy,tests/cases/busy_idle_window.txt)
+	! $(call power_report,$(POWER_DIR)/busy,typical)
+	! $(call power_report,$(POWER_DIR)/busy,slow)
+	grep -x 'idle power: FAIL' $(POWER_DIR)/busy/power_typical.log $(POWER_DIR)/busy/power_slow.log
 
+# the full-load bound must fail when it lies 1 uW below the figure that make idle-power
+# measured at the grade
+idle-power-full-fails:
+	rm -rf $(POWER_DIR)/low_bound && mkdir -p $(POWER_DIR)/low_bound
+	ln -s $(abspath $(POWER_DIR)/netlist/full.vcd) $(abspath $(POWER_DIR)/netlist/idle.vcd) $(POWER_DIR)/low_bound/
+	! $(call power_report,$(POWER_DIR)/low_bound,typical,$$(awk '/^full load: standard cells/ { print $$5 - 0.001 }' \
+	  $(POWER_DIR)/netlist/power_typical.log))
+	grep -x 'full load: FAIL' $(POWER_DIR)/low_bound/power_typical.log
+
+# the check must fail on activity at another grade's clock: the fast grade's windows read
+# with the standard grade's SDC, after make power-grades
+idle-power-period-fails: override GRADE := standard
+idle-power-period-fails:
+	rm -rf $(POWER_DIR)/other_clock && mkdir -p $(POWER_DIR)/other_clock
+	ln -s $(abspath $(BUILD)/power/fast/netlist/full.vcd) $(abspath $(BUILD)/power/fast/netlist/idle.vcd) $(POWER_DIR)/other_clock/
+	! $(call power_report,$(POWER_DIR)/other_clock,typical)
+	grep -x 'activity: FAIL' $(POWER_DIR)/other_clock/power_typical.log

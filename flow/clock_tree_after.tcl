@@ -44,6 +44,13 @@ source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# memory-input hold on the short branches
+# The memories need 50 ps of hold, and a hold cell on the net at a memory pin delays the
+# late address path from the scheduler too. Hold is repaired first with a setup margin,
+# so that the cells go onto the branches from the load and centroid registers, which have
+# time to spare.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(MEMORY_HOLD_SETUP_MARGIN)
+
 repair_timing_helper
 
 source $::env(PROJECT_DIR)/flow/shift_hold.tcl

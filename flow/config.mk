@@ -7,7 +7,8 @@ export PLATFORM = asap7
 # synthesis
 # The netlist is synthesized ahead of the flow, so the flow only reads it.
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow/synth/gmp.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/gmp_func.sdc
+# The layout serves both grades and is built at the fast grade's period.
+export SDC_FILE = $(PROJECT_DIR)/constraints/gmp_fast_func.sdc
 
 # libraries
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -66,7 +67,7 @@ export CTS_BUF_LIST = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_before.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_after.tcl
 export CLONE_TCL = $(PROJECT_DIR)/flow/clone.tcl
-export FUNC_SDC = $(PROJECT_DIR)/constraints/gmp_func.sdc
+export FUNC_SDC = $(PROJECT_DIR)/constraints/gmp_fast_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # repair
@@ -74,6 +75,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # with some slack in hand.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
+# setup slack that the first hold repair keeps, so that memory-input hold cells stay off
+# the scheduler's address path (a tenth of the fast grade's period)
+export MEMORY_HOLD_SETUP_MARGIN = 83
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/pin_access.tcl

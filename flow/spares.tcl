@@ -30,9 +30,9 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set second_tie_from nor2_0
 
 # grid
-# Eight columns and two rows in each band beside the bank row, with none in the bank row.
-# The pitch is derived in the specification from the wire that a fix may add.
-set spare_columns 8
+# Thirteen columns and two rows in each band beside the bank row, with none in the bank
+# row. The pitch is derived in the specification from the wire that a fix may add at 833 ps.
+set spare_columns 13
 set rows_per_band 2
 set halo [expr {round(1.08 * $dbu)}]
 
