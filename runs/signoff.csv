@@ -7,19 +7,19 @@ gmp,bench_idle_end_ns,12882.8
 gmp,bench_idle_start_ns,10682.8
 gmp,bench_max_slice_latency,12
 gmp,bench_repeat_cycles_per_group,44.8
-gmp,cell_area_um2,7762.25
+gmp,cell_area_um2,7963.2
 gmp,core_area_um2,25058
 gmp,die_area_um2,26481.9
-gmp,excepted_endpoints,29738
+gmp,excepted_endpoints,30190
 gmp,exceptions,12
-gmp,hold_slack_ns,0.009213
+gmp,hold_slack_ns,0.01422
 gmp,max_delays_ns,0.943
 gmp,period_ns,0.943
-gmp,power_mw,62.4012
-gmp,setup_slack_ns,0.033242
-gmp,synth_cells,44907
-gmp,timed_endpoints,52516
-gmp,wire_length_um,350724
+gmp,power_mw,62.6684
+gmp,setup_slack_ns,0.136424
+gmp,synth_cells,45543
+gmp,timed_endpoints,53308
+gmp,wire_length_um,371062
 gmp-eco,bench_cycles_per_group,48.01
 gmp-eco,bench_full_end_ns,9300.34
 gmp-eco,bench_full_start_ns,4954.05
@@ -41,3 +41,24 @@ gmp-eco,setup_slack_ns,0.047998
 gmp-eco,synth_cells,44907
 gmp-eco,timed_endpoints,52799
 gmp-eco,wire_length_um,366268
+gmp-fast,bench_cycles_per_group,47.45
+gmp-fast,bench_full_end_ns,8677.78
+gmp-fast,bench_full_start_ns,4883.46
+gmp-fast,bench_groups_in_flight,3
+gmp-fast,bench_idle_end_ns,12057.3
+gmp-fast,bench_idle_start_ns,9857.31
+gmp-fast,bench_max_slice_latency,12
+gmp-fast,bench_repeat_cycles_per_group,44.74
+gmp-fast,cell_area_um2,7963.2
+gmp-fast,core_area_um2,25058
+gmp-fast,die_area_um2,26481.9
+gmp-fast,excepted_endpoints,30190
+gmp-fast,exceptions,12
+gmp-fast,hold_slack_ns,0.01422
+gmp-fast,max_delays_ns,0.833
+gmp-fast,period_ns,0.833
+gmp-fast,power_mw,70.9029
+gmp-fast,setup_slack_ns,0.026424
+gmp-fast,synth_cells,45543
+gmp-fast,timed_endpoints,53308
+gmp-fast,wire_length_um,371062
