@@ -9,7 +9,8 @@ again as RTL before it was laid out (Q rows). The activation register of
 release 1.2 was reviewed as a plan (R rows), and so were the roll-in and the
 spare cells of release 1.3 (S rows), the metal-only saturation flag of
 release 1.4 (T rows), whose targets stand at release 1.4's commit, and the
-roll-in and scan hold buffers of release 1.5 (V rows). M-1 is the mutant that
+roll-in and scan hold buffers of release 1.5 (V rows), and the 1.2 GHz
+grade of release 2.0 (W rows). M-1 is the mutant that
 survives the testbench. Each row gives a fault that was
 shown with a failing case, the fix now in the specification, and the testbench
 runs (by their plusargs) or flow runs that cover it.
@@ -485,3 +486,77 @@ runs (by their plusargs) or flow runs that cover it.
        run, at most 2,518.
      - the specification's Hold buffers section (BUFx2, 2,518 for scan);
        run m001: target 592; run r021: 329 scan-input hold buffers
+   * - W-1
+     - serious
+     - The spare grid allows a fix a tenth of the SS period, 94 ps at 943 ps,
+       which gives the 29 um bound. One layout serves both grades, so the next
+       metal fix must close at 833 ps, where a tenth is 83.3 ps; release 1.5
+       measured 25.97 um to a module.
+     - The bounds are derived again at 833 ps from the measured gate and leg
+       delays (24.5 um, 45.5 um in the bank row), and the grid has 13 columns
+       by 4 rows, 52 modules. A buffered return leg was measured slower, since
+       the BUFx4 alone takes 37.8 ps at SS.
+     - ``make spare-wire``; ``make check-spares`` on r024 (19.2 um and
+       19.3 um, 39.8 um and 39.5 um in the bank row, none used) and
+       ``make check-spares-fails``; the specification's Grid pitch section
+   * - W-2
+     - serious
+     - A fix that moves registers is judged only by the locked bench; a split
+       32-bit count read without its pending carry returns 0 instead of
+       0x10000 for a cycle, beyond the bench's reach.
+     - Release 2.0 moves no register and changes no RTL. Its RTL is proved
+       equal to release 1.5's register by register. The one register-preserving
+       change tried (``out_ready`` out of the gate enables) could not be
+       proved and was left out.
+     - ``make release-proof-2.0`` (EQUIVALENT, strict) and
+       ``make release-proof-2.0-fails`` (differs at ``cfg_ack``); run r023
+       for the change left out
+   * - W-3
+     - serious
+     - Placed timing has ideal clocks and no hold repair, so the ``out_ready``
+       gate paths and the hold cells on the address nets do not show there.
+     - Ideas are judged at global route, after the tree and hold repair,
+       against the fast SDC, and detailed routing starts at setup of at
+       least 0 there.
+     - global-route setup at 833 ps in runs r022 (+10.7 ps), r023 (+14.1 ps)
+       and r024 (+15.5 ps)
+   * - W-4
+     - serious
+     - The 12% idle limit includes leakage at 100 C. An SLVT cell leaks 6.4
+       times its LVT version and 44 times its RVT version at SS, so SLVT
+       swaps can break it at SS while TT reads about 5%.
+     - Idle is held to 12% at SS and 8% at TT at both clocks, checked by
+       ``make idle-power``; swaps are budgeted against the SS figure at
+       1.06 GHz, and the cells of each Vt are given by path class.
+     - run m002 (budget: 0.75 mW of added leakage); ``make power-grades`` and
+       ``make vt-classes`` on r024: 7.8% at SS at 943 ps, 5.5% SLVT
+   * - W-5
+     - minor
+     - The class counts of the retiming were off by three address endpoints
+       and one list buffer register.
+     - Counts corrected.
+     - run m002 (``make setup-classes``)
+   * - W-6
+     - minor
+     - A limit of 2,518 hold buffers in all reused the scan-only rate, while
+       release 1.5 has 2,237 in all, and moving memory hold onto the short
+       branches can raise the count.
+     - Scan-input hold buffers at most 592, and all hold buffers by class
+       against 2,237 with the growth attributed.
+     - ``make hold-census`` on r024: 409 on scan inputs, 2,233 in all, by
+       class in the run record
+   * - W-7
+     - minor
+     - The power check ran the workload at 0.943 ns with the standard SDC, so
+       a full-load figure at 1.2 GHz read about 13% low.
+     - The workload runs at each grade's period with that grade's SDC, with
+       full load at most 21.09 mW at 1.2 GHz and 18.63 mW at 1.06 GHz.
+     - ``make power-grades``, ``make idle-power-period-fails`` and
+       ``make idle-power-full-fails``; r024: 19.350 mW and 17.099 mW
+   * - W-8
+     - minor
+     - The sign-off command takes --record and --release in separate runs,
+       and SLVT cannot be held to named paths while the flow chooses it.
+     - Two runs for each level; SLVT budgeted by the SS idle figure and
+       reported by path class; the specification's pipeline table stands.
+     - runs s031 to s034; ``make vt-classes``

@@ -2,7 +2,12 @@ Integration
 ===========
 
 The NPU contains four instances of the hard macro ``gmp``, one for each
-set-abstraction engine. The four are the same macro with the same views. Each
+set-abstraction engine. The four are the same macro with the same views.
+From release 2.0 the macro comes in two speed grades on one layout: the
+automotive perception SoC runs the NPU clock at 1.06 GHz and takes the
+standard grade, and the next SoC runs it at 1.2 GHz and takes the fast grade.
+The GDS, LEF, netlist, SPEF and Liberty views are the same files for both
+grades, and only the functional SDC differs (see Clocks). Each
 is placed upright (N), with its MLP engine and neighbor search abutting on the
 west edge and the route to the next layer's buffer leaving from the east edge.
 A mirrored placement would move the register port or the write ports to the
@@ -107,8 +112,34 @@ buffered inside the block next to its pin.
 Clocks
 ------
 
-``core_clk`` runs at 943 ps (1.06 GHz) and is the NPU clock that the MLP engine
-also uses. ``cfg_clk`` runs at 5 ns and may be asynchronous to ``core_clk``.
+``core_clk`` is the NPU clock that the MLP engine also uses. It runs at
+943 ps (1.06 GHz) in the standard grade and at 833 ps (1.2 GHz) in the fast
+grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - SoC
+     - ``core_clk``
+     - Functional SDC
+     - Sign-off level
+   * - standard
+     - automotive perception SoC
+     - 943 ps
+     - ``gmp_func.sdc``
+     - ``gmp``
+   * - fast
+     - next SoC, NPU at 1.2 GHz
+     - 833 ps
+     - ``gmp_fast_func.sdc``
+     - ``gmp-fast``
+
+Both grades use ``gmp_shift.sdc`` for scan shift. The port delays above are
+absolute and the same in both grades, since the partners' own delays do not
+shrink with the clock. At 833 ps the block keeps 453 ps of a write-port path
+and 363 ps of the group output's, before the uncertainty, so a partner that
+takes more than its 380 ps or 470 ps leaves the fast grade without margin. ``cfg_clk`` runs at 5 ns and may be asynchronous to ``core_clk``.
 The block is signed off with a setup uncertainty of 30 ps on ``core_clk`` and
 150 ps on ``cfg_clk``, and a hold uncertainty of 8 ps on both. Jitter and skew
 of the NPU's clock distribution must fit within these figures. Both clock pins
@@ -120,7 +151,7 @@ Resets
 ``core_rst_n`` and ``cfg_rst_n`` are active low and may be driven
 asynchronously, because each passes through a synchronizer inside the block.
 Each must be held low for at least 25 ns and at least 32 cycles of
-``core_clk`` (30.2 ns at 943 ps), with both clocks running. Either reset may
+``core_clk`` (30.2 ns at 943 ps, 26.7 ns at 833 ps), with both clocks running. Either reset may
 also be applied alone, with the effects given in Interface, section Resets.
 ``test_mode`` must be 0 in functional operation, since it holds both internal
 resets inactive.

@@ -361,8 +361,13 @@ Clocks
      - Period, shift
      - Setup uncertainty
      - Hold uncertainty
-   * - ``core_clk``
-     - 943 ps
+   * - ``core_clk``, standard grade
+     - 943 ps (1.06 GHz)
+     - 10 ns
+     - 30 ps
+     - 8 ps
+   * - ``core_clk``, fast grade
+     - 833 ps (1.2 GHz)
      - 10 ns
      - 30 ps
      - 8 ps
@@ -372,8 +377,18 @@ Clocks
      - 150 ps
      - 8 ps
 
-``core_clk`` is the NPU clock that the MLP engine also uses. Timing is signed
-off at SS, 0.63 V and 100 C with 5% on-chip variation, and hold also at FF. The
+``core_clk`` is the NPU clock that the MLP engine also uses. One layout serves
+two speed grades, and the grade is a choice of SDC. ``constraints/gmp_func.sdc``
+sets 943 ps and is signed off as level ``gmp``, and
+``constraints/gmp_fast_func.sdc`` sets 833 ps and is signed off as level
+``gmp-fast``. The two files differ only in the period and in the bounds of one
+period that replace edge timing on the crossing and the test ports. Scan shift
+uses ``constraints/gmp_shift.sdc`` in both grades. The layout is synthesized,
+placed, repaired and routed against the fast grade's SDC, so it meets the
+standard grade with the difference of 110 ps to spare. Timing is signed off at
+SS, 0.63 V and 100 C with 5% on-chip variation, and hold also at FF. Hold does
+not depend on the period, since every register and gate works on the rising
+edge. The
 clock gates are ``gmp_clock_gate`` instances, and every register but the
 synchronizers, the cycle stamp and the bank priority is behind one (see Idle
 power). Every gate's enable includes the synchronized reset of its domain, so
@@ -548,13 +563,13 @@ Spare cells
 -----------
 
 The macro carries spare cells so that a later fix can be made in the metal
-layers alone. They are grouped in 32 modules, one on each point of a grid of 8
+layers alone. They are grouped in 52 modules, one on each point of a grid of 13
 columns and 4 rows over the standard-cell bands north and south of the bank
 row. Each band holds two rows of modules, at a quarter and three quarters of
-its height, and the columns stand 25.0 um apart across the core. No module is
-placed in the bank row, its channels or a macro halo. The grid point of column
-0 in the south band falls on the list buffer, so those two modules stand west
-of it.
+its height, and the columns stand 15.4 um apart across the core. No module is
+placed in the bank row, its channels or a macro halo. In the south band the
+modules of column 0 would overlap the list buffer's halo, so they stand 2 um
+west of their grid points.
 
 .. list-table::
    :header-rows: 1
@@ -579,20 +594,20 @@ of it.
      - a datapath bit in a requantizer lane
    * - ``buf`` (BUFx4)
      - 1
-     - a buffer for a timing fix, or to drive a long return wire
+     - a buffer for a timing fix, or to drive a return wire over about 46 um
    * - ``tie_0``, ``tie_1`` (TIELOx1)
      - 2
      - ties of the module's spare inputs
 
 A module thus holds 15 spares and 2 tie cells in two rows of about 3.8 um.
-The 32 modules add 480 spares and 64 tie cells, 544 cells in all or 0.99% of
-the 54,922 cells of the routed design (run r018), and 64.9 um2 of cell area.
+The 52 modules add 780 spares and 104 tie cells, 884 cells in all or 1.67% of
+the 52,815 cells of the routed design (run r024), and 105.4 um2 of cell area.
 The count follows from one module for each grid cell, so that every region of
 the core can take one fix of each class at once, and a field of up to four
 bits can take the flip-flops of the four modules nearest to the register
 file.
 
-Cells are named ``spare_<column>_<row>_<cell>``, columns 0 to 7 from west to
+Cells are named ``spare_<column>_<row>_<cell>``, columns 0 to 12 from west to
 east and rows 0 to 3 from south to north, so a fix finds them by query. Every
 input of a spare, the flip-flop's ``CLK``, ``D``, ``SI`` and ``SE`` included,
 is tied to 0 through a tie cell of its own module (``tie_0`` for the
@@ -619,26 +634,62 @@ spare check reads.
 Grid pitch
 ~~~~~~~~~~
 
-A fix is allowed a tenth of the period at SS, 94 ps, for the spare gate and the
-wire that it adds. It adds a wire from the point of the change to the spare and
-one back, each driven by an x1 output. ``make spare-wire`` measures this at SS
-with a NAND2x1 driving M3 into an INVx1: the gate takes 16.6 ps, and each leg
-adds 26.7 ps at 20 um and 40.0 ps at 30 um, the wire's own RC included. The
-two legs may therefore take 77.7 ps, 38.9 ps each, which a leg of 29 um meets.
-Every flip-flop must thus lie within 29 um (Manhattan, from cell center to the
-center of the module's cells) of a spare module and of a spare flip-flop.
+A fix is allowed a tenth of the period at SS for the spare gate and the wire
+that it adds. One layout serves both grades, so the 833 ps grade binds and a
+fix may add 83.3 ps. It adds a wire from the point of the change out to the
+spare and one back, both of the same length. ``make spare-wire`` times the fix
+at SS on M3, with the wire's own RC, an x1 output (NAND2x1) driving the out
+leg into the spare NAND2x1 and the spare driving the return leg into an INVx1.
+Both edges are timed, because the NAND2x1 rises slower than it falls. The
+spare gate takes 17.8 ps, and a leg driven by an x1 output adds 27.0 ps at
+20 um and 40.4 ps at 30 um (make spare-wire).
+
+The module's ``buf`` (BUFx4) can drive the return leg instead. Its leg adds
+10.3 ps at 20 um, but the buffer itself takes 37.8 ps at SS, so a buffered fix
+is slower than an unbuffered one up to a leg of about 46 um (make spare-wire).
+The longest legs that meet a tenth of each period are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Return leg driven by
+     - 943 ps (94.3 ps for the fix)
+     - 833 ps (83.3 ps for the fix)
+   * - the spare itself (x1)
+     - 28.9 um
+     - 24.8 um
+   * - the module's BUFx4
+     - 21.6 um
+     - 15.9 um
+
+Every flip-flop must thus lie within 24.5 um (Manhattan, from cell center to
+the center of the module's cells) of a spare module and of a spare flip-flop.
+A fix at that distance adds 82.4 ps (make spare-wire).
 
 On a grid of pitch P_x by P_y a point lies at most (P_x + P_y) / 2 from the
-nearest grid point. With two rows in a band of about 40 um, P_y is 20 um, and
-eight columns give P_x = 25 um, so the worst distance is 22.5 um before the
-modules are legalized, with 6.5 um left for legalization and for the module's
-own width. The routed design measures 25.5 um at worst (run r018).
+nearest grid point. With two rows in a band of 40.0 um in the south and
+41.2 um in the north, P_y is at most 20.6 um. Release 1.5's eight columns
+(P_x = 25.0 um) give 22.8 um before the modules are legalized, which leaves
+1.7 um for legalization and for the module's own width, and its layout
+measured 25.97 um to a module (run r021). Thirteen columns give P_x = 15.4 um
+and a worst distance of 18.0 um, which leaves 6.5 um, as release 1.5 had at
+943 ps.
+
+The grid is tightened rather than the return leg buffered. A buffered leg
+costs no cell, but at 15.9 um it would need a finer grid than the unbuffered
+fix does. Of the grids that leave 6.5 um, thirteen columns of two rows in each
+band take the fewest modules. Twelve columns leave 5.9 um, and three rows in
+each band need nine columns, 54 modules. The 20 modules over release 1.5's 32
+add 340 cells and 40.5 um2 of cell area. Their inputs and clock pins are tied,
+so they add leakage alone. The routed design measures 19.2 um at worst to a
+module and 19.3 um to a spare flip-flop (run r024).
 
 A flip-flop inside the bank row can be up to half the row's height, 21 um, from
-its edge, so its bound is 29 + 21 = 50 um. A fix there adds up to 151 ps with
-x1 drivers, or less where the module's ``buf`` drives the return wire, and
-must land on a path with that slack. The routed design measures 44.7 um at
-worst in the bank row (run r018).
+its edge, so its bound is 24.5 + 21 = 45.5 um. A fix there adds up to 141.3 ps
+with x1 drivers and 142.1 ps with the module's ``buf`` on the return leg
+(make spare-wire), 58 ps more than the 83.3 ps allowed elsewhere, so it must
+land on a path with that slack at 833 ps. The routed design measures 39.8 um
+at worst in the bank row (run r024).
 
 .. list-table::
    :header-rows: 1
@@ -649,19 +700,19 @@ worst in the bank row (run r018).
    * - register-port field or status bit
      - ``flop``, ``ao22`` into the read multiplexer, ``nand2`` or ``nor2`` and
        an inverter for the decode
-     - 58 um (29 um out and back), 100 um from the bank row
+     - 49 um (24.5 um out and back), 91 um from the bank row
    * - changed condition in the scheduler or a count
      - ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``, inverters
-     - 58 um, 100 um from the bank row
+     - 49 um, 91 um from the bank row
    * - datapath bit in a requantizer lane
      - ``fa``, ``xor2``, an inverter
-     - 58 um
+     - 49 um
    * - buffer for a timing fix
      - ``buf``
-     - 29 um to the buffer, on a net that it splits
+     - 24.5 um to the buffer, on a net that it splits
 
-``make check-spares`` holds the routed layout to these bounds (29 um outside
-the bank row, 50 um inside it, to a module and to an unused spare flip-flop),
+``make check-spares`` holds the routed layout to these bounds (24.5 um outside
+the bank row, 45.5 um inside it, to a module and to an unused spare flip-flop),
 and checks that every unused spare has each input on a tie net of its own
 module and each output open.
 
@@ -670,20 +721,21 @@ Spares after a fix
 
 A spare flip-flop that a fix uses no longer serves the next fix, so the bound
 to an unused spare flip-flop is derived again for the grid without it. The
-core is divided into the cells of the grid. Each column's 25.0 um of width is
+core is divided into the cells of the grid. Each column's 15.4 um of width is
 split in each band halfway between its two rows of modules, and the bank row
 forms one cell in each column. In every cell the worst Manhattan distance to
 the nearest grid point is computed on a 0.25 um lattice, once on the full grid
 and once on the grid points whose flip-flop is unused, and the cell's bound
 rises by the difference. The allowance of Grid pitch for legalization and the
 module's width is thus kept, and so is the 21 um inside the bank row. A cell
-that no used flip-flop reaches keeps 29 um, or 50 um in the bank row. The bound
-to a spare module stays at 29 um and 50 um, because a used flip-flop leaves the
-other cells of its module in place.
+that no used flip-flop reaches keeps 24.5 um, or 45.5 um in the bank row. The
+bound to a spare module stays at 24.5 um and 45.5 um, because a used flip-flop
+leaves the other cells of its module in place.
 
 Release 1.4 used five spare flip-flops and raised the bound in eight cells.
-Release 1.5 places a fresh grid on a new layout, with no spare used, so the
-base bounds hold in every cell.
+Release 1.5 placed a fresh grid on a new layout, and release 2.0 places the
+finer grid of 52 modules, again with no spare used, so the base bounds hold in
+every cell.
 
 A fix lists the spares that it uses, with their functions, in a file that
 ``make check-spares`` reads as ``SPARE_USED`` (release 1.4 kept its list in
@@ -734,11 +786,12 @@ Idle power
 
 With no groups pending, the standard-cell power must be at most 12% of its
 value at full load, both taken with the activity of ``+test=workload`` in the
-windows that the run marks. Leakage at 100 C is included. Release 1.1 holds
-the block to 8%, measured at TT, and reports the same windows at SS beside it.
-At idle the clock network dominates, so every register is behind a clock gate
-that opens only for that register's own load conditions, and each memory's
-clock runs only for an access.
+windows that the run marks. Leakage at 100 C is included, so the 12% is
+checked at SS, and the block is also held to 8% at TT. Both limits apply at
+each speed grade (see Speed grades below). At idle the clock network
+dominates, so every register is behind a clock gate that opens only for that
+register's own load conditions, and each memory's clock runs only for an
+access.
 
 .. list-table::
    :header-rows: 1
@@ -876,12 +929,136 @@ with the same netlist models. The check prints the idle figure split by class
 beside them. Release 1.0's records give 17.269 mW at full load, from netlist
 models without clock-to-output delay.
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves both grades, and each grade is measured on it with its own
+clock. The workload runs at the grade's period (``+period_ns``), so the windows
+and the activity follow that clock, and the power analysis reads the grade's
+SDC. The check fails when the period of ``core_clk`` in the activity differs
+from the period in the SDC.
+
+Full load is bounded through the energy of a cycle. Release 1.5 draws
+16.939 mW at 943 ps at TT (run m002), which is 15.97 pJ a cycle. Energy per
+cycle may rise by at most 10%, to 17.57 pJ, which gives the bound of each grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk`` period
+     - SDC
+     - Full load at TT
+     - Idle at TT
+     - Idle at SS
+   * - standard
+     - 943 ps
+     - ``gmp_func.sdc``
+     - at most 18.63 mW
+     - at most 8%
+     - at most 12%
+   * - fast
+     - 833 ps
+     - ``gmp_fast_func.sdc``
+     - at most 21.09 mW
+     - at most 8%
+     - at most 12%
+
+Release 1.5's layout (run r021) measured at both grades gives the following
+figures (run m002). Full load scales with the clock, because the activity per
+cycle is equal at both grades. Leakage does not, so the idle share at SS is
+lower at 833 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells (mW)
+     - 943 ps
+     - 833 ps
+   * - full load, TT
+     - 16.939
+     - 19.170
+   * - idle, TT
+     - 0.734 (4.3%)
+     - 0.823 (4.3%)
+   * - full load, SS
+     - 13.715
+     - 15.490
+   * - idle, SS
+     - 0.891 (6.5%)
+     - 0.962 (6.2%)
+
 Vt mix
 ------
 
 LVT cells are used freely. SLVT cells may make up at most 32% of all cells,
 because their leakage at 100 C counts against the idle figure. The share is
 counted on the final netlist in ``make signoff``.
+
+Leakage weighs most at SS and at the slower clock, where full load is
+smallest, so LVT and SLVT swaps are budgeted against the idle limit at SS at
+943 ps. In release 1.5 that limit is 1.646 mW against 0.891 mW at idle, of
+which 0.342 mW is leakage (run m002). Swaps may therefore add about 0.75 mW
+of leakage. Over release 1.5's cells an SLVT cell leaks 6.4 times its LVT
+version and 43.5 times its RVT version at SS, so a move from RVT to SLVT adds
+about 90 nW on the average cell and the margin holds about 8,000 such moves.
+At TT (25 C) such a move adds about 15 nW, so the TT limit does not bind
+first.
+
+``make vt-classes`` gives the cells of each Vt by path class, with their
+leakage at SS from the kit's views and from the idle window at SS. Clock
+tree, hold buffers, scan repeaters, the lockup latch and spares are taken by
+structure. A register belongs to its module, and a gate takes the class of the
+registers that its outputs reach, where a memory pin anywhere makes it a
+memory input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (release 1.5, run m002)
+     - SLVT
+     - LVT
+     - RVT
+   * - clock tree
+     - 0
+     - 664
+     - 69
+   * - hold buffers
+     - 0
+     - 0
+     - 2,237
+   * - scan repeaters and lockup latch
+     - 0
+     - 0
+     - 18
+   * - memory inputs
+     - 138
+     - 303
+     - 2,957
+   * - requantizer (``u_requant``)
+     - 775
+     - 1,856
+     - 5,596
+   * - scheduler (``u_scheduler``)
+     - 443
+     - 1,201
+     - 7,996
+   * - register file (``u_regs``)
+     - 52
+     - 42
+     - 390
+   * - other logic
+     - 440
+     - 671
+     - 24,687
+   * - spares and ties
+     - 0
+     - 76
+     - 544
+   * - leakage at idle, SS
+     - 0.148 mW
+     - 0.098 mW
+     - 0.096 mW
 
 Sizes and margins
 -----------------
@@ -1030,12 +1207,17 @@ Latency budget
 ~~~~~~~~~~~~~~
 
 Because the limit of 13 cycles leaves no room for an extra stage, the two long
-paths are balanced inside the 12 cycles. A cycle gives 913 ps after the setup
-uncertainty, before on-chip variation. The SRAM access takes two cycles. Cycle
-1 forms the address from the registered grant and carries it to the macro pins
-against a setup of 50 ps (estimate). In cycle 2 the macro's clock to data of 218 ps (estimate) leaves
-about 695 ps for the wire to the read register and its setup, and the register
-stands beside the bank for that reason. The broadcast of 512 bits then takes
+paths are balanced inside the 12 cycles. At the fast grade a cycle gives
+803 ps after the setup uncertainty, before on-chip variation (913 ps at the
+standard grade), and the budget below is set by the fast grade. The SRAM access
+takes two cycles. Cycle 1 forms the address from the registered grant and
+carries it to the macro pins against a setup of 50 ps (estimate). The memories
+also need 50 ps of hold, and the hold cells for it stand on the short branches
+from the load and centroid registers, not on the net at the pin, which the
+scheduler's late branch shares. In cycle 2 the macro's clock to data of 218 ps
+(estimate), 240 ps with the memories' 10% derate, leaves about 560 ps for the
+wire to the read register and its setup, and the register stands beside the
+bank for that reason. The broadcast of 512 bits then takes
 its own cycle together with the tag match and the first level of maxima in the
 channel. Each further tree level, the running maximum and the selection of the
 finishing tree get one cycle each, and the subtraction shares cycle 7 with the

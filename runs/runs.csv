@@ -59,3 +59,11 @@ r021,2026-12-24,final (release 1.5: clock-aware scan order; 2237 hold buffers; 3
 s026,2026-12-24,signoff (--record),33.2,0.0,9.2,0,0,7762.2,51155,04382bb (uncommitted README)
 s027,2026-12-24,signoff (make signoff from a clean clone),33.2,0.0,9.2,0,0,7762.2,51155,df376bf
 s028,2026-12-24,signoff (--release),33.2,0.0,9.2,0,0,7762.2,51155,df376bf
+m002,2026-12-24,timing only (release 1.5's layout retimed at 833 ps),-76.8,-4534.0,9.2,,,7762.2,51155,67de0c0
+r022,2026-12-24,final (fast SDC on release 1.5's RTL; setup at 833 ps),21.1,0.0,11.5,3,0,8000.0,53174,67de0c0 (uncommitted flow)
+r023,2026-12-24,final (out_ready out of gate enables; memory hold first; 52 spare modules; not released),29.7,0.0,9.3,2,0,7934.3,52737,67de0c0 (uncommitted tree)
+s029,2026-12-24,signoff gmp-fast (--record) on r023,29.7,0.0,9.3,2,0,7934.3,52737,67de0c0 (uncommitted tree)
+s030,2026-12-24,signoff gmp (--record) on r023,139.7,0.0,9.3,2,0,7934.3,52737,67de0c0 (uncommitted tree)
+r024,2026-12-24,final (release 2.0: release 1.5's RTL; memory hold first; 52 spare modules),26.4,0.0,14.2,3,0,7963.2,52815,b726229
+s031,2026-12-24,signoff gmp-fast (--record),26.4,0.0,14.2,3,0,7963.2,52815,b726229
+s032,2026-12-24,signoff gmp (--record; setup at 943 ps),136.4,0.0,14.2,3,0,7963.2,52815,b726229
