@@ -67,3 +67,5 @@ s030,2026-12-24,signoff gmp (--record) on r023,139.7,0.0,9.3,2,0,7934.3,52737,67
 r024,2026-12-24,final (release 2.0: release 1.5's RTL; memory hold first; 52 spare modules),26.4,0.0,14.2,3,0,7963.2,52815,b726229
 s031,2026-12-24,signoff gmp-fast (--record),26.4,0.0,14.2,3,0,7963.2,52815,b726229
 s032,2026-12-24,signoff gmp (--record; setup at 943 ps),136.4,0.0,14.2,3,0,7963.2,52815,b726229
+s033,2026-12-24,signoff gmp-fast (--release),26.4,0.0,14.2,3,0,7963.2,52815,55635f1
+s034,2026-12-24,signoff gmp (--release; setup at 943 ps),136.4,0.0,14.2,3,0,7963.2,52815,55635f1
