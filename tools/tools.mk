@@ -154,36 +154,6 @@ define equivalence_strict
 	$(call equivalence_run,$(1),$(5))
 endef
 
-# equivalence from the reset on, for changes that move registers
-# Mode reset starts both designs from the reset of both clock domains, with registers free,
-# and compares every output in every tick after it, unbounded. Only exit 0 passes.
-# $(1) work folder, $(2) RTL files of the reference, $(3) netlist without scan outputs,
-# $(4) its stages, $(5) for a job that must fail, its exit status, $(6) and a line of its log
-define equivalence_sequential
-	rm -rf $(1) && mkdir -p $(1)/in
-	cp $(3) $(1)/in/netlist.v
-	cp -r $(4) $(1)/in/stages
-	$(SYNTH_EXE) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out -o $(1)/in/ref.v \
-	  --findings $(1)/in/findings.txt $(2) > $(1)/ref.log 2>&1
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
-	  "registers: free" \
-	  "mode: reset" \
-	  "reset: {core_rst_n: 0, cfg_rst_n: 0}" \
-	  "reset_cycles: 4" \
-	  "clock_gates: as_enables" \
-	  "golden_x: dont_care" \
-	  "coarse_cells: true" \
-	  "hints: ['in/stages']" \
-	  "budget_wall_s: $(or $(SEQUENTIAL_BUDGET),900)" \
-	  $(EQUIV_KEYS) > $(1)/job.yaml
-	cd $$(realpath $(1)) && { $(EQCHECK_EXE) --config job.yaml > eqcheck.log 2>&1; test $$? -eq $(or $(5),0) || { tail -30 eqcheck.log; false; }; }
-	$(if $(6),grep -F '$(6)' $(1)/eqcheck.log)
-	tail -1 $(1)/eqcheck.log
-endef
-
 # a block of the RTL against a synthesized copy, from the reset on
 # $(1) work folder, $(2) top, $(3) RTL files, $(4) RTL files of the copy, $(5) for a job
 # that must fail, the port that differs
