@@ -604,7 +604,8 @@ TIE_PATCH := tests/cases/rob_reads_in_range.patch
 LIST_BUFFER_RTL := rtl/gmp_clock_gate.sv rtl/gmp_sram_list.sv rtl/gmp_list_buffer.sv
 
 .PHONY: release-proof release-proof-fails release-proof-1.3 release-proof-1.3-fails release-proof-1.4 \
-        release-proof-1.4-fails release-proof-1.5 release-proof-1.5-fails survivor-proof
+        release-proof-1.4-fails release-proof-1.5 release-proof-1.5-fails release-proof-2.0 \
+        release-proof-2.0-fails release-proof-2.0-sequential release-proof-2.0-sequential-fails survivor-proof
 
 # RTL files of a release in the order of its design description
 # $(1) release, $(2) folder of its copy
@@ -762,19 +763,46 @@ release-proof-2.0-fails: $(PROOF)/release_1.5/done
 	$(call equivalence_strict,$(PROOF)/jobs/fails_2.0,$(call release_files,1.5,$(PROOF)/release_1.5),\
 	  $(PROOF)/fails_2.0/synth_no_scan.v,$(PROOF)/fails_2.0/synth/stages,cfg_ack)
 
-# rtl/ against release 1.5's RTL from the reset on, for changes that move registers
-release-proof-2.0-sequential: $(PROOF)/release_1.5/done
-	$(call work_tree_netlist,$(PROOF)/sequential_2.0)
-	$(call equivalence_sequential,$(PROOF)/jobs/sequential_2.0,$(call release_files,1.5,$(PROOF)/release_1.5),\
-	  $(PROOF)/sequential_2.0/synth_no_scan.v,$(PROOF)/sequential_2.0/synth/stages)
+# sequential proof of a module of a copy against the same module of release 1.5, by the open
+# tools: every output in every cycle from the reset, with every input free
+# The equivalence checker found no relation between the registers of a split counter, correct
+# or not, nor of a registered term of the in-flight count, and ended undecided on all three
+# (exit 2 after 900 s). The open tools gave no answer on the whole design in 10 minutes (its
+# memories alone are 278,000 register bits in the miter), so the proof is made module by module.
+# $(1) work folder, $(2) RTL files of the copy, $(3) module
+SEQUENTIAL_TIME := 120
+sequential_proof = mkdir -p $(1) && TOP_MODULE=$(3) REFERENCE_FILES="$(call release_files,1.5,$(PROOF)/release_1.5)" \
+  CANDIDATE_FILES="$(2)" MODEL_FILES="$(MEMORY_MODELS)" CLOCKS=clk RESETS=rst_n HELD=scan_en WORK=$(abspath $(1)) \
+  TIME_LIMIT=$(SEQUENTIAL_TIME) yosys -q -l $(1)/yosys.log -c scripts/sequential_proof.tcl 2>&1 | \
+  grep -v '^Warning' | tee $(1)/result.txt
 
-# experiment: a patched copy of release 1.5 from the reset on
-SEQUENTIAL_TRY ?=
-sequential-try: $(PROOF)/release_1.5/done
-	$(call release_copy,$(PROOF)/try_$(basename $(notdir $(SEQUENTIAL_TRY))),1.5,$(SEQUENTIAL_TRY))
-	$(call copy_netlist,$(PROOF)/try_$(basename $(notdir $(SEQUENTIAL_TRY))),,$(call release_files,1.5,$(PROOF)/try_$(basename $(notdir $(SEQUENTIAL_TRY)))))
-	$(call equivalence_sequential,$(PROOF)/jobs/try_$(basename $(notdir $(SEQUENTIAL_TRY))),$(call release_files,1.5,$(PROOF)/release_1.5),\
-	  $(PROOF)/try_$(basename $(notdir $(SEQUENTIAL_TRY)))/synth_no_scan.v,$(PROOF)/try_$(basename $(notdir $(SEQUENTIAL_TRY)))/synth/stages,$(TRY_STATUS))
+# The modules that the fixes of release 2.0 may restructure are proved one by one. The rest of
+# rtl/, with these modules taken from release 1.5, is then proved register by register, so
+# together they prove every output of rtl/ in every cycle.
+SEQUENTIAL_MODULES := gmp_regs gmp_scheduler gmp_rob
+SEQUENTIAL := $(PROOF)/sequential
+
+release-proof-2.0-sequential: $(PROOF)/release_1.5/done
+	rm -rf $(SEQUENTIAL)/work_tree && mkdir -p $(SEQUENTIAL)/work_tree && cp -r rtl $(SEQUENTIAL)/work_tree/
+	$(foreach module,$(SEQUENTIAL_MODULES),\
+	  $(call sequential_proof,$(SEQUENTIAL)/$(module),$(addprefix $(SEQUENTIAL)/work_tree/,$(RTL)),$(module)) && \
+	  grep -q 'sequential proof passed' $(SEQUENTIAL)/$(module)/result.txt &&) true
+	rm -rf $(SEQUENTIAL)/rest && cp -r $(SEQUENTIAL)/work_tree $(SEQUENTIAL)/rest
+	cp $(foreach module,$(SEQUENTIAL_MODULES),$(PROOF)/release_1.5/rtl/$(module).sv) $(SEQUENTIAL)/rest/rtl/
+	$(call copy_netlist,$(SEQUENTIAL)/rest,,$(addprefix $(SEQUENTIAL)/rest/,$(RTL)))
+	$(call equivalence_strict,$(PROOF)/jobs/sequential_rest,$(call release_files,1.5,$(PROOF)/release_1.5),\
+	  $(SEQUENTIAL)/rest/synth_no_scan.v,$(SEQUENTIAL)/rest/synth/stages)
+
+# The proof must fail on release 1.5 with the groups count split and read without its carry,
+# where no bounded check reaches the wrap and the induction stays undecided, and with the
+# in-flight count's out_ready term registered, which the bounded check shows.
+release-proof-2.0-sequential-fails: $(PROOF)/release_1.5/done
+	$(call release_copy,$(SEQUENTIAL)/split_copy,1.5,tests/cases/groups_split_carry_unread.patch)
+	$(call sequential_proof,$(SEQUENTIAL)/split,$(call release_files,1.5,$(SEQUENTIAL)/split_copy),gmp_regs)
+	grep 'sequential proof undecided' $(SEQUENTIAL)/split/result.txt
+	$(call release_copy,$(SEQUENTIAL)/in_flight_copy,1.5,tests/cases/in_flight_sent_registered.patch)
+	$(call sequential_proof,$(SEQUENTIAL)/in_flight,$(call release_files,1.5,$(SEQUENTIAL)/in_flight_copy),gmp_scheduler)
+	grep 'sequential proof failed' $(SEQUENTIAL)/in_flight/result.txt
 
 # the surviving list buffer mutant, bit 25 of the word 2 field inverted, and the same bit of
 # word 3
