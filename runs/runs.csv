@@ -69,3 +69,4 @@ s031,2026-12-24,signoff gmp-fast (--record),26.4,0.0,14.2,3,0,7963.2,52815,b7262
 s032,2026-12-24,signoff gmp (--record; setup at 943 ps),136.4,0.0,14.2,3,0,7963.2,52815,b726229
 s033,2026-12-24,signoff gmp-fast (--release),26.4,0.0,14.2,3,0,7963.2,52815,55635f1
 s034,2026-12-24,signoff gmp (--release; setup at 943 ps),136.4,0.0,14.2,3,0,7963.2,52815,55635f1
+s035,2026-12-24,signoff (make signoff from a clean clone; both levels),26.4,0.0,14.2,3,0,7963.2,52815,55635f1
