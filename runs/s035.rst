@@ -19,7 +19,7 @@ s031 and s032 and passed.
 The clone's DEF is equal byte for byte to that of run r024; its GDS differs
 in the header's date. The own checks passed: power at both grades (full load,
 idle at TT and SS, the split by class and its failing case), the hold-buffer
-census, SLVT 5.5% and the Vt classes, the scan shift through all 16 chains and
-its failing case, the chain check and its two failing cases, the four-state
+census, SLVT 5.5% and the Vt classes, the scan shift through all 16 chains,
+the chain check and its two failing cases, the four-state
 reset run, slice latency 12 in all 12 runs, the clock report, the spare check
 at the bounds for 833 ps, and the release list's failing case.
