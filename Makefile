@@ -1,5 +1,4 @@
 TOP := gmp
-BUILD := build/flow
 NUM_CORES := 8
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -14,11 +13,38 @@ RTL := rtl/gmp_pkg.sv $(filter-out rtl/gmp_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC := constraints/gmp_func.sdc
 SDC_FAST := constraints/gmp_fast_func.sdc
 SDC_SHIFT := constraints/gmp_shift.sdc
-# One layout serves both grades, so it is synthesized, built and repaired at the fast
-# grade's period. The standard grade's SDC differs only in the period and its bounds.
+
+# layouts
+# The standard footprint serves both grades, so it is synthesized, built and repaired at the
+# fast grade's period. The standard grade's SDC differs only in the period and its bounds.
+# The compact footprint serves the standard grade alone and is built at its period.
+# LAYOUT=compact, or a goal named compact-GOAL, runs a goal on the compact footprint.
+LAYOUT ?= standard
+ifeq ($(LAYOUT),standard)
+BUILD := build/flow
+FLOW_CONFIG := flow/config.mk
+OTHER_FLOW_CONFIG := flow/compact/config.mk
+# Banks 5 and 6 stand 2.126 um apart, one site short of their two keep-outs, since each
+# bank's position is rounded to the site grid. The layout is kept as released in 2.0, so
+# that overlap is allowed by name and depth. No row fits between the banks.
+KEEPOUT_OVERLAPS := bank[5].u_bank.u_sram.u_ram bank[6].u_bank.u_sram.u_ram 0.034
 SDC_FLOW := $(SDC_FAST)
-# sign-off levels of the one layout, the standard grade first
 LEVELS := $(TOP) $(TOP)-fast
+GRADES := standard fast
+VIEW_MODES := func fast_func shift
+else ifeq ($(LAYOUT),compact)
+BUILD := build/compact
+FLOW_CONFIG := flow/compact/config.mk
+OTHER_FLOW_CONFIG := flow/config.mk
+KEEPOUT_OVERLAPS :=
+SDC_FLOW := $(SDC_FUNC)
+LEVELS := $(TOP)-compact
+GRADES := standard
+VIEW_MODES := func shift
+else
+$(error LAYOUT is standard or compact, not $(LAYOUT))
+endif
+ALL_LEVELS := $(TOP) $(TOP)-fast $(TOP)-compact
 
 # kit views at the slow corner, LVT first since the first file sets the units
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -41,7 +67,7 @@ TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 BOUNDED_PORTS := core_rst_n scan_en test_mode scan_in* scan_out*
 
 # layout flow
-FLOW_FILES := $(sort $(wildcard flow/*))
+FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk) $(filter-out flow/config.mk,$(FLOW_CONFIG)))
 ORFS_WORK := $(abspath $(BUILD)/orfs)
 RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
@@ -50,13 +76,13 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 # The flow's steps are phony goals that must run in the order given, so its make runs
 # one job at a time whatever -j the caller gives; the tools' own threads come from NUM_CORES.
 ORFS := $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
+        DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base \
         OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
         SYNTH_NETLIST_FILES=$(abspath $(BUILD)/synth/$(TOP).v)
 PNR := $(PNR_EXE) -exit -no_init -threads $(NUM_CORES)
 
 .PHONY: spare-checks all ci flow-ci synth floorplan place equivalence early check-floorplan check-floorplan-fails \
-        picture cts clock-report clone-report route final views signoff own-checks FORCE
+        picture cts clock-report clone-report global-route route final views signoff own-checks FORCE
 .DELETE_ON_ERROR:
 
 all: flow-ci
@@ -69,7 +95,7 @@ ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
 	signoff run signoff/$(TOP)-fast.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci-fast
 
-ci-flow: flow-ci equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails latency latency-fails activation-mutants \
+ci-flow: flow-ci compact-flow-ci equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails latency latency-fails activation-mutants \
          saturation-probe saturation-probe-fails saturation-mutants
 
 flow-ci: synth floorplan place equivalence early check-floorplan check-floorplan-fails spare-checks
@@ -79,6 +105,10 @@ flow-ci: synth floorplan place equivalence early check-floorplan check-floorplan
 spare-checks: place
 	$(MAKE) --no-print-directory check-spares check-spares-fails check-spare-flops-fails SPARE_DEF=$(BUILD)/place/$(TOP).def
 	$(MAKE) --no-print-directory spare-class-fails
+
+# a goal on the compact footprint
+compact-%:
+	$(MAKE) --no-print-directory LAYOUT=compact $*
 
 # A stage's stamp changes only with the content of its inputs, so the stage is redone
 # on a change of content, not of dates.
@@ -90,8 +120,10 @@ $(BUILD)/stamps/place: $(BUILD)/floorplan/$(TOP).def FORCE
 	@scripts/stamp.sh $@ $< $(SDC_FLOW) $(FLOW_FILES) scripts/place_report.tcl scripts/check_logs.sh -- $(ORFS)
 $(BUILD)/stamps/cts: $(BUILD)/place/$(TOP).def FORCE
 	@scripts/stamp.sh $@ $< $(SDC_FLOW) $(FLOW_FILES) scripts/check_logs.sh -- $(ORFS)
-$(BUILD)/stamps/route: $(BUILD)/cts/clones.txt FORCE
+$(BUILD)/stamps/global_route: $(BUILD)/cts/clones.txt FORCE
 	@scripts/stamp.sh $@ $(RESULTS)/4_cts.odb $(FLOW_FILES) -- $(ORFS)
+$(BUILD)/stamps/route: $(BUILD)/global_route/done FORCE
+	@scripts/stamp.sh $@ $(RESULTS)/5_1_grt.odb $(FLOW_FILES) -- $(ORFS)
 $(BUILD)/stamps/final: $(BUILD)/route/done FORCE
 	@scripts/stamp.sh $@ $(RESULTS)/5_route.odb $(FLOW_FILES) -- $(ORFS)
 $(BUILD)/stamps/equivalence: $(BUILD)/place/$(TOP).def FORCE
@@ -99,7 +131,7 @@ $(BUILD)/stamps/equivalence: $(BUILD)/place/$(TOP).def FORCE
 $(BUILD)/stamps/early: $(BUILD)/place/$(TOP).def FORCE
 	@scripts/stamp.sh $@ $< $(SDC_FUNC) $(SDC_FAST) $(SDC_SHIFT) $(foreach level,$(LEVELS),signoff/$(level).toml signoff/$(level).limits.toml)
 $(BUILD)/stamps/check: $(BUILD)/place/$(TOP).def FORCE
-	@scripts/stamp.sh $@ $< scripts/check_floorplan.tcl flow/config.mk
+	@scripts/stamp.sh $@ $< scripts/check_floorplan.tcl $(sort flow/config.mk $(FLOW_CONFIG))
 
 # synthesis
 synth: $(BUILD)/synth/$(TOP).v
@@ -145,16 +177,34 @@ $(BUILD)/early/done: $(BUILD)/stamps/early
 check-floorplan: $(BUILD)/check/done
 $(BUILD)/check/done: $(BUILD)/stamps/check
 	mkdir -p $(@D)
-	DEF=$(BUILD)/place/$(TOP).def LEFS="$(TECH_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl
+	DEF=$(BUILD)/place/$(TOP).def LEFS="$(TECH_LEFS)" CONFIG=$(FLOW_CONFIG) KEEPOUT_OVERLAPS='$(KEEPOUT_OVERLAPS)' openroad -exit -no_init scripts/check_floorplan.tcl
 	touch $@
 
-# the check must fail on a floorplan with a turned bank and a misplaced pin
+# The check must fail on a floorplan with a turned bank and a misplaced pin, and on the
+# placed design with the list buffer raised by a row pair, so that its keep-out meets the
+# banks' while the macros stay apart.
 check-floorplan-fails:
 	mkdir -p $(BUILD)/check
-	! DEF=tests/cases/turned_bank.def LEFS="$(TECH_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl \
+	! DEF=tests/cases/turned_bank.def LEFS="$(TECH_LEFS)" CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(BUILD)/check/turned_bank.log 2>&1
 	grep -q 'orientation R180' $(BUILD)/check/turned_bank.log
 	grep -q 'feat_valid is on the east edge' $(BUILD)/check/turned_bank.log
+	DEF=$(BUILD)/place/$(TOP).def LEFS="$(TECH_LEFS)" OUTPUT=$(BUILD)/check/list_buffer_raised.def \
+	  openroad -exit -no_init tests/cases/list_buffer_raised.tcl > $(BUILD)/check/list_buffer_raised_def.log 2>&1
+	! DEF=$(BUILD)/check/list_buffer_raised.def LEFS="$(TECH_LEFS)" CONFIG=$(FLOW_CONFIG) KEEPOUT_OVERLAPS='$(KEEPOUT_OVERLAPS)' openroad -exit -no_init \
+	  scripts/check_floorplan.tcl > $(BUILD)/check/list_buffer_raised.log 2>&1
+	grep -Fx 'FAIL keep-outs of bank\[0\].u_bank.u_sram.u_ram and u_list_buffer.u_sram.u_ram overlap' \
+	  $(BUILD)/check/list_buffer_raised.log
+	! grep -q 'macros .* overlap' $(BUILD)/check/list_buffer_raised.log
+# the placed design against the other footprint's configuration, and against its own with
+# another aspect
+	! DEF=$(BUILD)/place/$(TOP).def LEFS="$(TECH_LEFS)" CONFIG=$(OTHER_FLOW_CONFIG) openroad -exit -no_init \
+	  scripts/check_floorplan.tcl > $(BUILD)/check/other_config.log 2>&1
+	grep -E '^FAIL die is .*, not the configured' $(BUILD)/check/other_config.log
+	printf '%s\n' 'include $(abspath $(FLOW_CONFIG))' 'export CORE_ASPECT = 1.3' > $(BUILD)/check/config_aspect.mk
+	! DEF=$(BUILD)/place/$(TOP).def LEFS="$(TECH_LEFS)" CONFIG=$(BUILD)/check/config_aspect.mk KEEPOUT_OVERLAPS='$(KEEPOUT_OVERLAPS)' openroad -exit -no_init \
+	  scripts/check_floorplan.tcl > $(BUILD)/check/config_aspect.log 2>&1
+	grep -E '^FAIL core aspect 1\.59[0-9] is not 1\.3$$' $(BUILD)/check/config_aspect.log
 
 # spare cells of the routed layout: distance from every flip-flop, tie and open rules
 # A fix names the spares that it uses in the [frozen] except list of the configuration
@@ -162,12 +212,30 @@ check-floorplan-fails:
 SPARE_DEF ?= $(BUILD)/final/$(TOP).def
 SPARE_FROZEN ?=
 SPARE_USED ?=
-# bounds from the specification's grid pitch at 833 ps: 24.5 um outside the bank row,
-# 45.5 um inside it
-SPARE_BOUNDS := MODULE_BOUND_UM=24.5 FLOP_BOUND_UM=24.5 BANK_ROW_BOUND_UM=45.5
 SPARE_CASES := $(BUILD)/spares
-SPARES_REMOVED := spare_6_0 spare_6_1 spare_7_0 spare_7_1
 SPARE_CONNECTED := spare_4_2_nand2_0
+# Bounds come from the specification's grid pitch. The failing cases name modules of each
+# footprint's grid: the south modules of two middle columns, whose flip-flops then lie
+# nearest to a module of the columns beside them, and five flip-flops, four beside the
+# requantizer and one beside the register file, of which the last is left unlisted.
+ifeq ($(LAYOUT),standard)
+# 13 columns at 833 ps: 24.5 um outside the bank row, 45.5 um inside it
+SPARE_BOUNDS := MODULE_BOUND_UM=24.5 FLOP_BOUND_UM=24.5 BANK_ROW_BOUND_UM=45.5
+SPARES_REMOVED := spare_6_0 spare_6_1 spare_7_0 spare_7_1
+SPARES_NEAREST := spare_[58]_[01]
+SPARE_FLOPS := spare_4_3_flop spare_8_2_flop spare_10_2_flop spare_10_3_flop spare_12_2_flop
+SPARE_FLOP_RAISED := spare_10_2
+SPARE_FLOPS_USED := tests/cases/spare_flops_used.toml
+else
+# 8 columns at 943 ps: 28.9 um outside the bank row, 49.9 um inside it
+SPARE_BOUNDS := MODULE_BOUND_UM=28.9 FLOP_BOUND_UM=28.9 BANK_ROW_BOUND_UM=49.9
+SPARES_REMOVED := spare_3_0 spare_3_1 spare_4_0 spare_4_1
+SPARES_NEAREST := spare_[25]_[01]
+SPARE_FLOPS := spare_2_3_flop spare_5_2_flop spare_6_2_flop spare_6_3_flop spare_7_2_flop
+SPARE_FLOP_RAISED := spare_6_2
+SPARE_FLOPS_USED := tests/cases/compact_spare_flops_used.toml
+endif
+SPARE_FLOP_UNLISTED := $(lastword $(SPARE_FLOPS))
 
 # $(1) layout, $(2) fix configuration, $(3) fix's list of used spares
 check_spares = DEF=$(1) LEFS="$(TECH_LEFS)" $(SPARE_BOUNDS) FROZEN=$(2) USED=$(3) openroad -exit -no_init scripts/check_spares.tcl
@@ -184,7 +252,7 @@ check-spares:
 
 # delay that a fix adds at SS through a spare gate and its wire, for the grid pitch, with
 # the longest leg that meets a tenth of each grade's period and the delay at the bounds
-SPARE_PERIODS_PS := 943 833
+SPARE_PERIODS_PS := $(if $(filter compact,$(LAYOUT)),943,943 833)
 spare-wire:
 	mkdir -p $(SPARE_CASES)
 	LIBS="$(filter %RVT_SS_nldm_211120.lib.gz %RVT_SS_nldm_220122.lib.gz %RVT_SS_nldm_220123.lib,$(SLOW_LIBS))" \
@@ -192,14 +260,14 @@ spare-wire:
 	  $(PNR) scripts/spare_wire.tcl > $(SPARE_CASES)/wire.log 2>&1 || (tail $(SPARE_CASES)/wire.log; false)
 	sed -n '/^length_um/,$$p' $(SPARE_CASES)/wire.log
 
-# The check must fail without the south modules of columns 6 and 7, on a flip-flop whose
-# nearest module is then in column 5 or 8. It must fail on a spare that drives a gate and is not
-# listed, and pass on the same layout once the fix lists it.
+# The check must fail without the removed modules, on a flip-flop whose nearest module is
+# then beside them. It must fail on a spare that drives a gate and is not listed, and pass on
+# the same layout once the fix lists it.
 check-spares-fails:
 	mkdir -p $(SPARE_CASES)
 	$(call spare_case,spares_removed.tcl,MODULES="$(SPARES_REMOVED)",$(SPARE_CASES)/removed.def)
 	! $(call check_spares,$(SPARE_CASES)/removed.def,) > $(SPARE_CASES)/removed.log 2>&1
-	grep -E '^FAIL .* outside the bank row are farther than .* from a spare module, .* nearest spare_[58]_[01]$$' \
+	grep -E '^FAIL .* outside the bank row are farther than .* from a spare module, .* nearest $(SPARES_NEAREST)$$' \
 	  $(SPARE_CASES)/removed.log
 	$(call spare_case,spare_connected.tcl,SPARE=$(SPARE_CONNECTED),$(SPARE_CASES)/connected.def)
 	! $(call check_spares,$(SPARE_CASES)/connected.def,) > $(SPARE_CASES)/connected.log 2>&1
@@ -210,17 +278,14 @@ check-spares-fails:
 
 # The check must pass on a fix that uses five spare flip-flops, with the bounds of their
 # grid cells raised for the grid without them, and fail once one of them is not listed.
-SPARE_FLOPS := spare_4_3_flop spare_8_2_flop spare_10_2_flop spare_10_3_flop spare_12_2_flop
-SPARE_FLOP_UNLISTED := spare_12_2_flop
-
 check-spare-flops-fails:
 	mkdir -p $(SPARE_CASES)
 	$(call spare_case,spare_flops_connected.tcl,FLOPS="$(SPARE_FLOPS)",$(SPARE_CASES)/flops.def)
-	$(call check_spares,$(SPARE_CASES)/flops.def,tests/cases/spare_flops_used.toml) > $(SPARE_CASES)/flops.log 2>&1 \
+	$(call check_spares,$(SPARE_CASES)/flops.def,$(SPARE_FLOPS_USED)) > $(SPARE_CASES)/flops.log 2>&1 \
 	  || (grep FAIL $(SPARE_CASES)/flops.log; false)
 	grep -x 'check_spares: pass' $(SPARE_CASES)/flops.log
-	grep -E '^  spare_10_2 \(.*\): bound [0-9.]+ um' $(SPARE_CASES)/flops.log
-	sed 's/, "$(SPARE_FLOP_UNLISTED)"//' tests/cases/spare_flops_used.toml > $(SPARE_CASES)/flops_unlisted.toml
+	grep -E '^  $(SPARE_FLOP_RAISED) \(.*\): bound [0-9.]+ um' $(SPARE_CASES)/flops.log
+	sed 's/, "$(SPARE_FLOP_UNLISTED)"//' $(SPARE_FLOPS_USED) > $(SPARE_CASES)/flops_unlisted.toml
 	! $(call check_spares,$(SPARE_CASES)/flops.def,$(SPARE_CASES)/flops_unlisted.toml) > $(SPARE_CASES)/flops_unlisted.log 2>&1
 	grep '^FAIL spare output $(SPARE_FLOP_UNLISTED)/.* is not listed as used' $(SPARE_CASES)/flops_unlisted.log
 
@@ -343,7 +408,7 @@ define spare_class_floorplan
 	FAULT=$(1) DATABASE=$(SPARE_CLASS)/copy/3_place.odb OUTPUT=$(SPARE_CLASS)/$(1).def $(PNR) scripts/miswire.tcl \
 	  > $(SPARE_CLASS)/$(1)_def.log 2>&1 || (tail $(SPARE_CLASS)/$(1)_def.log; false)
 	grep '^miswire:' $(SPARE_CLASS)/$(1)_def.log
-	! DEF=$(SPARE_CLASS)/$(1).def LEFS="$(TECH_LEFS)" openroad -exit -no_init scripts/check_floorplan.tcl \
+	! DEF=$(SPARE_CLASS)/$(1).def LEFS="$(TECH_LEFS)" CONFIG=$(FLOW_CONFIG) KEEPOUT_OVERLAPS='$(KEEPOUT_OVERLAPS)' openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(SPARE_CLASS)/check_$(1).log 2>&1
 	grep -x 'check_floorplan: 1 failures' $(SPARE_CLASS)/check_$(1).log
 endef
@@ -385,8 +450,8 @@ $(BUILD)/cts/clock.txt: $(BUILD)/cts/clones.txt scripts/clock_report.tcl
 # class's worst path, on the parasitics of a sign-off run; SETUP_SLACK_MAX widens it to paths
 # that meet by less than that many ps
 SETUP_DEF ?= $(BUILD)/final/$(TOP).def
-SETUP_SPEF ?= build/signoff/$(TOP)-fast/parasitics/SS.spef
-SETUP_SDC ?= $(SDC_FAST)
+SETUP_SPEF ?= build/signoff/$(lastword $(LEVELS))/parasitics/SS.spef
+SETUP_SDC ?= $(SDC_FLOW)
 SETUP_SLACK_MAX ?= 0
 SETUP_OUT ?= $(BUILD)/setup
 .PHONY: setup-classes
@@ -397,6 +462,16 @@ setup-classes:
 	  || (tail $(SETUP_OUT)/setup.log; false)
 	sed -n '/^setup_classes:/,$$p' $(SETUP_OUT)/setup.log
 
+# the same on the flow's database after global routing and its repair, with the flow's
+# estimate of the wires
+.PHONY: setup-classes-grt
+setup-classes-grt:
+	mkdir -p $(SETUP_OUT)
+	DATABASE=$(RESULTS)/5_1_grt.odb LIBS="$(SLOW_LIBS)" PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SDC=$(SETUP_SDC) SLACK_MAX=$(SETUP_SLACK_MAX) OUTPUT=$(SETUP_OUT)/paths_grt.tsv $(PNR) scripts/setup_classes.tcl \
+	  > $(SETUP_OUT)/setup_grt.log 2>&1 || (tail $(SETUP_OUT)/setup_grt.log; false)
+	sed -n '/^setup_classes:/,$$p' $(SETUP_OUT)/setup_grt.log
+
 # slack, loads and spread of the broadcast, tag, scale and token registers of the routed design
 clone-report: $(BUILD)/final/broadcast.txt
 $(BUILD)/final/broadcast.txt: $(BUILD)/final/$(TOP).gds scripts/clone_report.tcl
@@ -405,13 +480,27 @@ $(BUILD)/final/broadcast.txt: $(BUILD)/final/$(TOP).gds scripts/clone_report.tcl
 	  OUTPUT=$(abspath $@) $(PNR) scripts/clone_report.tcl > $(@D)/broadcast.log
 	cat $(BUILD)/final/clones_final.txt $@
 
-# global and detailed routing on M2 to M7, and fill cells
+# global routing on M2 to M7 with its repair, and the edges over capacity by floorplan region
+# The router writes a congestion report only where an edge is over capacity, so the reports
+# of an earlier run are removed first.
+global-route: $(BUILD)/global_route/done
+$(BUILD)/global_route/done: $(BUILD)/stamps/global_route
+	mkdir -p $(@D)
+	rm -f $(ORFS_REPORTS)/congestion*.rpt
+	$(ORFS) do-5_1_grt
+	scripts/check_logs.sh $(ORFS_LOGS) 5_1
+	grep -h -E 'GRT-9038|GRT-9010|Total wirelength' $(ORFS_LOGS)/5_1_grt.log | tail -4
+	python3 scripts/congestion_regions.py $(BUILD)/place/$(TOP).def $(filter %fakeram_256x64.lef %fakeregfile_128x64.lef,$(TECH_LEFS)) \
+	  -- $(ORFS_LOGS)/5_1_grt.log $$(ls $(ORFS_REPORTS)/congestion*.rpt 2> /dev/null) > $(@D)/regions.txt
+	cat $(@D)/regions.txt
+	touch $@
+
+# detailed routing and fill cells
 route: $(BUILD)/route/done
 $(BUILD)/route/done: $(BUILD)/stamps/route
 	mkdir -p $(@D)
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	scripts/check_logs.sh $(ORFS_LOGS) 5_
-	grep -h -E 'Overflow|GRT-9010|Total wirelength' $(ORFS_LOGS)/5_1_grt.log | tail -4
 	touch $@
 
 # final report at both corners, GDS, DEF and netlist
@@ -439,30 +528,28 @@ FINAL_FILES := $(VIEW_DB) $(addprefix $(VIEW_SOURCE)/,$(TOP).def $(TOP).v $(TOP)
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_SESSION = DATABASE=$(VIEW_DB) SPEF=$(abspath $(VIEWS)/$(TOP).spef) \
   PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR)
-DIE_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk))
+DIE_SIZE := $(wordlist 3,4,$(shell sed -n 's/^export DIE_AREA = //p' $(FLOW_CONFIG)))
 VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
 
 .PHONY: views-check views-check-fails
 
 views: $(VIEWS)/done
-$(VIEWS)/done: $(FINAL_FILES) scripts/views.tcl scripts/view_timing.tcl $(SDC_FUNC) $(SDC_FAST) $(SDC_SHIFT)
+$(VIEWS)/done: $(FINAL_FILES) scripts/views.tcl scripts/view_timing.tcl $(foreach mode,$(VIEW_MODES),constraints/$(TOP)_$(mode).sdc)
 	rm -rf $(VIEWS) && mkdir -p $(VIEW_LOGS) $(VIEWS)/timing
 	cp $(VIEW_SOURCE)/$(TOP).gds $(VIEW_SOURCE)/$(TOP).v $(VIEW_SOURCE)/$(TOP).spef $(VIEWS)/
 	cp $(VIEW_SOURCE)/clones_final.txt $(VIEWS)/$(TOP)_clones.txt
-	cp $(SDC_FUNC) $(VIEWS)/$(TOP)_func.sdc
-	cp $(SDC_FAST) $(VIEWS)/$(TOP)_fast_func.sdc
-	cp $(SDC_SHIFT) $(VIEWS)/$(TOP)_shift.sdc
+	$(foreach mode,$(VIEW_MODES),cp constraints/$(TOP)_$(mode).sdc $(VIEWS)/ &&) true
 	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_LOGS)/$(TOP)_model.sdc
 # liberty at each corner, abstract with the slow one
 	$(foreach corner,slow fast,\
 	  $(VIEW_SESSION) SDC=$(abspath $(VIEW_LOGS)/$(TOP)_model.sdc) LIBS="$(LIBS_$(corner))" CORNER=$(corner) \
 	    OUT=$(abspath $(VIEWS)) $(PNR) scripts/views.tcl > $(VIEW_LOGS)/liberty_$(corner).log &&) true
 	grep -h 'arc through a memory' $(VIEW_LOGS)/liberty_*.log
-# setup and hold of each mode, the functional one at each grade
-	$(foreach mode,func fast_func shift,$(foreach corner,slow fast,\
+# setup and hold of each mode, the functional one at each grade of the footprint
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,\
 	  $(VIEW_SESSION) SDC=$(abspath constraints/$(TOP)_$(mode).sdc) LIBS="$(LIBS_$(corner))" MODE=$(mode) CORNER=$(corner) \
 	    OUT=$(abspath $(VIEWS)/timing) $(PNR) scripts/view_timing.tcl > $(VIEW_LOGS)/timing_$(mode)_$(corner).log &&)) true
-	cat $(foreach mode,func fast_func shift,$(foreach corner,slow fast,$(VIEWS)/timing/$(mode)_$(corner).txt))
+	cat $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEWS)/timing/$(mode)_$(corner).txt))
 # power at full load and idle at each grade, from the project's own check on the final layout
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory idle-power GRADE=$(grade) POWER_NETLIST=$(VIEW_SOURCE)/$(TOP).v \
 	  POWER_DEF=$(VIEW_SOURCE)/$(TOP).def POWER_SPEF=$(VIEW_SOURCE)/$(TOP).spef && \
@@ -505,6 +592,7 @@ FOOTPRINT_VIEWS = $(FOOTPRINT_CLONE)/build/$(if $(filter eco,$(FOOTPRINT_KIND)),
 .PHONY: footprint-check
 footprint-check: $(VIEWS)/done
 	$(call release_clone,$(FOOTPRINT_CLONE),$(FOOTPRINT_RELEASE))
+	$(MAKE) --no-print-directory release-layout RELEASE=$(FOOTPRINT_RELEASE)
 	$(MAKE) -C $(FOOTPRINT_CLONE) $(if $(filter eco,$(FOOTPRINT_KIND)),eco-views,views) > $(FOOTPRINT_CLONE)-views.log 2>&1 \
 	  || (tail -20 $(FOOTPRINT_CLONE)-views.log; false)
 	$(foreach view,$(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc,\
@@ -519,21 +607,21 @@ views-check-fails: $(VIEWS)/done
 	! $(call view_check_timing,slow,$(VIEW_CHECK)/broken/$(TOP).lef,$(VIEW_CHECK)/broken/timing.log)
 	grep 'out_last: no pin in' $(VIEW_CHECK)/broken/timing.log
 
-# full sign-off of a fresh checkout, built to GDS
+# full sign-off of a fresh checkout, both footprints built to GDS
 signoff:
-	rm -rf $(BUILD)/checkout
-	git clone --quiet . $(BUILD)/checkout
-	$(MAKE) -C $(BUILD)/checkout final
-	$(MAKE) -C $(BUILD)/checkout own-checks release-list-fails
-	cd $(BUILD)/checkout && $(foreach level,$(LEVELS),\
-	  signoff run signoff/$(level).toml --out $(abspath $(BUILD)/signoff/full-$(level)) -j $(NUM_CORES) &&) true
+	rm -rf build/checkout
+	git clone --quiet . build/checkout
+	$(MAKE) -C build/checkout final compact-final
+	$(MAKE) -C build/checkout own-checks compact-own-checks release-list-fails
+	cd build/checkout && $(foreach level,$(ALL_LEVELS),\
+	  signoff run signoff/$(level).toml --out $(abspath build/signoff/full-$(level)) -j $(NUM_CORES) &&) true
 
 # the project's own checks of the final layout, which the sign-off command does not make
 own-checks:
 	$(MAKE) --no-print-directory hold-census
 	$(MAKE) --no-print-directory power-grades POWER_NETLIST=$(BUILD)/final/$(TOP).v POWER_DEF=$(BUILD)/final/$(TOP).def \
 	  POWER_SPEF=$(BUILD)/final/$(TOP).spef
-	$(MAKE) --no-print-directory power-classes-fails GRADE=fast
+	$(MAKE) --no-print-directory power-classes-fails GRADE=$(lastword $(GRADES))
 	$(MAKE) --no-print-directory slvt-share SLVT_DEF=$(BUILD)/final/$(TOP).def
 	$(MAKE) --no-print-directory vt-classes
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/$(TOP).v
@@ -1044,18 +1132,24 @@ hold-census-releases:
 # The workload runs at the grade's period, so the windows and the activity follow its clock,
 # and the power report reads the grade's SDC.
 GRADE ?= standard
-GRADES := standard fast
 GRADE_PERIOD_NS_standard := 0.943
 GRADE_PERIOD_NS_fast := 0.833
 GRADE_SDC_standard := $(SDC_FUNC)
 GRADE_SDC_fast := $(SDC_FAST)
-GRADE_FULL_LIMIT_MW_standard := 18.63
 GRADE_FULL_LIMIT_MW_fast := 21.09
+# The compact footprint, synthesized and repaired at the standard grade's period, is held to
+# the figure of release 1.5's layout, which was built the same way (run r021), so that area
+# is not bought with power.
+ifeq ($(LAYOUT),standard)
+GRADE_FULL_LIMIT_MW_standard := 18.63
+else
+GRADE_FULL_LIMIT_MW_standard := 16.94
+endif
 POWER_PERIOD_NS = $(GRADE_PERIOD_NS_$(GRADE))
 POWER_SDC = $(GRADE_SDC_$(GRADE))
 POWER_FULL_LIMIT_MW = $(GRADE_FULL_LIMIT_MW_$(GRADE))
 POWER_DIR = $(BUILD)/power/$(GRADE)
-grade_check = $(if $(POWER_PERIOD_NS),,$(error GRADE is one of $(GRADES), not $(GRADE)))
+grade_check = $(if $(filter $(GRADE),$(GRADES)),,$(error GRADE is one of $(GRADES), not $(GRADE)))
 
 # layout of the class splits, the final one by default
 CLASS_NETLIST ?= $(BUILD)/final/$(TOP).v

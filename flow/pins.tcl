@@ -34,12 +34,40 @@ proc ports_like {pattern} {
 # write ports on the west, the feature port above the list port
 set feature [concat feat_valid feat_ready [ports_like feat_data*]]
 set list [concat list_valid list_ready [ports_like list_data*]]
-place_along $feature M4 west [expr {0.52 * $::die_height}] [expr {0.95 * $::die_height}]
-place_along $list M4 west [expr {0.05 * $::die_height}] [expr {0.48 * $::die_height}]
+# Where the bank row takes the middle of the edge, each port stands beside its band.
+set feature_span {0.52 0.95}
+set list_span {0.05 0.48}
+if {[info exists ::env(FEATURE_PIN_SPAN)]} {
+  set feature_span $::env(FEATURE_PIN_SPAN)
+}
+if {[info exists ::env(LIST_PIN_SPAN)]} {
+  set list_span $::env(LIST_PIN_SPAN)
+}
+place_along $feature M4 west [expr {[lindex $feature_span 0] * $::die_height}] [expr {[lindex $feature_span 1] * $::die_height}]
+place_along $list M4 west [expr {[lindex $list_span 0] * $::die_height}] [expr {[lindex $list_span 1] * $::die_height}]
 
 # group output on the east
+# Where the bank row reaches the east edge, the pins are split over the stretches beside
+# the bands, in the same order from south to north, so that no pin faces a bank.
 set output [concat out_valid out_ready out_last [ports_like out_data*]]
-place_along $output M4 east [expr {0.15 * $::die_height}] [expr {0.85 * $::die_height}]
+set east_spans {0.15 0.85}
+if {[info exists ::env(EAST_PIN_SPANS)]} {
+  set east_spans $::env(EAST_PIN_SPANS)
+}
+set east_length 0
+foreach {from to} $east_spans {
+  set east_length [expr {$east_length + $to - $from}]
+}
+set first 0
+foreach {from to} $east_spans {
+  set count [expr {round([llength $output] * ($to - $from) / $east_length)}]
+  set last [expr {min($first + $count, [llength $output]) - 1}]
+  if {$to == [lindex $east_spans end]} {
+    set last [expr {[llength $output] - 1}]
+  }
+  place_along [lrange $output $first $last] M4 east [expr {$from * $::die_height}] [expr {$to * $::die_height}]
+  set first [expr {$last + 1}]
+}
 
 # clocks and resets on the north, just west of the middle
 place_along {core_rst_n core_clk cfg_rst_n cfg_clk} M5 north [expr {0.40 * $::die_width}] [expr {0.50 * $::die_width}]

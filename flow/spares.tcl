@@ -30,9 +30,13 @@ set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 set second_tie_from nor2_0
 
 # grid
-# Thirteen columns and two rows in each band beside the bank row, with none in the bank
-# row. The pitch is derived in the specification from the wire that a fix may add at 833 ps.
+# Columns over the core's width and two rows in each band beside the bank row, with none in
+# the bank row. The pitch is derived in the specification from the wire that a fix may add,
+# at 833 ps on the standard footprint (13 columns) and at 943 ps on the compact one.
 set spare_columns 13
+if {[info exists ::env(SPARE_COLUMNS)]} {
+  set spare_columns $::env(SPARE_COLUMNS)
+}
 set rows_per_band 2
 set halo [expr {round(1.08 * $dbu)}]
 

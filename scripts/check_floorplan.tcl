@@ -1,4 +1,4 @@
-# usage: DEF=placed.def LEFS="tech.lef cells.lef.." openroad -exit -no_init scripts/check_floorplan.tcl
+# usage: DEF=placed.def LEFS="tech.lef cells.lef.." CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
 # Every failure is printed, and the script exits 1 after the last one.
 
 foreach lef $::env(LEFS) {
@@ -32,25 +32,62 @@ proc um {value} {
   expr {double($value) / $dbu}
 }
 
-# flow settings
-set settings {}
-set config [open flow/config.mk]
-while {[gets $config line] >= 0} {
-  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
-    dict set settings $name [string trim $value]
-  }
+# flow settings of the layout, with the files that they include
+if {![info exists ::env(CONFIG)] || ![file exists $::env(CONFIG)]} {
+  puts "FAIL no flow configuration given as CONFIG"
+  puts "check_floorplan: 1 failures"
+  exit 1
 }
-close $config
+proc read_settings {path settings} {
+  set config [open $path]
+  while {[gets $config line] >= 0} {
+    if {[regexp {^include\s+\$\(dir \$\(DESIGN_CONFIG\)\)(\S+)$} $line -> relative]} {
+      set settings [read_settings [file join [file dirname $path] $relative] $settings]
+    } elseif {[regexp {^include\s+([^$\s]+)$} $line -> included]} {
+      set settings [read_settings $included $settings]
+    } elseif {[regexp {^export\s+(\w+)\s*[?:]?=\s*(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
+  }
+  close $config
+  return $settings
+}
+set settings [read_settings $::env(CONFIG) {}]
+puts "settings from $::env(CONFIG)"
 
 # routing layers M2 to M7
 if {[dict get $settings MIN_ROUTING_LAYER] ne "M2" || [dict get $settings MAX_ROUTING_LAYER] ne "M7"} {
   fail "routing layers are [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not M2 to M7"
 }
 
-# utilization at 52%, within 4 points after placement repair
+# outline as configured, core at its aspect
+set die [$block getDieArea]
+set core [$block getCoreArea]
+lassign [dict get $settings DIE_AREA] x0 y0 x1 y1
+set die_um [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+foreach have $die_um want [list $x0 $y0 $x1 $y1] {
+  if {abs($have - $want) > 0.001} {
+    fail "die is [join $die_um { }], not the configured [dict get $settings DIE_AREA]"
+    break
+  }
+}
+lassign [dict get $settings CORE_AREA] x0 y0 x1 y1
+set core_um [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+foreach have $core_um want [list $x0 $y0 $x1 $y1] {
+  if {abs($have - $want) > 0.001} {
+    fail "core is [join $core_um { }], not the configured [dict get $settings CORE_AREA]"
+    break
+  }
+}
+set aspect [expr {double([$core dx]) / [$core dy]}]
+puts "core [format %.3f [um [$core dx]]] x [format %.3f [um [$core dy]]] um, aspect [format %.3f $aspect]"
+if {abs($aspect - [dict get $settings CORE_ASPECT]) > 0.01} {
+  fail "core aspect [format %.3f $aspect] is not [dict get $settings CORE_ASPECT]"
+}
+
+# utilization at the configured target, within 4 points after placement repair
 set target [dict get $settings CORE_TARGET_UTILIZATION]
 set tolerance 4.0
-set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 foreach inst [$block getInsts] {
@@ -100,6 +137,39 @@ foreach first $macros {
   }
 }
 
+# Pairs given in KEEPOUT_OVERLAPS as first, second and depth in um may overlap up to that depth.
+set keepout_overlaps {}
+if {[info exists ::env(KEEPOUT_OVERLAPS)]} {
+  set keepout_overlaps $::env(KEEPOUT_OVERLAPS)
+}
+foreach first $macros {
+  foreach second $macros {
+    if {[string compare [$first getName] [$second getName]] >= 0} continue
+    set first_box [$first getBBox]
+    set second_box [$second getBBox]
+    set first_keepout [list [expr {[$first_box xMin] - round($halo_x * $dbu)}] [expr {[$first_box yMin] - round($halo_y * $dbu)}] \
+      [expr {[$first_box xMax] + round($halo_x * $dbu)}] [expr {[$first_box yMax] + round($halo_y * $dbu)}]]
+    set second_keepout [list [expr {[$second_box xMin] - round($halo_x * $dbu)}] [expr {[$second_box yMin] - round($halo_y * $dbu)}] \
+      [expr {[$second_box xMax] + round($halo_x * $dbu)}] [expr {[$second_box yMax] + round($halo_y * $dbu)}]]
+    if {![overlap $first_keepout $second_keepout]} continue
+    set depth [um [expr {min([lindex $first_keepout 2], [lindex $second_keepout 2]) - max([lindex $first_keepout 0], [lindex $second_keepout 0])}]]
+    set height [um [expr {min([lindex $first_keepout 3], [lindex $second_keepout 3]) - max([lindex $first_keepout 1], [lindex $second_keepout 1])}]]
+    set depth [expr {min($depth, $height)}]
+    set allowed ""
+    foreach {one other limit} $keepout_overlaps {
+      set pair [lmap name [list [$first getName] [$second getName]] { string map {\\ {}} $name }]
+      if {[lsort [list $one $other]] eq [lsort $pair]} {
+        set allowed $limit
+      }
+    }
+    if {$allowed ne "" && $depth <= $allowed + 0.0005} {
+      puts "keep-outs of [$first getName] and [$second getName] overlap by [format %.3f $depth] um, allowed up to $allowed um"
+    } else {
+      fail "keep-outs of [$first getName] and [$second getName] overlap"
+    }
+  }
+}
+
 # banks in one row, in facing pairs: left FN, right N
 set banks [lmap entry [lsort -dictionary -index 0 $banks] { lindex $entry 1 }]
 if {[llength $banks] != 8} {
@@ -145,7 +215,6 @@ foreach inst $macros {
 }
 
 # pins by edge and layer
-set die [$block getDieArea]
 proc edge_of {box} {
   global die
   set gaps [list \

@@ -1,16 +1,29 @@
 # setup misses of a routed layout by class, with depth and wire of each class's worst path
 # usage: DEF=.. LEFS=".." LIBS=".." SPEF=.. SDC=.. OUTPUT=.. [SLACK_MAX=ps] openroad -exit -no_init scripts/setup_classes.tcl
-foreach lef $::env(LEFS) {
-  read_lef $lef
+# or, on the flow's database after global routing, with the flow's estimate:
+#        DATABASE=5_1_grt.odb LIBS=".." PARASITICS=rc.tcl PLATFORM_DIR=.. SDC=.. OUTPUT=.. scripts/setup_classes.tcl
+if {[info exists ::env(DATABASE)]} {
+  read_db $::env(DATABASE)
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+  source $::env(PARASITICS)
+} else {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+  read_def $::env(DEF)
+  read_spef $::env(SPEF)
 }
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-read_def $::env(DEF)
-read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+if {[info exists ::env(DATABASE)]} {
+  estimate_parasitics -global_routing
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
