@@ -181,7 +181,7 @@ $(BUILD)/check/done: $(BUILD)/stamps/check
 	touch $@
 
 # The check must fail on a floorplan with a turned bank and a misplaced pin, and on the
-# placed design with the list buffer raised by a row pair, so that its keep-out meets the
+# placed design with the list buffer raised by row pairs until its keep-out meets the
 # banks' while the macros stay apart.
 check-floorplan-fails:
 	mkdir -p $(BUILD)/check
@@ -471,6 +471,22 @@ setup-classes-grt:
 	  SDC=$(SETUP_SDC) SLACK_MAX=$(SETUP_SLACK_MAX) OUTPUT=$(SETUP_OUT)/paths_grt.tsv $(PNR) scripts/setup_classes.tcl \
 	  > $(SETUP_OUT)/setup_grt.log 2>&1 || (tail $(SETUP_OUT)/setup_grt.log; false)
 	sed -n '/^setup_classes:/,$$p' $(SETUP_OUT)/setup_grt.log
+
+# static drop at each memory macro from the voltages of a sign-off run, the compact layout's
+# list buffer among them
+DROP_DIR ?= build/signoff/$(lastword $(LEVELS))/ir
+SUPPLY_VOLTS := 0.7
+.PHONY: macro-drop macro-drop-fails
+macro-drop:
+	python3 scripts/macro_drop.py $(SUPPLY_VOLTS) $(DROP_DIR)/VDD.voltage.csv $(DROP_DIR)/VSS.voltage.csv
+
+# the report must fail on voltages that lack the list buffer
+macro-drop-fails:
+	mkdir -p $(BUILD)/drop
+	grep -v '^u_list_buffer' $(DROP_DIR)/VDD.voltage.csv > $(BUILD)/drop/VDD_short.csv
+	! python3 scripts/macro_drop.py $(SUPPLY_VOLTS) $(BUILD)/drop/VDD_short.csv $(DROP_DIR)/VSS.voltage.csv \
+	  > $(BUILD)/drop/short.log 2>&1
+	grep '8 macros on VDD and 9 on VSS, not 9 on both' $(BUILD)/drop/short.log
 
 # slack, loads and spread of the broadcast, tag, scale and token registers of the routed design
 clone-report: $(BUILD)/final/broadcast.txt
