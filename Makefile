@@ -420,8 +420,9 @@ spare-class-floorplan-fails: $(SPARE_CLASS)/copy/3_place.odb
 	grep -E "^FAIL spare spare_[0-9]+_[0-9]+_[^ ]+ has an input off its module's tie cells$$" $(SPARE_CLASS)/check_off_tie.log
 
 # picture of the placed design
-picture: doc/images/placed.png
-doc/images/placed.png: $(BUILD)/place/$(TOP).def scripts/picture.tcl
+PICTURE_SUFFIX := $(if $(filter compact,$(LAYOUT)),_compact)
+picture: doc/images/placed$(PICTURE_SUFFIX).png
+doc/images/placed$(PICTURE_SUFFIX).png: $(BUILD)/place/$(TOP).def scripts/picture.tcl
 	DEF=$(BUILD)/place/$(TOP).def LEFS="$(TECH_LEFS)" IMAGE=$(abspath $@) IMAGE_WIDTH=1200 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl
 
@@ -644,8 +645,8 @@ own-checks:
 	$(MAKE) --no-print-directory xcheck latency clock-report check-spares check-chains check-chains-fails
 
 # picture of the routed design
-picture: doc/images/layout.png
-doc/images/layout.png: $(BUILD)/final/$(TOP).gds scripts/picture.tcl
+picture: doc/images/layout$(PICTURE_SUFFIX).png
+doc/images/layout$(PICTURE_SUFFIX).png: $(BUILD)/final/$(TOP).gds scripts/picture.tcl
 	DEF=$(BUILD)/final/$(TOP).def LEFS="$(TECH_LEFS)" IMAGE=$(abspath $@) IMAGE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit scripts/picture.tcl
 

@@ -8,8 +8,8 @@ foreach lef $::env(LEFS) {
 read_def $::env(DEF)
 set block [ord::get_db_block]
 
-# Returns the scan inputs that the net reaches through buffers and inverters. Register
-# copies share their original's scan input and are left out.
+# Returns the scan inputs that the net reaches through buffers and inverters. A register
+# copy that shares its original's scan input is left out.
 proc scan_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -24,9 +24,17 @@ proc scan_loads {net} {
     } elseif {($pin eq "SI" && ![regexp {_copy\d+$} [$inst getName]])
               || ($pin eq "D" && [string match scan_lockup_* [$inst getName]])} {
       lappend loads $iterm
+    } elseif {$pin eq "SI" && [regexp {^(.*)_copy\d+$} [$inst getName] -> original_name]} {
+      # Where a register and the next one in its chain were both copied, the clone step may
+      # give the original's scan input to a copy of the register before it. The copy then
+      # stands for its original, which holds the same state in shift.
+      set original [[ord::get_db_block] findInst $original_name]
+      if {$original ne "NULL"} {
+        lappend loads [$original findITerm SI]
+      }
     }
   }
-  return $loads
+  return [lsort -unique $loads]
 }
 
 # chain from its scan input
