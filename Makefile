@@ -688,14 +688,16 @@ release-list-fails:
 	grep 'release 0.9 is not in releases.csv' $(RELEASE_BUILDS)/tag-check.log
 
 # an earlier release's layout, rebuilt in its own clone: make release-layout RELEASE=1.2
-# A release made as a metal fix is built by its eco target on its base.
+# A release made as a metal fix is built by its eco target on its base, and one with two
+# footprints by the goals of both.
 .PHONY: release-layout
 release-layout:
 	@test -n "$(RELEASE)" || { echo "release-layout: give RELEASE, one of $$(awk -F, 'NR > 1 { print $$1 }' $(RELEASE_LIST))"; false; }
 	$(call release_clone,$(RELEASE_BUILDS)/release-$(RELEASE),$(RELEASE))
 	$(MAKE) -C $(RELEASE_BUILDS)/release-$(RELEASE) $$(scripts/release_commit.sh $(RELEASE) layout) \
 	  > $(RELEASE_BUILDS)/release-$(RELEASE).log 2>&1 || (tail -20 $(RELEASE_BUILDS)/release-$(RELEASE).log; false)
-	ls -l $(RELEASE_BUILDS)/release-$(RELEASE)/build/$$(test $$(scripts/release_commit.sh $(RELEASE) layout) = eco && echo eco || echo flow)/final
+	ls -l $(RELEASE_BUILDS)/release-$(RELEASE)/build/$$(test "$$(scripts/release_commit.sh $(RELEASE) layout)" = eco && echo eco || echo flow)/final
+	test ! -d $(RELEASE_BUILDS)/release-$(RELEASE)/build/compact/final || ls -l $(RELEASE_BUILDS)/release-$(RELEASE)/build/compact/final
 
 # equivalence of each release with the one before
 # Every proof builds its own netlist of a copy, and every earlier release is read from its

@@ -9,8 +9,9 @@ again as RTL before it was laid out (Q rows). The activation register of
 release 1.2 was reviewed as a plan (R rows), and so were the roll-in and the
 spare cells of release 1.3 (S rows), the metal-only saturation flag of
 release 1.4 (T rows), whose targets stand at release 1.4's commit, and the
-roll-in and scan hold buffers of release 1.5 (V rows), and the 1.2 GHz
-grade of release 2.0 (W rows). M-1 is the mutant that
+roll-in and scan hold buffers of release 1.5 (V rows), the 1.2 GHz
+grade of release 2.0 (W rows) and the compact footprint of release 2.1
+(X rows). M-1 is the mutant that
 survives the testbench. Each row gives a fault that was
 shown with a failing case, the fix now in the specification, and the testbench
 runs (by their plusargs) or flow runs that cover it.
@@ -560,3 +561,57 @@ runs (by their plusargs) or flow runs that cover it.
      - Two runs for each level; SLVT budgeted by the SS idle figure and
        reported by path class; the specification's pipeline table stands.
      - runs s031 to s034; ``make vt-classes``
+   * - X-1
+     - serious
+     - The list buffer stood at the core's x plus the west strip plus
+       0.648 um, so that two pairs of M5 straps cross its supply stripes. With
+       the strip at 5.9 um it would land at 8.694 um and take only the pair at
+       13.26 um, the case of run r003, where one pair gave 2.23%.
+     - The list buffer stands at the core's x plus 8.64 um on both footprints,
+       whatever the strip, and its own drop is reported.
+     - r026 and s036: list buffer 0.65% on VDD, 0.64% on VSS
+       (``make compact-macro-drop``); the standard footprint's DEF is
+       unchanged (run v005)
+   * - X-2
+     - serious
+     - The 16.94 mW full-load cap comes from release 1.5's netlist,
+       synthesized and repaired at 943 ps, while the only synthesis read the
+       833 ps SDC. That netlist reads 17.099 mW at 943 ps, 0.16 mW over the
+       cap for a reason that is not the outline.
+     - The compact footprint has its own synthesis at 943 ps against
+       ``gmp_func.sdc`` and its own equivalence check to its placed netlist.
+     - ``make compact-synth`` (44,907 cells), ``make compact-equivalence``
+       and its failing case; r026: 16.822 mW at TT
+   * - X-3
+     - minor
+     - The standard floorplan cannot be placed in the compact outline: bank 7
+       would end at 190.38 um against a core that ends at 188.352 um.
+     - The first measurement is the first compact floorplan at global route,
+       after the tree and hold repair, with the overflow by band and channel
+       and setup at SS; the drop comes from the first routed layout.
+     - runs r025 (2 edges over capacity at bank 1's pin edge) and r026 (none,
+       +30.8 ps at SS by ``make compact-setup-classes-grt``, drop 1.08%)
+   * - X-4
+     - minor
+     - Under a row at the middle the south band is 35.64 um high, and the list
+       buffer with both halos needs 35.76 um. Centred at y = 4.32 um its top is
+       0.96 um from bank 0 and the keep-outs overlap, and no check compared
+       keep-outs.
+     - The list buffer stands on the core's south edge, the row one row pair
+       above the middle, and the floorplan check fails where two keep-outs
+       meet. The standard footprint's banks 5 and 6, 2.126 um apart from
+       rounding to the site grid, overlap by 0.034 um and are allowed by name
+       and depth, since that layout is kept as released.
+     - ``make check-floorplan-fails`` and ``make compact-check-floorplan-fails``
+       (the list buffer raised until its keep-out meets bank 0's)
+   * - X-5
+     - minor
+     - The draft limits held only a ceiling on the die area, and the floorplan
+       check read the standard configuration by a fixed path, so a compact die
+       at 1.3 to 1, or an outline resized from another netlist, passed both.
+     - The outline is locked exactly (area, width, height). The floorplan check
+       reads the layout's own configuration and holds the design to its die,
+       core, aspect and utilization.
+     - ``signoff run`` on ``gmp-compact`` (goals); the failing cases of
+       ``make compact-check-floorplan-fails`` (the standard configuration, and
+       the compact one at 1.3 to 1)

@@ -18,6 +18,67 @@ and their behavior are given in Interface.
 The die is 204.336 x 129.600 um. The core sits 2.16 um inside each edge, and
 the pins lie on the die edge.
 
+Footprints
+----------
+
+From release 2.1 the macro also comes on a compact footprint, for the NPU's
+cost-down SoC, which takes four copies at 1.06 GHz in less area. Both
+footprints carry the same RTL and the same module and macro name, ``gmp``, so
+an SoC takes the views of one footprint only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SoC
+     - Footprint
+     - Die (um)
+     - ``core_clk``
+     - Functional SDC
+     - Views
+   * - automotive perception SoC
+     - standard
+     - 204.336 x 129.600
+     - 943 ps
+     - ``gmp_func.sdc``
+     - ``build/flow/views`` (``make views``)
+   * - 1.2 GHz SoC
+     - standard
+     - 204.336 x 129.600
+     - 833 ps
+     - ``gmp_fast_func.sdc``
+     - ``build/flow/views`` (``make views``)
+   * - cost-down SoC
+     - compact
+     - 190.512 x 120.960
+     - 943 ps
+     - ``gmp_func.sdc``
+     - ``build/compact/views`` (``make compact-views``)
+
+The compact footprint is signed off at 943 ps alone and has no fast-grade
+SDC. Its die is 23,044.3 um2, 13% under the standard one. Every port keeps its
+edge, layer and order, but the west and east pins stand in two stretches of
+their edges, beside the bands north and south of the bank row, and at other
+positions than on the standard footprint. The LEF, GDS, netlist, SPEF,
+Liberty, power report and clone list of the two footprints are different
+files and must not be mixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge, compact footprint
+     - Ports, from south to north or west to east
+     - Stretch of the edge
+   * - west
+     - ``list_*``, then ``feat_*``
+     - 0.04 to 0.30 and 0.70 to 0.96 of the edge
+   * - east
+     - ``out_*``, the first 34 pins in the south stretch, the other 33 in the
+       north one
+     - 0.04 to 0.30 and 0.70 to 0.96 of the edge
+   * - north, south
+     - as on the standard footprint
+     - as on the standard footprint
+
 Pins by edge
 ------------
 
@@ -308,6 +369,9 @@ Hand-off views
 ``make views`` writes the views of the routed layout into ``build/flow/views``,
 and ``make views-check`` opens each of them once in the tool that consumes it.
 Both read the layout that ``make final`` built, and neither is committed.
+``make compact-views`` and ``make compact-views-check`` do the same for the
+compact footprint in ``build/compact/views``, with ``gmp_func.sdc`` and
+``gmp_shift.sdc`` as its SDC files.
 
 .. list-table::
    :header-rows: 1

@@ -1060,6 +1060,236 @@ memory input.
      - 0.098 mW
      - 0.096 mW
 
+Compact footprint
+-----------------
+
+The compact footprint carries the same RTL on a smaller outline, for an SoC
+that takes four copies at 1.06 GHz in less area. It is signed off at 943 ps as
+level ``gmp-compact``. Macro and module keep the name ``gmp``, every port keeps
+its edge, layer and order, and the power grid keeps its layers, widths and
+pitches. The flow configuration is ``flow/compact/config.mk``, which takes the
+standard one and changes the outline, the period and what follows from them,
+and its build folder is ``build/compact`` (``make compact-final``). It is
+synthesized, built and repaired against ``gmp_func.sdc``, since it serves the
+standard grade alone.
+
+Outline
+~~~~~~~
+
+At RTL freeze the cells with scan and the macros took 12,989.3 um2 (see
+Floorplan). At 60% they need 21,649 um2 of core, which at 1.6 to 1 is
+186.11 um wide. Rounded up to the 0.216 um pitch in x and to whole row pairs
+in y, the core is 186.192 x 116.640 um (21,717 um2, 1.596 to 1), and the die,
+with the margin of 2.16 um, is 190.512 x 120.960 um (23,044.3 um2), 13% under
+the standard die. The netlist synthesized at 943 ps takes 13,006.5 um2 with
+scan and macros, 59.9% of the core, and the routed design 63.1% (run r026).
+
+Floorplan
+~~~~~~~~~
+
+.. code-block:: text
+
+             north: core_clk, resets          cfg_* in the east half
+     +---------------------------------------------------------+
+     |feat  scheduler, register file, trees' upper levels  out |
+     |      B0 >ch< B1 B2 >ch< B3 B4 >ch< B5 B6 >ch< B7         |
+     |list  list buffer   trees' upper levels, requantizer out |
+     +---------------------------------------------------------+
+     west: feat_*, list_*       south: scan_*         east: out_*
+
+The data flow is that of the standard floorplan: eight banks in one row of
+facing pairs, each channel holding the read registers, the first-level maxima
+and the memory-input hold buffers of its pair, the trees' upper levels in the
+bands north and south of the row, and the requantizer and reorder buffer at
+the east end of the bands. The row of four pairs with 10 um channels and
+2.16 um gaps behind the pairs is 180.24 um long, so the west strip narrows
+from 8 um to 5.9 um and bank 7 ends 0.07 um inside the core's east edge. The
+feature input registers no longer fit in the strip and are placed in the
+north band beside the west pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Standard footprint
+     - Compact footprint
+   * - core (um)
+     - 200.016 x 125.280
+     - 186.192 x 116.640
+   * - west strip (um)
+     - 8.0
+     - 5.9
+   * - bank row, y of the banks (um)
+     - 43.20 (the middle)
+     - 41.04 (one row pair above the middle)
+   * - south band, north band (um)
+     - 40.0, 41.2
+     - 37.8, 34.7
+   * - list buffer (x, y in um)
+     - 10.80, 6.48
+     - 10.80, 2.16 (on the core's edge)
+   * - rows below and above the list buffer
+     - 3.24 um below, 0.96 um above
+     - none below, 3.12 um above
+
+The list buffer keeps the standard x of 8.64 um from the core's edge, where
+two pairs of the M5 straps cross its supply stripes. With one pair its drop
+was 2.23% (run r003). Its height with both keep-outs is 35.76 um. Centred in
+a south band under a row at the middle (38.88 um), its keep-out would meet
+bank 0's, so it stands on the core's south edge. At that row height only
+0.96 um of rows would remain above it and none below, and the list buffer
+would nearly close the south band from x = 9.7 to 20.2 um on every layer up
+to M4. The row therefore rises by one row pair, which leaves 3.12 um of rows
+and tracks above the list buffer (run r026).
+
+The global router counts tracks in cells of 0.57 um from the die's origin. A
+bank whose pin edge lies just past the boundary of such a cell leaves the pins
+in a cell that is almost all memory and has too few tracks for the pin wires.
+Banks 1, 3 and 5 of the compact row fell 6 to 36 nm past a boundary, so the
+macro script moves a bank a site at a time until its pin edge leaves a quarter
+of the cell free (run r025). The standard row needs no such move.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - x (um)
+     - 8.046
+     - 34.722
+     - 53.676
+     - 80.352
+     - 99.252
+     - 125.928
+     - 144.882
+     - 171.558
+   * - orientation
+     - FN
+     - N
+     - FN
+     - N
+     - FN
+     - N
+     - FN
+     - N
+
+The channels are 9.956 um wide and the gaps behind the pairs 2.234, 2.18 and
+2.234 um, so no two keep-outs meet. The floorplan check fails where they do.
+
+Pins
+~~~~
+
+The bank row takes the middle third of the west and east edges, so the
+compact footprint places every west and east pin beside a band and none
+beside a bank. The output port could also have crossed bank 7 on M5 and above,
+but those layers carry the straps that cross the banks' supply pins, and the
+reorder buffer and requantizer that drive the port stand at the east end of
+the bands. The order of the pins along each edge is that of the standard
+footprint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Stretch of the edge (share of its length)
+   * - west
+     - ``list_*`` beside the list buffer, ``feat_*`` beside the north band
+     - 0.04 to 0.30, 0.70 to 0.96
+   * - east
+     - ``out_valid``, ``out_ready``, ``out_last``, ``out_data[0]`` to
+       ``out_data[30]`` in the south stretch, ``out_data[31]`` to
+       ``out_data[63]`` in the north one
+     - 0.04 to 0.30 and 0.70 to 0.96
+   * - north, south
+     - as in the standard footprint
+     - as in the standard footprint
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The grid's straps are placed from the core's origin, which both footprints
+share, so the straps stand at the same x over the list buffer and the banks.
+The topmost M8 strap ends at y = 118.16 um, inside the core's top edge at
+118.8 um, and nothing is trimmed. The static drop is analysed as on the
+standard footprint, with 3 mW a bank and 2 mW for the list buffer (estimates).
+``make compact-macro-drop`` gives each macro's own drop from the voltages of
+the sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Static drop (run s036)
+     - VDD
+     - VSS
+   * - worst on the rail
+     - 1.08% (7.53 mV, at bank 7)
+     - 0.95% (6.62 mV, at a clock buffer)
+   * - list buffer
+     - 0.65% (4.58 mV)
+     - 0.64% (4.47 mV)
+
+Spare grid
+~~~~~~~~~~
+
+At 943 ps a fix may add 94.3 ps, and a return leg driven by the spare's own x1
+output may then be 28.9 um long (``make spare-wire``). Every flip-flop outside
+the bank row must lie within 28.9 um of a spare module and of a spare
+flip-flop, and one in the bank row within 28.9 + 21 = 49.9 um, where a fix adds
+up to 154.2 ps at SS and must land on a path with that slack.
+
+The bands are 37.8 and 34.7 um high, so with two rows of modules in each band
+P_y is at most 18.9 um. Eight columns give P_x = 23.3 um and a worst distance
+of 21.1 um before legalization, which leaves 7.8 um. The grid has 8 columns
+and 4 rows, 32 modules of the standard footprint's contents, 480 spares and 64
+tie cells. In the south band the modules of column 0 stand west of their grid
+points, clear of the list buffer's keep-out. The routed design measures
+23.9 um to a module and to a spare flip-flop, and 42.5 and 43.2 um in the bank
+row (run r026). The failing cases of the spare check name modules of this grid.
+
+Power and Vt mix
+~~~~~~~~~~~~~~~~
+
+Full-load standard-cell power at TT must stay at or under 16.94 mW, the figure
+of release 1.5's layout (16.939 mW, run r021), whose netlist was synthesized
+and repaired at 943 ps as the compact one is, so that area is not bought with
+power. The standard footprint, synthesized at 833 ps, reads 17.099 mW at
+943 ps. Idle must stay within 8% of full load at TT and 12% at SS, and SLVT
+within 32% of the cells. The workload runs at 943 ps and the analysis reads
+``gmp_func.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells, 943 ps (run r026)
+     - Compact footprint
+     - Standard footprint (run r024)
+   * - full load, TT
+     - 16.822 mW
+     - 17.099 mW
+   * - idle, TT
+     - 0.881 mW (5.2%)
+     - 0.868 mW (5.1%)
+   * - idle, SS
+     - 0.985 mW of 13.587 mW (7.2%)
+     - 7.8%
+   * - SLVT, LVT, RVT
+     - 3.2%, 8.2%, 88.6% of 51,833
+     - 5.5% SLVT of 52,815
+
+By path class the SLVT cells are 787 in the requantizer, 337 in the
+scheduler, 154 on memory inputs, 47 in the register file and 313 in other
+logic, with none in the clock tree, the hold buffers or the spares
+(``make compact-vt-classes``). The clock tree below the gates takes 3.70 mW,
+22% of full load, and the flip-flops 8.55 mW.
+
 Sizes and margins
 -----------------
 
