@@ -1378,7 +1378,11 @@ Halos
 Every macro has a halo of four rows (1.08 um) on each edge. The standard-cell
 rows stop at the halo, so it holds no cells and leaves the pin edge free for
 the wires that reach the M4 pins at their 0.288 um pitch. Back-to-back banks
-stand 2.16 um apart, the two halos.
+stand 2.16 um apart, the two halos. Each bank's position is rounded to the
+site grid, so on the standard footprint banks 5 and 6 stand 2.126 um apart
+and their halos overlap by 0.034 um, with no row between them. The floorplan
+check allows that pair by name and depth and fails on any other pair of
+keep-outs that meet.
 
 The hold buffers of the macro inputs sit in the rows just outside the halo on
 the pin edge. A bank may need 74 x 5 = 370 of them, 21.6 um2, which fill

@@ -39,7 +39,8 @@ Sign-off
 
 Detailed routing left no violation. ``signoff run`` on ``gmp-compact`` (run
 s036) passed 28 checks and failed only ``record``, since the figures file had
-no row of the new level yet (run s037 recorded them).
+no row of the new level yet. Run s037 recorded them and gave SIGNOFF PASS
+with 28 checks, and run s038 with --release gave SIGNOFF PASS with 29.
 
 .. code-block:: text
 

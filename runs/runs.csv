@@ -70,3 +70,9 @@ s032,2026-12-24,signoff gmp (--record; setup at 943 ps),136.4,0.0,14.2,3,0,7963.
 s033,2026-12-24,signoff gmp-fast (--release),26.4,0.0,14.2,3,0,7963.2,52815,55635f1
 s034,2026-12-24,signoff gmp (--release; setup at 943 ps),136.4,0.0,14.2,3,0,7963.2,52815,55635f1
 s035,2026-12-24,signoff (make signoff from a clean clone; both levels),26.4,0.0,14.2,3,0,7963.2,52815,55635f1
+v005,2026-12-24,views (release 2.0's LEF and SDC views against release 1.5's: equal),26.4,0.0,14.2,3,0,7963.2,52815,fc58466
+r025,2026-12-24,global route (compact: first floorplan; 2 edges over capacity at bank 1's pin edge),46.9,0.0,15.1,2,,,48978,7dfb7c7 (uncommitted tree)
+r026,2026-12-24,final (compact: row one pair up; pins beside the bands),47.1,0.0,8.9,0,0,7806.4,51833,fc58466
+s036,2026-12-24,signoff gmp-compact on r026 (28 passed; record had no rows yet),47.1,0.0,8.9,0,0,7806.4,51833,fc58466
+s037,2026-12-24,signoff gmp-compact (--record),47.1,0.0,8.9,0,0,7806.4,51833,9113aa7
+s038,2026-12-24,signoff gmp-compact (--release),47.1,0.0,8.9,0,0,7806.4,51833,e6baaf0
