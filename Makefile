@@ -183,7 +183,7 @@ $(BUILD)/check/done: $(BUILD)/stamps/check
 # The check must fail on a floorplan with a turned bank and a misplaced pin, and on the
 # placed design with the list buffer raised by row pairs until its keep-out meets the
 # banks' while the macros stay apart.
-check-floorplan-fails:
+check-floorplan-fails: $(BUILD)/place/$(TOP).def
 	mkdir -p $(BUILD)/check
 	! DEF=tests/cases/turned_bank.def LEFS="$(TECH_LEFS)" CONFIG=flow/config.mk openroad -exit -no_init scripts/check_floorplan.tcl \
 	  > $(BUILD)/check/turned_bank.log 2>&1
