@@ -76,3 +76,4 @@ r026,2026-12-24,final (compact: row one pair up; pins beside the bands),47.1,0.0
 s036,2026-12-24,signoff gmp-compact on r026 (28 passed; record had no rows yet),47.1,0.0,8.9,0,0,7806.4,51833,fc58466
 s037,2026-12-24,signoff gmp-compact (--record),47.1,0.0,8.9,0,0,7806.4,51833,9113aa7
 s038,2026-12-24,signoff gmp-compact (--release),47.1,0.0,8.9,0,0,7806.4,51833,e6baaf0
+s039,2026-12-24,signoff (make signoff from a clean clone; both footprints; three levels),26.4,0.0,8.9,0,0,7806.4,51833,80bb08e
