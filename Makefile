@@ -447,6 +447,22 @@ $(BUILD)/cts/clock.txt: $(BUILD)/cts/clones.txt scripts/clock_report.tcl
 	cat $(@D)/clock_slow.txt $(@D)/clock_typical.txt $(@D)/clock_fast.txt > $@
 	cat $@
 
+# the tree by branch at SS and FF: each gate with its leaves, the memory clock pins against
+# the registers that launch into them, and the port and scan register groups against the
+# reference of the port delays (scripts/clock_branches.tcl); on the tree database with the
+# placement estimate, as the clock report, unless BRANCH_DB and BRANCH_SPEF name a routed one
+BRANCH_DB ?= $(RESULTS)/4_cts.odb
+BRANCH_SPEF ?=
+BRANCH_OUT ?= $(BUILD)/cts/branches
+.PHONY: clock-branches clock-branches-fails
+clock-branches:
+	mkdir -p $(BRANCH_OUT)
+	$(foreach corner,slow fast,\
+	  DATABASE=$(BRANCH_DB) SPEF=$(BRANCH_SPEF) SDC=$(abspath $(SDC_FLOW)) CORNER=$(corner) LIBS="$(LIBS_$(corner))" \
+	    PARASITICS=$(abspath flow/parasitics.tcl) PLATFORM_DIR=$(PLATFORM_DIR) OUTPUT=$(abspath $(BRANCH_OUT)/$(corner)) \
+	    $(PNR) scripts/clock_branches.tcl > $(BRANCH_OUT)/$(corner).log 2>&1 || (tail $(BRANCH_OUT)/$(corner).log; false) &&) true
+	grep -h '^clock branches:' $(BRANCH_OUT)/slow.log $(BRANCH_OUT)/fast.log
+
 # setup paths of a routed layout by class at SS, with the depth, wire and hold cells of each
 # class's worst path, on the parasitics of a sign-off run; SETUP_SLACK_MAX widens it to paths
 # that meet by less than that many ps
@@ -1103,7 +1119,7 @@ saturation-mutants-fails:
 # tree and after global routing, and their slack at each scan input is set against the
 # sign-off view's.
 CENSUS := $(BUILD)/census
-.PHONY: hold-census hold-census-releases
+.PHONY: hold-census hold-census-releases grt-census
 
 # $(1) output folder, $(2) database, $(3) SDC, $(4) chain report, $(5) parasitics setting
 define scan_links
@@ -1126,6 +1142,11 @@ endef
 
 hold-census: $(BUILD)/final/$(TOP).gds
 	$(call hold_census,$(CENSUS)/current,$(RESULTS),$(RESULTS)/6_final.odb,$(BUILD)/final/$(TOP).spef,$(ORFS_REPORTS)/scan_chains.txt)
+
+# the hold buffers of a layout by class after global routing and its repair, the last step
+# that adds them, so that a change of the tree is judged before detailed routing
+grt-census: $(BUILD)/global_route/done
+	$(call scan_links,$(CENSUS)/grt_only,$(RESULTS)/5_1_grt.odb,$(SDC_FUNC),$(ORFS_REPORTS)/scan_chains.txt,ESTIMATE=global_routing)
 
 # release 1.4's base (release 1.3's layout) and release 1.2's layout, each rebuilt from its
 # commit
@@ -1201,6 +1222,30 @@ power-classes-fails:
 	  $(CLASS_CENSUS)/hold_buffers.tsv $(POWER_DIR)/netlist/toggles.tsv --spef $(CLASS_SPEF) \
 	  --def $(CLASS_DEF) --liberty $(TYPICAL_LIBS) --period-ns $(POWER_PERIOD_NS) > $(POWER_DIR)/netlist/classes_short.log 2>&1
 	cat $(POWER_DIR)/netlist/classes_short.log
+
+# the power of a layout by the clock tree's parts, from the power check's reports at TT and
+# the census (scripts/tree_power.py), after make hold-census and make idle-power
+TREE_POWER_OUT ?= $(POWER_DIR)/netlist/tree_power.txt
+.PHONY: tree-power tree-power-fails hold-compare-fails
+tree-power:
+	python3 scripts/tree_power.py $(CLASS_NETLIST) $(POWER_DIR)/netlist/full_instances_typical.txt \
+	  $(POWER_DIR)/netlist/idle_instances_typical.txt $(CLASS_CENSUS)/hold_buffers.tsv > $(TREE_POWER_OUT) \
+	  || (cat $(TREE_POWER_OUT); false)
+	cat $(TREE_POWER_OUT)
+
+# the split must fail on an idle report that lost the line of one clock buffer
+tree-power-fails:
+	awk '!done && $$NF ~ /^clkbuf/ { done = 1; next } { print }' $(POWER_DIR)/netlist/idle_instances_typical.txt \
+	  > $(POWER_DIR)/netlist/idle_instances_short.txt
+	! python3 scripts/tree_power.py $(CLASS_NETLIST) $(POWER_DIR)/netlist/full_instances_typical.txt \
+	  $(POWER_DIR)/netlist/idle_instances_short.txt $(CLASS_CENSUS)/hold_buffers.tsv > $(POWER_DIR)/netlist/tree_short.log 2>&1
+	grep 'no idle power for clkbuf' $(POWER_DIR)/netlist/tree_short.log
+
+# the comparison of two censuses must fail on a table without the census columns
+hold-compare-fails:
+	! python3 scripts/hold_compare.py tests/cases/hold_table_no_columns.tsv tests/cases/hold_table_no_columns.tsv \
+	  > $(BUILD)/hold_compare_fails.log 2>&1
+	grep 'lacks the census columns' $(BUILD)/hold_compare_fails.log
 
 # the same on release 1.4's base and on release 1.2, after make hold-census-releases
 power-classes-releases:
