@@ -124,9 +124,17 @@ Hold buffers
      -
 
 The clock tree is less even than the standard one: 42.8 ps of skew as the
-tree builder left it, against 31.9 ps, and 45.0 ps over every register at SS
-after repair, against 22.9 ps (``make compact-clock-report``). No setting of
-the tree was changed for the compact footprint.
+tree builder left it, against 31.9 ps on the standard footprint (both from the
+builder's own report in the tree step's log), and 45.0 ps over every
+``core_clk`` register at SS after the tree step's repair, against 33.3 ps on
+the standard layout rebuilt from run r024's files. Both of those come from the
+project's clock report (``scripts/clock_report.tcl``, ``make clock-report`` and
+``make compact-clock-report``) on the tree step's database (``4_cts.odb``) with
+the placement estimate of the wires at SS, which leaves the memory clock pins
+out of its register figure (run m003). An earlier text of this record set the
+45.0 ps against 22.9 ps, which is release 1.4's sign-off clock skew, a
+different measure. No setting of the tree was changed for the compact
+footprint.
 
 Figures
 -------

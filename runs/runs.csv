@@ -77,3 +77,4 @@ s036,2026-12-24,signoff gmp-compact on r026 (28 passed; record had no rows yet),
 s037,2026-12-24,signoff gmp-compact (--record),47.1,0.0,8.9,0,0,7806.4,51833,9113aa7
 s038,2026-12-24,signoff gmp-compact (--release),47.1,0.0,8.9,0,0,7806.4,51833,e6baaf0
 s039,2026-12-24,signoff (make signoff from a clean clone; both footprints; three levels),26.4,0.0,8.9,0,0,7806.4,51833,80bb08e
+m003,2026-12-24,clock trees of r024 and r026 by branch before any fix (skew 33.3 and 45.0 ps at SS; hold buffers 2233 and 2646),47.1,0.0,8.9,0,0,7806.4,51833,b381d8b rebuilt
