@@ -67,7 +67,7 @@ TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 BOUNDED_PORTS := core_rst_n scan_en test_mode scan_in* scan_out*
 
 # layout flow
-FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk) $(filter-out flow/config.mk,$(FLOW_CONFIG)))
+FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk) $(filter-out flow/config.mk,$(FLOW_CONFIG)) $(FLOW_TOOL_FILES))
 ORFS_WORK := $(abspath $(BUILD)/orfs)
 RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/base
@@ -95,7 +95,7 @@ ci-signoff:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
 	signoff run signoff/$(TOP)-fast.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci-fast
 
-ci-flow: flow-ci compact-flow-ci equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails latency latency-fails activation-mutants \
+ci-flow: flow-ci compact-flow-ci hold-compare-fails equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails latency latency-fails activation-mutants \
          saturation-probe saturation-probe-fails saturation-mutants
 
 flow-ci: synth floorplan place equivalence early check-floorplan check-floorplan-fails spare-checks
@@ -616,21 +616,36 @@ views-check: $(VIEWS)/done
 # gds in the layout viewer
 	$(VIEW_PYTHON) scripts/view_check_gds.py $(VIEWS)/$(TOP).gds $(TOP) $(DIE_SIZE)
 
-# the LEF and SDC views against those of release 1.5, rebuilt from its commit in a clean clone
+# the LEF and SDC views against those of an earlier release of the same footprint, rebuilt
+# from its commit in a clean clone: release 1.5 for the standard footprint, 2.1 for the
+# compact one
 # A release made as a metal fix writes its views with its eco target.
-FOOTPRINT_RELEASE := 1.5
+FOOTPRINT_RELEASE_standard := 1.5
+FOOTPRINT_RELEASE_compact := 2.1
+FOOTPRINT_RELEASE ?= $(FOOTPRINT_RELEASE_$(LAYOUT))
 FOOTPRINT_CLONE = $(RELEASE_BUILDS)/release-$(FOOTPRINT_RELEASE)
 FOOTPRINT_KIND = $(shell scripts/release_commit.sh $(FOOTPRINT_RELEASE) layout)
-FOOTPRINT_VIEWS = $(FOOTPRINT_CLONE)/build/$(if $(filter eco,$(FOOTPRINT_KIND)),eco,flow)/views
-.PHONY: footprint-check
+FOOTPRINT_VIEWS = $(FOOTPRINT_CLONE)/$(if $(filter eco,$(FOOTPRINT_KIND)),build/eco,$(BUILD))/views
+FOOTPRINT_GOAL = $(if $(filter eco,$(FOOTPRINT_KIND)),eco-views,$(if $(filter compact,$(LAYOUT)),compact-views,views))
+FOOTPRINT_FILES := $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc
+.PHONY: footprint-check footprint-check-fails
 footprint-check: $(VIEWS)/done
 	$(call release_clone,$(FOOTPRINT_CLONE),$(FOOTPRINT_RELEASE))
 	$(MAKE) --no-print-directory release-layout RELEASE=$(FOOTPRINT_RELEASE)
-	$(MAKE) -C $(FOOTPRINT_CLONE) $(if $(filter eco,$(FOOTPRINT_KIND)),eco-views,views) > $(FOOTPRINT_CLONE)-views.log 2>&1 \
-	  || (tail -20 $(FOOTPRINT_CLONE)-views.log; false)
-	$(foreach view,$(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc,\
+	$(MAKE) -C $(FOOTPRINT_CLONE) $(FOOTPRINT_GOAL) > $(FOOTPRINT_CLONE)-$(FOOTPRINT_GOAL).log 2>&1 \
+	  || (tail -20 $(FOOTPRINT_CLONE)-$(FOOTPRINT_GOAL).log; false)
+	$(foreach view,$(FOOTPRINT_FILES),\
 	  cmp $(VIEWS)/$(view) $(FOOTPRINT_VIEWS)/$(view) && echo "$(view): equal to release $(FOOTPRINT_RELEASE)'s" &&) true
 	md5sum $(VIEWS)/$(TOP).lef $(FOOTPRINT_VIEWS)/$(TOP).lef
+
+# the comparison must fail on a LEF whose pin out_last lies one grid step off, after make
+# footprint-check
+footprint-check-fails:
+	mkdir -p $(BUILD)/footprint_fails
+	awk '$$1 == "PIN" && $$2 == "out_last" { pin = 1 } pin && $$1 == "RECT" && !done { $$3 = sprintf("%.3f", $$3 + 0.001); \
+	  $$5 = sprintf("%.3f", $$5 + 0.001); done = 1 } { print }' $(FOOTPRINT_VIEWS)/$(TOP).lef > $(BUILD)/footprint_fails/$(TOP).lef
+	! cmp $(VIEWS)/$(TOP).lef $(BUILD)/footprint_fails/$(TOP).lef > $(BUILD)/footprint_fails/cmp.log 2>&1
+	grep differ $(BUILD)/footprint_fails/cmp.log
 
 # the check must fail on a LEF without the pin out_last
 views-check-fails: $(VIEWS)/done
@@ -659,6 +674,7 @@ own-checks:
 	$(MAKE) --no-print-directory vt-classes
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/$(TOP).v
 	$(MAKE) --no-print-directory xcheck latency clock-report check-spares check-chains check-chains-fails
+	$(MAKE) --no-print-directory clock-branches tree-power tree-power-fails hold-compare-fails
 
 # picture of the routed design
 picture: doc/images/layout$(PICTURE_SUFFIX).png
@@ -1243,6 +1259,7 @@ tree-power-fails:
 
 # the comparison of two censuses must fail on a table without the census columns
 hold-compare-fails:
+	mkdir -p $(BUILD)
 	! python3 scripts/hold_compare.py tests/cases/hold_table_no_columns.tsv tests/cases/hold_table_no_columns.tsv \
 	  > $(BUILD)/hold_compare_fails.log 2>&1
 	grep 'lacks the census columns' $(BUILD)/hold_compare_fails.log

@@ -36,6 +36,17 @@ for {set step 1} {$step <= 20} {incr step} {
 puts "clock tree: cfg_clk delayed by [expr {$step - 1}] buffers, [format %.1f $gap] ps behind core_clk"
 detailed_placement
 
+# the tree evened out, where the layout's configuration asks for it
+if {[info exists ::env(EARLY_CLOCK_PS)] && $::env(EARLY_CLOCK_PS) ne ""} {
+  source $::env(PROJECT_DIR)/flow/clock_tree_even.tcl
+}
+
+# memory clocks against their write-data registers, where the layout's configuration
+# asks for it
+if {[info exists ::env(MEMORY_CLOCK_WINDOW_PS)] && $::env(MEMORY_CLOCK_WINDOW_PS) ne ""} {
+  source $::env(PROJECT_DIR)/flow/memory_clocks.tcl
+}
+
 # port budgets against the built tree
 # The SDC is read again so that the port delays count from the registers' mean clock
 # arrival, which at_mean_arrival gives only once the tree is built.
@@ -54,6 +65,11 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 repair_timing_helper
 
 source $::env(PROJECT_DIR)/flow/shift_hold.tcl
+
+# the early registers again, after the repairs have resized the tree's cells
+if {[info exists ::env(EARLY_CLOCK_PS)] && $::env(EARLY_CLOCK_PS) ne ""} {
+  source $::env(PROJECT_DIR)/flow/clock_tree_even.tcl
+}
 
 detailed_placement
 check_placement -verbose
