@@ -64,67 +64,68 @@ Compact footprint
 -----------------
 
 The compact footprint clones by the same rule on its own placement. ``make
-compact-final`` writes its list to ``build/compact/final/clones_final.txt``,
-and the copy below is from run r026. There are 57 copies of 46 registers, and
-the worst slack through a copy is +89.7 ps at 943 ps.
+compact-final`` writes its list to ``build/compact/final/clones_final.txt``, and
+the copy below is from release 2.2's layout (run r027). There are 57 copies of
+46 registers, and the worst slack through a copy is +85.7 ps at 943 ps (release
+2.1, run r026: the same count, +89.7 ps).
 
 .. code-block:: text
 
    register copy loads slack_slow_ps
-   u_requant.difference_q[17]$_DFF_P_ u_requant.difference_q[17]$_DFF_P__copy1 5 319.4
-   u_requant.difference_q[26]$_DFF_P_ u_requant.difference_q[26]$_DFF_P__copy1 5 176.9
-   u_requant.difference_q[35]$_DFF_P_ u_requant.difference_q[35]$_DFF_P__copy1 5 197.9
-   u_requant.difference_q[44]$_DFF_P_ u_requant.difference_q[44]$_DFF_P__copy1 5 184.5
-   u_requant.difference_q[53]$_DFF_P_ u_requant.difference_q[53]$_DFF_P__copy1 5 284.8
-   u_requant.difference_q[62]$_DFF_P_ u_requant.difference_q[62]$_DFF_P__copy1 5 162.1
-   u_requant.difference_q[71]$_DFF_P_ u_requant.difference_q[71]$_DFF_P__copy1 4 326.3
-   u_requant.difference_q[8]$_DFF_P_ u_requant.difference_q[8]$_DFF_P__copy1 6 332.8
-   u_requant.g_lane[0].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[0].u_lane.shift_9_q[1]$_DFF_P__copy1 21 277.7
-   u_requant.g_lane[0].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[0].u_lane.shift_9_q[3]$_DFF_P__copy1 21 152.3
-   u_requant.g_lane[1].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[1].u_lane.shift_9_q[3]$_DFF_P__copy1 22 114.8
-   u_requant.g_lane[2].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[2].u_lane.shift_9_q[2]$_DFF_P__copy1 20 142.2
-   u_requant.g_lane[2].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[2].u_lane.shift_9_q[3]$_DFF_P__copy1 21 107.5
-   u_requant.g_lane[2].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[2].u_lane.shift_9_q[4]$_DFF_P__copy1 16 94.1
-   u_requant.g_lane[3].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[3].u_lane.shift_9_q[2]$_DFF_P__copy1 23 190.4
-   u_requant.g_lane[3].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[3].u_lane.shift_9_q[4]$_DFF_P__copy1 13 99.7
-   u_requant.g_lane[4].u_lane.shift_9_q[0]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[0]$_DFF_P__copy1 12 211.5
-   u_requant.g_lane[4].u_lane.shift_9_q[0]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[0]$_DFF_P__copy2 12 352.7
-   u_requant.g_lane[4].u_lane.shift_9_q[0]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[0]$_DFF_P__copy3 13 266.1
-   u_requant.g_lane[4].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[1]$_DFF_P__copy1 21 171.0
-   u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P__copy1 12 155.5
-   u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P__copy2 12 258.9
-   u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P__copy3 13 272.0
-   u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P__copy1 12 120.1
-   u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P__copy2 12 127.7
-   u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P__copy3 13 205.3
-   u_requant.g_lane[4].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[4]$_DFF_P__copy1 14 113.5
-   u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P__copy1 23 260.9
-   u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P__copy2 12 285.9
-   u_requant.g_lane[5].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[2]$_DFF_P__copy1 12 163.1
-   u_requant.g_lane[5].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[2]$_DFF_P__copy2 13 236.5
-   u_requant.g_lane[5].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[2]$_DFF_P__copy3 13 271.0
-   u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P__copy1 12 173.7
-   u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P__copy2 12 146.6
-   u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P__copy3 12 187.4
-   u_requant.g_lane[5].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[4]$_DFF_P__copy1 13 114.1
-   u_requant.g_lane[6].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[6].u_lane.shift_9_q[1]$_DFF_P__copy1 20 251.7
-   u_requant.g_lane[6].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[6].u_lane.shift_9_q[2]$_DFF_P__copy1 22 275.9
-   u_requant.g_lane[7].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[7].u_lane.shift_9_q[4]$_DFF_P__copy1 14 161.7
-   u_requant.m_q[122]$_DFF_P_ u_requant.m_q[122]$_DFF_P__copy1 5 158.6
-   u_requant.m_q[14]$_DFF_P_ u_requant.m_q[14]$_DFF_P__copy1 6 102.6
-   u_requant.m_q[18]$_DFF_P_ u_requant.m_q[18]$_DFF_P__copy1 5 200.4
-   u_requant.m_q[19]$_DFF_P_ u_requant.m_q[19]$_DFF_P__copy1 4 192.8
-   u_requant.m_q[28]$_DFF_P_ u_requant.m_q[28]$_DFF_P__copy1 6 182.0
-   u_requant.m_q[29]$_DFF_P_ u_requant.m_q[29]$_DFF_P__copy1 6 256.1
-   u_requant.m_q[93]$_DFF_P_ u_requant.m_q[93]$_DFF_P__copy1 5 244.2
-   u_requant.m_q[94]$_DFF_P_ u_requant.m_q[94]$_DFF_P__copy1 5 239.4
-   u_scheduler.index_q[0]$_DFF_P_ u_scheduler.index_q[0]$_DFF_P__copy1 6 149.9
-   u_scheduler.index_q[13]$_DFF_P_ u_scheduler.index_q[13]$_DFF_P__copy1 5 167.8
-   u_scheduler.index_q[17]$_DFF_P_ u_scheduler.index_q[17]$_DFF_P__copy1 5 124.4
-   u_scheduler.index_q[18]$_DFF_P_ u_scheduler.index_q[18]$_DFF_P__copy1 5 185.4
-   u_scheduler.index_q[25]$_DFF_P_ u_scheduler.index_q[25]$_DFF_P__copy1 6 89.7
-   u_scheduler.index_q[30]$_DFF_P_ u_scheduler.index_q[30]$_DFF_P__copy1 6 174.2
-   u_scheduler.index_q[35]$_DFF_P_ u_scheduler.index_q[35]$_DFF_P__copy1 6 154.0
-   u_scheduler.index_q[5]$_DFF_P_ u_scheduler.index_q[5]$_DFF_P__copy1 4 118.1
-   u_scheduler.scan_step[2]$_DFF_P_ u_scheduler.scan_step[2]$_DFF_P__copy1 5 120.9
-   u_scheduler.slot[1].reads[15]$_DFF_P_ u_scheduler.slot[1].reads[15]$_DFF_P__copy1 12 218.1
+   u_requant.difference_q[17]$_DFF_P_ u_requant.difference_q[17]$_DFF_P__copy1 5 264.3
+   u_requant.difference_q[26]$_DFF_P_ u_requant.difference_q[26]$_DFF_P__copy1 5 178.1
+   u_requant.difference_q[35]$_DFF_P_ u_requant.difference_q[35]$_DFF_P__copy1 5 195.3
+   u_requant.difference_q[44]$_DFF_P_ u_requant.difference_q[44]$_DFF_P__copy1 5 146.8
+   u_requant.difference_q[53]$_DFF_P_ u_requant.difference_q[53]$_DFF_P__copy1 5 243.1
+   u_requant.difference_q[62]$_DFF_P_ u_requant.difference_q[62]$_DFF_P__copy1 5 168.9
+   u_requant.difference_q[71]$_DFF_P_ u_requant.difference_q[71]$_DFF_P__copy1 4 250.5
+   u_requant.difference_q[8]$_DFF_P_ u_requant.difference_q[8]$_DFF_P__copy1 6 289.1
+   u_requant.g_lane[0].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[0].u_lane.shift_9_q[1]$_DFF_P__copy1 21 270.3
+   u_requant.g_lane[0].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[0].u_lane.shift_9_q[3]$_DFF_P__copy1 21 167.8
+   u_requant.g_lane[1].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[1].u_lane.shift_9_q[3]$_DFF_P__copy1 22 139.1
+   u_requant.g_lane[2].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[2].u_lane.shift_9_q[2]$_DFF_P__copy1 20 172.9
+   u_requant.g_lane[2].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[2].u_lane.shift_9_q[3]$_DFF_P__copy1 21 141.5
+   u_requant.g_lane[2].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[2].u_lane.shift_9_q[4]$_DFF_P__copy1 16 102.4
+   u_requant.g_lane[3].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[3].u_lane.shift_9_q[2]$_DFF_P__copy1 23 198.9
+   u_requant.g_lane[3].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[3].u_lane.shift_9_q[4]$_DFF_P__copy1 13 118.2
+   u_requant.g_lane[4].u_lane.shift_9_q[0]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[0]$_DFF_P__copy1 12 227.2
+   u_requant.g_lane[4].u_lane.shift_9_q[0]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[0]$_DFF_P__copy2 12 371.9
+   u_requant.g_lane[4].u_lane.shift_9_q[0]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[0]$_DFF_P__copy3 13 284.7
+   u_requant.g_lane[4].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[1]$_DFF_P__copy1 21 193.3
+   u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P__copy1 12 178.3
+   u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P__copy2 12 266.2
+   u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[2]$_DFF_P__copy3 13 266.8
+   u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P__copy1 12 141.0
+   u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P__copy2 12 116.3
+   u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[3]$_DFF_P__copy3 13 206.4
+   u_requant.g_lane[4].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[4].u_lane.shift_9_q[4]$_DFF_P__copy1 14 133.7
+   u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P__copy1 23 284.9
+   u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[1]$_DFF_P__copy2 12 312.3
+   u_requant.g_lane[5].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[2]$_DFF_P__copy1 12 189.2
+   u_requant.g_lane[5].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[2]$_DFF_P__copy2 13 259.1
+   u_requant.g_lane[5].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[2]$_DFF_P__copy3 13 283.0
+   u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P__copy1 12 213.1
+   u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P__copy2 12 192.9
+   u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[3]$_DFF_P__copy3 12 212.7
+   u_requant.g_lane[5].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[5].u_lane.shift_9_q[4]$_DFF_P__copy1 13 152.9
+   u_requant.g_lane[6].u_lane.shift_9_q[1]$_DFF_P_ u_requant.g_lane[6].u_lane.shift_9_q[1]$_DFF_P__copy1 20 287.6
+   u_requant.g_lane[6].u_lane.shift_9_q[2]$_DFF_P_ u_requant.g_lane[6].u_lane.shift_9_q[2]$_DFF_P__copy1 22 306.1
+   u_requant.g_lane[7].u_lane.shift_9_q[4]$_DFF_P_ u_requant.g_lane[7].u_lane.shift_9_q[4]$_DFF_P__copy1 14 167.6
+   u_requant.m_q[122]$_DFF_P_ u_requant.m_q[122]$_DFF_P__copy1 5 130.3
+   u_requant.m_q[14]$_DFF_P_ u_requant.m_q[14]$_DFF_P__copy1 6 131.0
+   u_requant.m_q[18]$_DFF_P_ u_requant.m_q[18]$_DFF_P__copy1 5 187.3
+   u_requant.m_q[19]$_DFF_P_ u_requant.m_q[19]$_DFF_P__copy1 4 180.7
+   u_requant.m_q[28]$_DFF_P_ u_requant.m_q[28]$_DFF_P__copy1 6 171.8
+   u_requant.m_q[29]$_DFF_P_ u_requant.m_q[29]$_DFF_P__copy1 6 230.7
+   u_requant.m_q[93]$_DFF_P_ u_requant.m_q[93]$_DFF_P__copy1 5 240.2
+   u_requant.m_q[94]$_DFF_P_ u_requant.m_q[94]$_DFF_P__copy1 5 202.2
+   u_scheduler.index_q[0]$_DFF_P_ u_scheduler.index_q[0]$_DFF_P__copy1 6 153.7
+   u_scheduler.index_q[13]$_DFF_P_ u_scheduler.index_q[13]$_DFF_P__copy1 5 172.6
+   u_scheduler.index_q[17]$_DFF_P_ u_scheduler.index_q[17]$_DFF_P__copy1 5 118.5
+   u_scheduler.index_q[18]$_DFF_P_ u_scheduler.index_q[18]$_DFF_P__copy1 5 199.5
+   u_scheduler.index_q[25]$_DFF_P_ u_scheduler.index_q[25]$_DFF_P__copy1 6 126.8
+   u_scheduler.index_q[30]$_DFF_P_ u_scheduler.index_q[30]$_DFF_P__copy1 6 182.0
+   u_scheduler.index_q[35]$_DFF_P_ u_scheduler.index_q[35]$_DFF_P__copy1 6 170.5
+   u_scheduler.index_q[5]$_DFF_P_ u_scheduler.index_q[5]$_DFF_P__copy1 4 103.9
+   u_scheduler.scan_step[2]$_DFF_P_ u_scheduler.scan_step[2]$_DFF_P__copy1 5 85.7
+   u_scheduler.slot[1].reads[15]$_DFF_P_ u_scheduler.slot[1].reads[15]$_DFF_P__copy1 12 178.8

@@ -78,3 +78,7 @@ s037,2026-12-24,signoff gmp-compact (--record),47.1,0.0,8.9,0,0,7806.4,51833,911
 s038,2026-12-24,signoff gmp-compact (--release),47.1,0.0,8.9,0,0,7806.4,51833,e6baaf0
 s039,2026-12-24,signoff (make signoff from a clean clone; both footprints; three levels),26.4,0.0,8.9,0,0,7806.4,51833,80bb08e
 m003,2026-12-24,clock trees of r024 and r026 by branch before any fix (skew 33.3 and 45.0 ps at SS; hold buffers 2233 and 2646),47.1,0.0,8.9,0,0,7806.4,51833,b381d8b rebuilt
+r027,2026-12-24,compact tree trials t1-t24 at global route; t23 routed and released (skew 27.7 ps at SS; hold buffers 2141),39.8,0.0,10.3,0,0,7766.5,51366,819c9e7
+v006,2026-12-24,compact views against release 2.1's (LEF and both SDC views equal),,,,,,,,819c9e7
+s040,2026-12-24,signoff gmp-compact on r027 (28 passed; record held release 2.1's figures),39.8,0.0,10.3,0,0,7766.5,51366,819c9e7
+s041,2026-12-24,signoff gmp-compact (--record),39.8,0.0,10.3,0,0,7766.5,51366,819c9e7

@@ -28,19 +28,19 @@ gmp-compact,bench_idle_end_ns,12882.8
 gmp-compact,bench_idle_start_ns,10682.8
 gmp-compact,bench_max_slice_latency,12
 gmp-compact,bench_repeat_cycles_per_group,44.8
-gmp-compact,cell_area_um2,7806.35
+gmp-compact,cell_area_um2,7766.52
 gmp-compact,core_area_um2,21717.4
 gmp-compact,die_area_um2,23044.3
-gmp-compact,excepted_endpoints,30002
+gmp-compact,excepted_endpoints,29932
 gmp-compact,exceptions,12
-gmp-compact,hold_slack_ns,0.008941
+gmp-compact,hold_slack_ns,0.010301
 gmp-compact,max_delays_ns,0.943
 gmp-compact,period_ns,0.943
-gmp-compact,power_mw,62.3757
-gmp-compact,setup_slack_ns,0.047088
+gmp-compact,power_mw,62.3148
+gmp-compact,setup_slack_ns,0.039782
 gmp-compact,synth_cells,44907
-gmp-compact,timed_endpoints,52691
-gmp-compact,wire_length_um,358186
+gmp-compact,timed_endpoints,52656
+gmp-compact,wire_length_um,357023
 gmp-eco,bench_cycles_per_group,48.01
 gmp-eco,bench_full_end_ns,9300.34
 gmp-eco,bench_full_start_ns,4954.05
