@@ -10,8 +10,9 @@ release 1.2 was reviewed as a plan (R rows), and so were the roll-in and the
 spare cells of release 1.3 (S rows), the metal-only saturation flag of
 release 1.4 (T rows), whose targets stand at release 1.4's commit, and the
 roll-in and scan hold buffers of release 1.5 (V rows), the 1.2 GHz
-grade of release 2.0 (W rows) and the compact footprint of release 2.1
-(X rows). M-1 is the mutant that
+grade of release 2.0 (W rows), the compact footprint of release 2.1
+(X rows) and the compact footprint's clock tree of release 2.2 (Y rows). M-1
+is the mutant that
 survives the testbench. Each row gives a fault that was
 shown with a failing case, the fix now in the specification, and the testbench
 runs (by their plusargs) or flow runs that cover it.
@@ -615,3 +616,67 @@ runs (by their plusargs) or flow runs that cover it.
      - ``signoff run`` on ``gmp-compact`` (goals); the failing cases of
        ``make compact-check-floorplan-fails`` (the standard configuration, and
        the compact one at 1.3 to 1)
+   * - Y-1
+     - serious
+     - The draft hold-buffer bounds were release 1.5's, before the memory
+       inputs were repaired first: release 2.1's compact layout already had
+       1,442 memory-input and 449 scan-input buffers, so both passed with
+       bank 5's extra 155 in place. Taking off all the growth that run r026
+       puts on the tree leaves 2,278, 41 over the draft total, whose other
+       growth had no cause.
+     - Bounds by class are release 2.1's less the growth put on the tree:
+       memory inputs at most 1,287, functional at most 569, scan inputs at
+       most 409, all at most 2,278; the first run states the cause of the rest.
+     - run m003 (cause of each class, banks 0 to 3 left open); ``make
+       compact-grt-census`` on c005: 1,214, 577 (over, attributed in run
+       r027), 340 and 2,141
+   * - Y-2
+     - serious
+     - Meeting memory-input hold by the clock alone needs the memory clock 23
+       to 38 ps ahead of its write registers at FF, which takes most or all of
+       bank 5's address setup (+45.4 ps at SS at global route in r026), and
+       delaying the write registers instead breaks the skew.
+     - Each memory's clock is brought into r024's range (-11 to +1.6 ps at FF
+       from its write-data registers' mean) with its gate clocked from the
+       write gate's net, hold buffers take the remainder, and bank 5's address
+       setup stays at least 0.
+     - ``make compact-clock-branches`` on c005: -8.1 to -1.6 ps at the banks,
+       +1.7 ps at the list buffer; ``make compact-setup-classes-grt``: bank 5's
+       address path +51.1 ps; trials t3 and t4 of run r027 (registers moved:
+       skew 70.6 ps)
+   * - Y-3
+     - serious
+     - The clock report leaves the memory clock pins out of its every-register
+       figure, so a tree can meet it with bank 5 still late; its reference,
+       22.9 ps, is release 1.4's sign-off clock skew, and the report on a
+       rebuild of r024 gives 33.3 ps.
+     - Targets per cause at FF (memory offsets, write-port spread) beside the
+       every-register figure against r024 by the same report; each record
+       names the script and stage; the README's comparison is corrected.
+     - run m003 (r024 33.3 ps, r026 45.0 ps by ``make clock-report`` on the
+       tree step's database at SS); c005: 27.7 ps
+   * - Y-4
+     - serious
+     - The draft power bounds were release 2.1's own figures, while recovering
+       368 buffers saves about 0.036 mW at full load and one clock buffer above
+       the gates costs about 3.3 uW at full load and at idle.
+     - Power bounds stay release 2.1's (16.94 mW, 8% at TT, 12% at SS), with
+       the change given by class and each buffer added above the gates counted.
+     - ``make compact-tree-power`` (run m003 and c005); run r027: every tree
+       with a tighter skew limit came to 17.02 to 17.35 mW and was dropped
+   * - Y-5
+     - minor
+     - The +8.9 ps worst hold at FF is ``cfg_wdata[0]`` into the register port,
+       timed from cfg_clk's own mean arrival; neither tree change moves it.
+     - Dropped as a symptom; hold at FF is reported.
+     - the sign-off's hold at FF
+   * - Y-6
+     - minor
+     - The write-port hold is checked against the reference that the SDC's
+       port delays count from; a tight cluster of port registers that stands
+       late still needs buffers.
+     - The branch report gives each write port's spread and its offset from
+       that reference.
+     - ``make compact-clock-branches`` (port groups); c005: feature port
+       10.7 ps spread, +5.2 ps; list port 13.8 ps, +15.9 ps (over 11.7 ps,
+       open)

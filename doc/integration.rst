@@ -62,6 +62,15 @@ positions than on the standard footprint. The LEF, GDS, netlist, SPEF,
 Liberty, power report and clone list of the two footprints are different
 files and must not be mixed.
 
+Release 2.2 changes only the compact footprint's clock tree. Its LEF and both
+SDC views equal release 2.1's (``make compact-footprint-check``, run v006), so
+the floorplan of a cost-down SoC stands. Its Liberty views, netlist, SPEF, GDS,
+power report and clone list are written again from the new layout and replace
+release 2.1's: the mean ``core_clk`` arrival at the registers, from which the
+port delays count, is 241.0 ps at SS and 136.5 ps at FF (run s041; release 2.1:
+241.7 and 139.5 ps), and the port registers lie within 8.4 ps of it at SS
+(13.4 ps).
+
 .. list-table::
    :header-rows: 1
 

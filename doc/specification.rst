@@ -1082,7 +1082,8 @@ Floorplan). At 60% they need 21,649 um2 of core, which at 1.6 to 1 is
 in y, the core is 186.192 x 116.640 um (21,717 um2, 1.596 to 1), and the die,
 with the margin of 2.16 um, is 190.512 x 120.960 um (23,044.3 um2), 13% under
 the standard die. The netlist synthesized at 943 ps takes 13,006.5 um2 with
-scan and macros, 59.9% of the core, and the routed design 63.1% (run r026).
+scan and macros, 59.9% of the core, and the routed design 63.1% in release 2.1
+(run r026) and 62.9% in release 2.2 (run r027).
 
 Floorplan
 ~~~~~~~~~
@@ -1226,13 +1227,19 @@ the sign-off run.
 .. list-table::
    :header-rows: 1
 
-   * - Static drop (run s036)
-     - VDD
-     - VSS
+   * - Static drop
+     - VDD, release 2.2 (run s041)
+     - VSS, release 2.2
+     - VDD, release 2.1 (run s036)
+     - VSS, release 2.1
    * - worst on the rail
+     - 1.25% (8.73 mV, at a clock buffer)
+     - 1.10% (7.69 mV, at the same buffer)
      - 1.08% (7.53 mV, at bank 7)
      - 0.95% (6.62 mV, at a clock buffer)
    * - list buffer
+     - 0.65% (4.57 mV)
+     - 0.64% (4.47 mV)
      - 0.65% (4.58 mV)
      - 0.64% (4.47 mV)
 
@@ -1247,12 +1254,78 @@ up to 154.2 ps at SS and must land on a path with that slack.
 
 The bands are 37.8 and 34.7 um high, so with two rows of modules in each band
 P_y is at most 18.9 um. Eight columns give P_x = 23.3 um and a worst distance
-of 21.1 um before legalization, which leaves 7.8 um. The grid has 8 columns
-and 4 rows, 32 modules of the standard footprint's contents, 480 spares and 64
-tie cells. In the south band the modules of column 0 stand west of their grid
-points, clear of the list buffer's keep-out. The routed design measures
-23.9 um to a module and to a spare flip-flop, and 42.5 and 43.2 um in the bank
-row (run r026). The failing cases of the spare check name modules of this grid.
+of 21.1 um before legalization, which leaves 7.8 um. The grid has 8 columns and
+4 rows, 32 modules of the standard footprint's contents, 480 spares and 64 tie
+cells. In the south band the modules of column 0 stand west of their grid
+points, clear of the list buffer's keep-out. The routed design measures 23.9 um
+to a module and to a spare flip-flop, and 42.5 and 43.2 um in the bank row, in
+release 2.1 (run r026) and again in release 2.2 (run r027), none used. The
+failing cases of the spare check name modules of this grid.
+
+Clock tree
+~~~~~~~~~~
+
+Release 2.1 built the compact tree with the standard footprint's settings. On
+the compact floorplan the tree builder, given no limit on skew, spent skew
+along the west-east axis: the scheduler, banks 0 and 1, the list buffer and
+the feature loader 14 to 25 ps later than on the standard tree, the
+requantizer and the scale table 4 to 13 ps earlier (run m003). Release 2.2
+plans the tree for the compact floorplan in ``flow/compact/config.mk``, each
+setting beside the trial that set it (run r027); the standard footprint runs
+none of these steps.
+
+- The builder gets a limit of 40 ps, under which it keeps its own balanced
+  tree, and leaves of at most 32 sinks, as on the standard tree. A limit of
+  30 ps or less builds a deeper tree, with 152 cells above the gates against
+  64, which ran 0.4 to 0.6 mW over release 2.1 at full load.
+- After the tree, the router evens out the standing tree, and every register
+  that the tree still clocks more than 14 ps ahead of the mean at SS gets a
+  buffer ahead of it on its net (``flow/clock_tree_even.tcl``). These are the
+  registers that no gate clocks (cycle stamps, the register port's request
+  synchronizer, the scheduler's beaten-by flags) and the register file's
+  control gate. The step runs again after the repairs that follow the tree,
+  and the buffers are kept through them.
+- Each bank's memory gate is clocked from the write gate's clock net, so that
+  the memory's clock path and its write-data registers' paths part there and
+  the derates count on the shortest unshared part, and delay cells go ahead
+  of the memory gate until its clock pin stands within -10 to +0.5 ps of the
+  write-data registers' mean at FF (``flow/memory_clocks.tcl``). The
+  registers keep their clocks and hold buffers take the remainder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree, by the scripts of run m003
+     - Release 2.1 (r026)
+     - Release 2.2 (r027)
+     - Standard (r024)
+   * - every ``core_clk`` register at SS, clock report on the tree database
+     - 258.0 to 303.0 ps; 45.0 ps
+     - 262.6 to 290.3 ps; 27.7 ps
+     - 257.4 to 290.6 ps; 33.3 ps
+   * - memory clock pins from their write-data registers at FF, tree database
+     - -10.7 to +12.9 ps (bank 5)
+     - -8.1 to -1.6 ps; list buffer +1.7 ps
+     - -9.4 to +3.5 ps
+   * - feature and list ports: spread at FF; mean from the port-delay reference
+     - 28.9 and 32.0 ps; +21.3 and +25.6 ps
+     - 10.7 and 13.8 ps; +5.2 and +15.9 ps
+     - 6.9 and 12.0 ps; +11.8 and +15.6 ps
+   * - cells above the gates (of them put in by the steps above); below them
+     - 64; 657
+     - 77 (17); 664
+     - 83; 702
+   * - hold buffers: memory inputs, functional, mixed, scan inputs (all)
+     - 1,442, 742, 13, 449 (2,646)
+     - 1,214, 577, 10, 340 (2,141)
+     - 1,255, 545, 24, 409 (2,233)
+
+The memory-input buffers now stand at 124 to 144 on each bank, where release
+2.1 had 126 to 342 and release 2.0's standard layout 64 to 253. The list port
+still spreads over 13.8 ps at FF, its data registers 14 ps after its pointer
+registers, since the list buffer's input gate hangs one repeater deeper than
+its control gate; the target of 11.7 ps is not met (by the same script the
+standard layout reads 12.0 ps).
 
 Power and Vt mix
 ~~~~~~~~~~~~~~~~
@@ -1268,27 +1341,36 @@ within 32% of the cells. The workload runs at 943 ps and the analysis reads
 .. list-table::
    :header-rows: 1
 
-   * - Standard cells, 943 ps (run r026)
-     - Compact footprint
+   * - Standard cells, 943 ps
+     - Compact footprint, release 2.2 (run r027)
+     - Compact footprint, release 2.1 (run r026)
      - Standard footprint (run r024)
    * - full load, TT
+     - 16.763 mW
      - 16.822 mW
      - 17.099 mW
    * - idle, TT
+     - 0.848 mW (5.1%)
      - 0.881 mW (5.2%)
      - 0.868 mW (5.1%)
    * - idle, SS
+     - 0.942 mW of 13.512 mW (7.0%)
      - 0.985 mW of 13.587 mW (7.2%)
      - 7.8%
    * - SLVT, LVT, RVT
+     - 2.8%, 8.2%, 89.0% of 51,366
      - 3.2%, 8.2%, 88.6% of 51,833
      - 5.5% SLVT of 52,815
 
-By path class the SLVT cells are 787 in the requantizer, 337 in the
-scheduler, 154 on memory inputs, 47 in the register file and 313 in other
-logic, with none in the clock tree, the hold buffers or the spares
-(``make compact-vt-classes``). The clock tree below the gates takes 3.70 mW,
-22% of full load, and the flip-flops 8.55 mW.
+By path class the SLVT cells of release 2.2 are 780 in the requantizer, 273 in
+the scheduler, 130 on memory inputs, 61 in the register file, 154 in other
+logic and 17 in the clock tree, the delay cells of the tree steps above; the
+hold buffers and the spares have none (``make compact-vt-classes``). By the
+tree's parts (``make compact-tree-power``), the tree above the gates takes
+0.424 mW at full load and at idle (77 cells, release 2.1: 0.390 mW for 64), the
+tree below them 3.668 mW at full load (22%), the registers 8.735 mW, and the
+hold buffers 0.160 mW at full load and 0.223 mW at idle, where the write
+ports' data toggle (release 2.1: 0.226 and 0.294 mW).
 
 Sizes and margins
 -----------------
