@@ -628,7 +628,7 @@ runs (by their plusargs) or flow runs that cover it.
        memory inputs at most 1,287, functional at most 569, scan inputs at
        most 409, all at most 2,278; the first run states the cause of the rest.
      - run m003 (cause of each class, banks 0 to 3 left open); ``make
-       compact-grt-census`` on c005: 1,214, 577 (over, attributed in run
+       compact-grt-census`` on r027: 1,214, 577 (over, attributed in run
        r027), 340 and 2,141
    * - Y-2
      - serious
@@ -640,7 +640,7 @@ runs (by their plusargs) or flow runs that cover it.
        from its write-data registers' mean) with its gate clocked from the
        write gate's net, hold buffers take the remainder, and bank 5's address
        setup stays at least 0.
-     - ``make compact-clock-branches`` on c005: -8.1 to -1.6 ps at the banks,
+     - ``make compact-clock-branches`` on r027: -8.1 to -1.6 ps at the banks,
        +1.7 ps at the list buffer; ``make compact-setup-classes-grt``: bank 5's
        address path +51.1 ps; trials t3 and t4 of run r027 (registers moved:
        skew 70.6 ps)
@@ -654,7 +654,7 @@ runs (by their plusargs) or flow runs that cover it.
        every-register figure against r024 by the same report; each record
        names the script and stage; the README's comparison is corrected.
      - run m003 (r024 33.3 ps, r026 45.0 ps by ``make clock-report`` on the
-       tree step's database at SS); c005: 27.7 ps
+       tree step's database at SS); r027: 27.7 ps
    * - Y-4
      - serious
      - The draft power bounds were release 2.1's own figures, while recovering
@@ -662,14 +662,15 @@ runs (by their plusargs) or flow runs that cover it.
        the gates costs about 3.3 uW at full load and at idle.
      - Power bounds stay release 2.1's (16.94 mW, 8% at TT, 12% at SS), with
        the change given by class and each buffer added above the gates counted.
-     - ``make compact-tree-power`` (run m003 and c005); run r027: every tree
+     - ``make compact-tree-power`` (runs m003 and r027); run r027: every tree
        with a tighter skew limit came to 17.02 to 17.35 mW and was dropped
    * - Y-5
      - minor
      - The +8.9 ps worst hold at FF is ``cfg_wdata[0]`` into the register port,
        timed from cfg_clk's own mean arrival; neither tree change moves it.
      - Dropped as a symptom; hold at FF is reported.
-     - the sign-off's hold at FF
+     - the sign-off's hold at FF: +10.3 ps on ``cfg_wdata[1]`` into the
+       register port in run s041 (release 2.1: +8.9 ps on ``cfg_wdata[0]``)
    * - Y-6
      - minor
      - The write-port hold is checked against the reference that the SDC's
@@ -677,6 +678,6 @@ runs (by their plusargs) or flow runs that cover it.
        late still needs buffers.
      - The branch report gives each write port's spread and its offset from
        that reference.
-     - ``make compact-clock-branches`` (port groups); c005: feature port
+     - ``make compact-clock-branches`` (port groups); r027: feature port
        10.7 ps spread, +5.2 ps; list port 13.8 ps, +15.9 ps (over 11.7 ps,
        open)
