@@ -1303,10 +1303,11 @@ none of these steps.
      - 258.0 to 303.0 ps; 45.0 ps
      - 262.6 to 290.3 ps; 27.7 ps
      - 257.4 to 290.6 ps; 33.3 ps
-   * - memory clock pins from their write-data registers at FF, tree database
-     - -10.7 to +12.9 ps (bank 5)
-     - -8.1 to -1.6 ps; list buffer +1.7 ps
-     - -9.4 to +3.5 ps
+   * - memory clock pins from their write-data registers at FF, tree
+       database; routed
+     - -10.7 to +12.9 ps (bank 5); -10.5 to +7.4 ps
+     - -8.1 to -1.6 ps, list buffer +1.7 ps; -8.0 to +1.5 ps
+     - -9.4 to +3.5 ps; -8.9 to +1.7 ps
    * - feature and list ports: spread at FF; mean from the port-delay reference
      - 28.9 and 32.0 ps; +21.3 and +25.6 ps
      - 10.7 and 13.8 ps; +5.2 and +15.9 ps

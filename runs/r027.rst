@@ -132,6 +132,12 @@ path +51.1 ps (r026: +45.4 ps).
 Missed at global route
 ----------------------
 
+- The list buffer's clock pin reads +1.7 ps from its write-data registers at
+  FF on the tree database, 0.1 ps over the +1.6 ps bound; routed it reads
+  +0.6 ps, and the banks -8.0 to +1.5 ps (``make compact-clock-branches`` on
+  the final database with the flow's extraction). The memory step adjusts the
+  banks only; release 2.1 had +1.8 and +0.9 ps there.
+
 - The list port's spread at FF is 13.8 ps against 11.7 ps: its data and valid
   registers (the list buffer's input gate, one repeater deeper than its
   control gate) stand 14 ps after its pointer registers, and 16.9 ps after the
