@@ -82,3 +82,4 @@ r027,2026-12-24,compact tree trials t1-t24 at global route; t23 routed and relea
 v006,2026-12-24,compact views against release 2.1's (LEF and both SDC views equal),,,,,,,,819c9e7
 s040,2026-12-24,signoff gmp-compact on r027 (28 passed; record held release 2.1's figures),39.8,0.0,10.3,0,0,7766.5,51366,819c9e7
 s041,2026-12-24,signoff gmp-compact (--record),39.8,0.0,10.3,0,0,7766.5,51366,819c9e7
+s042,2026-12-24,signoff gmp-compact (--release),39.8,0.0,10.3,0,0,7766.5,51366,e411374
