@@ -83,3 +83,4 @@ v006,2026-12-24,compact views against release 2.1's (LEF and both SDC views equa
 s040,2026-12-24,signoff gmp-compact on r027 (28 passed; record held release 2.1's figures),39.8,0.0,10.3,0,0,7766.5,51366,819c9e7
 s041,2026-12-24,signoff gmp-compact (--record),39.8,0.0,10.3,0,0,7766.5,51366,819c9e7
 s042,2026-12-24,signoff gmp-compact (--release),39.8,0.0,10.3,0,0,7766.5,51366,e411374
+s043,2026-12-25,signoff (make signoff from a clean clone; both footprints; three levels; release 2.2),26.4,0.0,10.3,0,0,7766.5,51366,1318e68
