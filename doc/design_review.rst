@@ -520,8 +520,8 @@ runs (by their plusargs) or flow runs that cover it.
      - Ideas are judged at global route, after the tree and hold repair,
        against the fast SDC, and detailed routing starts at setup of at
        least 0 there.
-     - global-route setup at 833 ps in runs r022 (+10.7 ps), r023 (+14.1 ps)
-       and r024 (+15.5 ps)
+     - global-route setup at 833 ps in runs r022 (+10.7 ps), r023 (+14.1 ps
+       before its repair) and r024 (+15.5 ps)
    * - W-4
      - serious
      - The 12% idle limit includes leakage at 100 C. An SLVT cell leaks 6.4
@@ -643,7 +643,7 @@ runs (by their plusargs) or flow runs that cover it.
      - ``make compact-clock-branches`` on r027: -8.1 to -1.6 ps at the banks,
        +1.7 ps at the list buffer; ``make compact-setup-classes-grt``: bank 5's
        address path +51.1 ps; trials t3 and t4 of run r027 (registers moved:
-       skew 70.6 ps)
+       skew 70.6 and 70.8 ps)
    * - Y-3
      - serious
      - The clock report leaves the memory clock pins out of its every-register
@@ -659,7 +659,7 @@ runs (by their plusargs) or flow runs that cover it.
      - serious
      - The draft power bounds were release 2.1's own figures, while recovering
        368 buffers saves about 0.036 mW at full load and one clock buffer above
-       the gates costs about 3.3 uW at full load and at idle.
+       the gates costs 5 to 6 uW at full load and at idle.
      - Power bounds stay release 2.1's (16.94 mW, 8% at TT, 12% at SS), with
        the change given by class and each buffer added above the gates counted.
      - ``make compact-tree-power`` (runs m003 and r027); run r027: every tree

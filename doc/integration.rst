@@ -67,7 +67,7 @@ SDC views equal release 2.1's (``make compact-footprint-check``, run v006), so
 the floorplan of a cost-down SoC stands. Its Liberty views, netlist, SPEF, GDS,
 power report and clone list are written again from the new layout and replace
 release 2.1's: the mean ``core_clk`` arrival at the registers, from which the
-port delays count, is 241.0 ps at SS and 136.5 ps at FF (run s041; release 2.1:
+port delays count, is 241.0 ps at SS and 136.5 ps at FF (run s044; release 2.1:
 241.7 and 139.5 ps), and the port registers lie within 8.4 ps of it at SS
 (13.4 ps).
 
@@ -87,6 +87,11 @@ port delays count, is 241.0 ps at SS and 136.5 ps at FF (run s041; release 2.1:
    * - north, south
      - as on the standard footprint
      - as on the standard footprint
+
+.. image:: images/layout_compact.png
+
+The picture shows the routed layout of run r027 with a box around each of its
+32 spare modules (``make compact-picture``).
 
 Pins by edge
 ------------
@@ -282,7 +287,8 @@ The block holds three groups in flight (G = 3, read from ``PARAMS``). On a
 stream of groups with 32 distinct neighbors each, with the next tile loading at
 one word per cycle and the output always ready, it sustains one group per 50
 cycles or fewer. The testbench measured 47.65 to 48.59 cycles per group in the
-simulator (three seeds) and 48.01 in the sign-off command's Verilator build.
+simulator (three seeds) and 48.01 in the sign-off command's Verilator build,
+and 47.45 at the fast grade's 833 ps (run s031).
 Groups with repeated neighbor indices run faster, since a repeated index is
 read once.
 
@@ -311,55 +317,77 @@ gives. The NPU connects its grid to them on M9. The block uses M1 to M8 over its
 whole area, so no NPU wiring below M9 passes over it.
 
 The static drop inside the block, measured from its M9 pins as ideal sources,
-is 7.37 mV on VDD and 6.97 mV on VSS (run s011). The sign-off command's
-analysis takes a 0.7 V supply and reads this as 1.05% and 1.00%, against a
-limit of 2% per rail. Of the slow corner's 0.63 V it is 1.17%. The drops of
-the levels add, so the NPU and chip grids up to the block's pins have the rest
-of the chip's budget. With a 2% chip budget that is 6.6 mV at 0.7 V, or 5.2 mV
-at 0.63 V. The figure is an estimate, because the memories' power is taken as
-3 mW for each feature bank and 2 mW for the list buffer.
-
-The power figures below come from the project's idle-power check on the
-routed design (run r017), with the sustained workload's activity in its
-full-load window and in its idle window, where no group is pending. Every
-register and memory clock is gated, so at idle the block takes mostly its
-clock tree above the gates and its leakage. The memory figures are estimates,
-because the memories' views charge their clock pin only and give no standby
-power.
+is given below (run s044, the sign-off command's analysis at a 0.7 V supply,
+against a limit of 2% per rail). The drops of the levels add, so the NPU and
+chip grids up to the block's pins have the rest of the chip's budget. With a
+2% chip budget and the standard grade's worst rail that is 6.3 mV at 0.7 V.
+The figures are estimates, because the memories' power is taken as 3 mW for
+each feature bank and 2 mW for the list buffer at 943 ps, and 3.40 and 2.27 mW
+at 833 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - Power (mW)
-     - One instance
-     - The NPU's four
+   * - Static drop
+     - Standard footprint, 943 ps
+     - Standard footprint, 833 ps
+     - Compact footprint, 943 ps
+   * - VDD
+     - 7.70 mV, 1.10%
+     - 8.75 mV, 1.25%
+     - 8.73 mV, 1.25%
+   * - VSS
+     - 6.88 mV, 0.98%
+     - 7.81 mV, 1.12%
+     - 7.69 mV, 1.10%
+
+The power figures below come from the project's idle-power check on each
+routed layout (run s044), with the sustained workload's activity at the
+grade's period in its full-load window and in its idle window, where no group
+is pending. Every register and memory clock is gated, so at idle the block
+takes mostly its clock tree above the gates and its leakage. The memory
+figures are estimates, because the memories' views charge their clock pin only
+and give no standby power. The NPU's four instances take four times these
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Power of one instance (mW)
+     - Standard footprint, 943 ps
+     - Standard footprint, 833 ps
+     - Compact footprint, 943 ps
    * - standard cells, full load, TT
-     - 16.888
-     - 67.55
+     - 17.099
+     - 19.350
+     - 16.763
    * - standard cells, idle, TT
-     - 0.944
-     - 3.78
+     - 0.868
+     - 0.975
+     - 0.848
    * - standard cells, full load, SS, 100 C
-     - 13.660
-     - 54.64
+     - 13.962
+     - 15.759
+     - 13.512
    * - standard cells, idle, SS, 100 C
-     - 1.052
-     - 4.21
-   * - memories, full load (estimate)
-     - 19.319
-     - 77.28
-   * - memories, idle (estimate)
+     - 1.086
+     - 1.171
+     - 0.942
+   * - memories, full load, TT (estimate)
+     - 19.287
+     - 21.681
+     - 19.329
+   * - memories, idle, TT (estimate)
      - 1.160
-     - 4.64
+     - 1.160
+     - 1.160
 
 On the full-load window at TT the sign-off command's power analysis gives
-62.4 mW: 16.8 mW in the standard cells and 45.7 mW for the memories, which is
-the 19.7 mW of their typical views plus the assumed 26 mW. The drop analysis
-takes the same 62.4 mW, so if the two memory figures describe the same power,
-both the memory share and the drop are overestimated; either way they are
-estimates. Release 1.0 took 1.960 mW at idle in its standard cells and
-29.7 mW in the memory views, because the memories and 608 registers were
-clocked in every cycle.
+62.7 mW at 943 ps and 70.9 mW at 833 ps on the standard footprint, of which
+45.7 mW and 51.7 mW are the memories: their typical views plus the assumed
+power above. The drop analysis takes the same figures, so if the two memory
+figures describe the same power, both the memory share and the drop are
+overestimated. Either way they are estimates.
 
 Keep-outs and halo
 ------------------
@@ -407,15 +435,18 @@ compact footprint in ``build/compact/views``, with ``gmp_func.sdc`` and
      - ``gmp.spef``
      - parasitics of the routed block
    * - SDC
-     - ``gmp_func.sdc``, ``gmp_shift.sdc``
-     - the block's constraints for functional operation and for scan shift,
-       which source the sign-off command's clock-arrival helper
+     - ``gmp_func.sdc``, ``gmp_fast_func.sdc`` (standard footprint only),
+       ``gmp_shift.sdc``
+     - the block's constraints for functional operation at each grade and for
+       scan shift, which source the sign-off command's clock-arrival helper
    * - timing reports
      - ``timing/``
      - setup and hold of each mode at the slow and fast corners
-   * - power report
-     - ``gmp_power.txt``
-     - standard-cell power at full load and at idle, from the workload
+   * - power reports
+     - ``gmp_power_standard.txt``, ``gmp_power_standard_slow.txt``, and on the
+       standard footprint ``gmp_power_fast.txt``, ``gmp_power_fast_slow.txt``
+     - standard-cell and memory power at full load and at idle, from the
+       workload at each grade's period, at TT and at SS
    * - clone list
      - ``gmp_clones.txt``
      - every register duplicated from placed timing, with the worst slack
@@ -424,47 +455,46 @@ compact footprint in ``build/compact/views``, with ``gmp_func.sdc`` and
 The Liberty arcs include the block's on-chip variation derates of 5%. A top
 that applies its own derates to the block's arcs counts them twice.
 
-Release 1.3 is laid out again on the outline, pins, macro placement and grid
-of release 1.2. Its LEF and its two SDC files are equal byte for byte to
-release 1.2's (run v002), so the NPU's floorplan, its four instances and its
-routing to the block stay as they are. The GDS, netlist, SPEF, both Liberty
-files, the timing and power reports and the clone list are new, and must
-replace release 1.2's together. Release 1.2's views are rebuilt from its tag
-(see the README). The figures of this chapter were measured on release 1.1
-unless a release 1.3 run is named, and release 1.3's own are in the README.
-
-Release 1.4 was a metal-only fix of release 1.3's routed layout, with new
-masks for M2 to M7 and V1 to V6 alone. Its views are rebuilt from its commit
-(see the README).
-
-Release 1.5 is laid out again on the outline, pins, pin order, macro placement,
-grid and clock gating of release 1.4, with the scan chains in a new order.
-Its LEF and its two SDC files are equal byte for byte to release 1.4's (run
-v004, ``make footprint-check``), so the NPU's floorplan, its four instances and
-its routing to the block stay as they are. Every layer of the GDS is new, and
-the netlist, SPEF, both Liberty files, the timing and power reports and the
-clone list replace release 1.4's together. The chains keep their ports and
-lengths and hold the same flip-flops, in another order, so test patterns must
-be generated again from the new netlist.
+Release 2.3 changes no layout. ``make final`` and ``make compact-final``
+rebuild release 2.2's DEFs byte for byte, so every view of both footprints is
+the same as release 2.2's. The standard footprint's LEF, ``gmp_func.sdc`` and
+``gmp_shift.sdc`` equal release 1.2's (runs v002, v004 and v005), and
+``gmp_fast_func.sdc`` came with release 2.0. The compact footprint's LEF and
+SDC views equal release 2.1's (run v006). Each release's changes to the views
+are listed in Releases.
 
 Spare cells and metal fixes
 ---------------------------
 
-Release 1.3 carries 32 modules of spare cells (480 spares and 64 tie cells),
-placed over the standard-cell bands north and south of the bank row, so that a
-later fix of the block can change the metal and via layers alone. Such a fix
-keeps the base layers, the LEF, the pins and the outline, and the chip takes
-a new GDS, netlist, SPEF and Liberty of the block. The spares are named
-``spare_<column>_<row>_<cell>``, their inputs are tied low in their own module
-and their outputs are open, so they draw leakage only: 0.06 uW at TT and
-0.65 uW at SS, under 0.2% of the standard cells' leakage (``make idle-power``
-on the layout of run r018). The specification gives the module contents, the grid and the delay
-that a fix may add (see Specification, section Spare cells).
+Both footprints carry modules of spare cells over the standard-cell bands
+north and south of the bank row, so that a later fix of the block can change
+the metal and via layers alone. Such a fix keeps the base layers, the LEF, the
+pins and the outline, and the chip takes a new GDS, netlist, SPEF and Liberty
+of the block. Each module holds 15 spares and 2 tie cells. The spares are
+named ``spare_<column>_<row>_<cell>``, their inputs are tied low in their own
+module and their outputs are open, so they draw leakage only (0.06 uW at TT and
+0.65 uW at SS for release 1.3's 32 modules, ``make idle-power`` on run r018).
+None is used in either layout.
 
-Release 1.5 places a fresh grid of the same 32 modules on its new layout,
-with none used, so every flip-flop lies within the base bounds of the spare
-grid (29 um, 50 um in the bank row, ``make check-spares`` on run r021). The
-spares that release 1.4 used belong to its own layout.
+.. list-table::
+   :header-rows: 1
+
+   * - Footprint
+     - Modules
+     - Bound from a flip-flop, outside and inside the bank row
+     - Worst distance measured
+   * - standard
+     - 52 (13 columns, 780 spares)
+     - 24.5 um, 45.5 um (833 ps)
+     - 19.2 um, 39.8 um (run r024)
+   * - compact
+     - 32 (8 columns, 480 spares)
+     - 28.9 um, 49.9 um (943 ps)
+     - 23.9 um, 42.5 um (run r027)
+
+``make check-spares`` holds a layout to these bounds. The Specification gives
+the module contents, the grid and the delay that a fix may add (sections Spare
+cells, Grid pitch and Spare grid).
 
 Estimates
 ---------

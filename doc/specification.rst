@@ -342,10 +342,10 @@ Groups in flight
 G may be 3 to 6. It is set to the value whose placed cell count, hold and
 clock buffers included, comes nearest 50,000, among the values for which
 ``+test=workload`` meets their own throughput target. G is 3. At the RTL of
-f1d49a7 three trees placed 48,250 cells and four 54,327. On groups of distinct
-neighbors, three trees give 47.65 to 48.59 cycles per group against their
-target of 50, and four give 45.02 to 45.92 against 44. The counts and figures are kept
-in ``runs/``.
+f1d49a7 three trees placed 48,250 cells and four 54,327 (runs p006 and p005).
+On groups of distinct neighbors, three trees give 47.65 to 48.59 cycles per
+group against their target of 50, and four give 45.02 to 45.92 against 44
+(run g002).
 Above 4, each added tree brings little throughput, because group h + 4 shares a
 reorder slot with group h + 1 and waits until the head group h has been sent.
 The chosen G can be read from ``PARAMS``.
@@ -459,11 +459,12 @@ flip-flops of one clock gate come before those of the next, in serpentine
 order, and each window starts with the gate that ended the one before. A chain
 then crosses from one gate's branch to another's only at the end of a group,
 so that about 530 of the 10,075 links cross, against about 4,400 in place
-order. A gate's flip-flops spread over a whole strip, and grouping a whole
-strip at once would add a jump of up to the strip's length for every gate. The
-window of 128 gives the least hold buffers and scan wire together, pricing
-10 um of wire as one buffer (run m001): about 4.6 mm of wire is added to about
-23.5 mm. No chain ends on a first synchronizer stage.
+order (run r021). A gate's flip-flops spread over a whole strip, and grouping a
+whole strip at once would add a jump of up to the strip's length for every
+gate. The window of 128 gives the least hold buffers and scan wire together,
+pricing 10 um of wire as one buffer (run m001). In release 1.5 the stitch added
+about 4.6 mm of wire to about 23.5 mm (run r021). No chain ends on a first
+synchronizer stage.
 
 ``test_mode`` = 1 holds both internal resets inactive. ``scan_en`` = 1 selects
 the scan inputs and forces every clock gate open through its test enable. In
@@ -477,13 +478,14 @@ Floorplan
 
 The core was planned at 205 x 128 um, a 1.6 to 1 rectangle with its long edges
 north and south, at 52% utilization (see Area). The RTL was first frozen at
-commit f1d49a7 with G = 4, on a die of 211.248 x 133.920 um (28,290.4 um2).
-The throughput measured on groups of distinct neighbors then moved G to 3 (see
-Groups in flight), and the RTL was frozen again at commit c2c5bfb. Release 1.1
-reopened the freeze for its clock gating alone and declared it again at commit
-81f6fe6, on the same outline. Release 1.2 added the activation to the routed
-layout of release 1.1 as a functional ECO, which kept the outline, pins,
-placement, clock tree and grid of that layout and placed only its new cells.
+commit f1d49a7 with G = 4, on a die of 211.248 x 133.920 um (28,290.3 um2, run
+s004). The throughput measured on groups of distinct neighbors then moved G to
+3 (see Groups in flight), and the RTL was frozen again at commit c2c5bfb.
+Release 1.1 reopened the freeze for its clock gating alone and declared it
+again at commit 81f6fe6, on the same outline. Release 1.2 added the activation
+to the routed layout of release 1.1 as a functional ECO, which kept the
+outline, pins, placement, clock tree and grid of that layout and placed only
+its new cells.
 Release 1.3 carries the activation in the RTL, reads 0 in the three places
 where a read could pass the end of a three-entry array (run e001), and adds
 spare cells (see Spare cells). Its RTL was frozen at commit b69b423, and later
@@ -672,13 +674,13 @@ nearest grid point. With two rows in a band of 40.0 um in the south and
 (P_x = 25.0 um) give 22.8 um before the modules are legalized, which leaves
 1.7 um for legalization and for the module's own width, and its layout
 measured 25.97 um to a module (run r021). Thirteen columns give P_x = 15.4 um
-and a worst distance of 18.0 um, which leaves 6.5 um, as release 1.5 had at
-943 ps.
+and a worst distance of 18.0 um, which leaves 6.5 um, against the 6.1 um
+(28.9 - 22.8 um) that release 1.5 had at 943 ps.
 
 The grid is tightened rather than the return leg buffered. A buffered leg
 costs no cell, but at 15.9 um it would need a finer grid than the unbuffered
-fix does. Of the grids that leave 6.5 um, thirteen columns of two rows in each
-band take the fewest modules. Twelve columns leave 5.9 um, and three rows in
+fix does. Of the grids that leave at least release 1.5's 6.1 um, thirteen
+columns of two rows in each band take the fewest modules. Twelve columns leave 5.9 um, and three rows in
 each band need nine columns, 54 modules. The 20 modules over release 1.5's 32
 add 340 cells and 40.5 um2 of cell area. Their inputs and clock pins are tied,
 so they add leakage alone. The routed design measures 19.2 um at worst to a
@@ -1228,7 +1230,7 @@ the sign-off run.
    :header-rows: 1
 
    * - Static drop
-     - VDD, release 2.2 (run s041)
+     - VDD, release 2.2 (run s040)
      - VSS, release 2.2
      - VDD, release 2.1 (run s036)
      - VSS, release 2.1
@@ -1275,9 +1277,9 @@ setting beside the trial that set it (run r027); the standard footprint runs
 none of these steps.
 
 - The builder gets a limit of 40 ps, under which it keeps its own balanced
-  tree, and leaves of at most 32 sinks, as on the standard tree. A limit of
-  30 ps or less builds a deeper tree, with 152 cells above the gates against
-  64, which ran 0.4 to 0.6 mW over release 2.1 at full load.
+  tree, and leaves of at most 32 sinks, where the standard tree has up to 36.
+  A limit of 30 ps or less builds a deeper tree, with 152 cells above the
+  gates against 64, which ran 0.2 to 0.5 mW over release 2.1 at full load.
 - After the tree, the router evens out the standing tree, and every register
   that the tree still clocks more than 14 ps ahead of the mean at SS gets a
   buffer ahead of it on its net (``flow/clock_tree_even.tcl``). These are the
@@ -1322,7 +1324,7 @@ none of these steps.
      - 1,255, 545, 24, 409 (2,233)
 
 The memory-input buffers now stand at 124 to 144 on each bank, where release
-2.1 had 126 to 342 and release 2.0's standard layout 64 to 253. The list port
+2.1 had 125 to 342 and release 2.0's standard layout 64 to 253. The list port
 still spreads over 13.8 ps at FF, its data registers 14 ps after its pointer
 registers, since the list buffer's input gate hangs one repeater deeper than
 its control gate; the target of 11.7 ps is not met (by the same script the
@@ -1435,9 +1437,9 @@ load, so an input can need four. A bank has 74 inputs besides its clock
 (8 address, 64 data, write and chip enable), and the list buffer 80 that are
 not tied (7 and 7 address, two enables, 64 data). The macros may thus need
 8 x 74 x 4 + 80 x 4 = 2,688 hold buffers. Scan shift adds about one for every
-four of the 10,070 chain links, 2,518. The total of about 5,200 is an
-estimate. The layouts carry far fewer at the memories: 1,329 in release 1.3
-(run m001) and 1,466 in release 1.5 (run r021).
+four of the 10,070 chain links of release 1.3 (run r018), 2,518. The total of
+about 5,200 is an estimate. The layouts carry far fewer at the memories: 1,329
+in release 1.3 (run m001) and 1,466 in release 1.5 (run r021).
 
 The repair holds every endpoint to 15 ps in the functional SDC, which checks
 the scan inputs too, because the scan flip-flop's view gives ``SI`` a hold
@@ -1468,11 +1470,11 @@ check allows that pair by name and depth and fails on any other pair of
 keep-outs that meet.
 
 The hold buffers of the macro inputs sit in the rows just outside the halo on
-the pin edge. A bank may need 74 x 5 = 370 of them, 21.6 um2, which fill
-0.73 um (three rows) along its 42 um edge at 70% density. The list buffer may
-need 400 along its 33.6 um edge, 0.99 um or four rows. A channel between two
-facing banks is therefore at least 2 x (1.08 + 0.81) = 3.8 um wide before its
-registers and first-level maxima are added, and it is planned at 10 um.
+the pin edge. A bank may need 74 x 5 = 370 of them, 27.0 um2 of BUFx2, which
+fill 0.92 um (four rows) along its 42 um edge at 70% density. The list buffer
+may need 400 along its 33.6 um edge, 1.24 um or five rows. A channel between
+two facing banks is therefore at least 2 x (1.08 + 1.08) = 4.3 um wide before
+its registers and first-level maxima are added, and it is planned at 10 um.
 
 Reset length
 ~~~~~~~~~~~~
