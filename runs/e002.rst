@@ -120,9 +120,9 @@ same as in run e001, and the wall times are lower.
      - 42.9 s
 
 The times are those of the fresh clone. In the work tree the two targets
-took 80.5 s and 50.3 s. The verdicts are those of run e001, EQUIVALENT
-(exit 0) in the four jobs and, in the failing case, a difference at
-``cfg_ack`` with NOT-EQUIVALENT (exit 1).
+took 80.5 s and 50.3 s. The verdicts are those of run e001, equal (exit 0)
+in the four jobs and, in the failing case, a difference at ``cfg_ack``
+(exit 1).
 
 Clean checkout
 --------------

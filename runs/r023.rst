@@ -29,18 +29,16 @@ Proof
 The strict release proof against release 1.5 (make release-proof-2.0)
 first failed at out_last. The output register loaded only on a move, but
 release 1.5's gate also opened in reset, so a reset loaded the head entry
-there. With the load also in reset the job ended INCONCLUSIVE after 743 s of
+there. With the load also in reset the job ended undecided after 743 s of
 its 900 s: the equivalence checker found no relation between the registers,
 and named out_data and the counts, whose enables had moved from the gate
 into the data path. A run with a budget of 3,000 s ended the same way after
 13 minutes. The checker's sequential mode from reset, tried on a correct
 register-moving change (a groups count split in two halves that reads its
-pending carry), ended INCONCLUSIVE too, so it could not stand in. The change was therefore not
-released.
+pending carry), ended undecided too, so it could not stand in. The change was
+therefore not released.
 
-.. code-block:: text
-
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 743 s; no-proof no relation between the registers was found
+The checker's own lines for this job are kept in ``tools/log_excerpts.rst``.
 
 Run r024 keeps the other two changes on release 1.5's RTL and shows what the
 out_ready change was worth: 3.3 ps at SS.
