@@ -8,6 +8,57 @@ footprints). ``make release-layout RELEASE=N`` rebuilds a release's layout from
 its commit in ``build/releases``, and stops where a tag ``release-N``, which may
 exist in the repository that made the release, names another commit.
 
+Release 2.3
+-----------
+
+Release 2.3 changes no design file. The RTL, testbench, model, constraints,
+flow settings and both layouts are release 2.2's, and its layout is both
+footprints (``final compact-final``). It orders the hand-off set as chip
+integration reads it. The README now opens with the design, one picture and
+the targets of the three levels, and lists only the items that are still open.
+The history of every release, with its before-and-after table and the items
+that it closed, moved into this document from the README's texts at each
+release commit, with its figures and runs unchanged. ``doc/flow.rst``
+describes the flow and lists every make goal by purpose with the run that last
+used it.
+
+The Makefile is split by purpose. The top file keeps the shared settings and
+the main goals and includes eight files from ``mk/``. The rule database and
+the dry runs of ten goals, each read from an empty build folder, equal release
+2.2's (run b001), and the comparison fails on a database with one prerequisite
+removed. The documents were read against the runs that they name (run d001).
+Eleven figures were corrected, and Integration's power, view and spare
+sections now give the current layouts' figures, from run s044. That run, a
+``make signoff`` of release 2.2's last commit in a fresh clone, rebuilt both
+DEFs byte for byte and gave SIGNOFF PASS on all three levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.2 (0ccdaa3)
+     - Release 2.3
+   * - README
+     - 23.5 kB, targets from line 235, two pictures
+     - 9.5 kB, targets from line 22, one picture
+   * - release history
+     - in the README texts at each release commit
+     - ``doc/releases.rst``
+   * - Makefile
+     - one file of 1,389 lines
+     - 150 lines and eight files in ``mk/`` (1,236 lines), rule database and
+       dry runs equal (b001)
+   * - flow and make goals
+     - in the README
+     - ``doc/flow.rst``, one table of the goals by purpose
+   * - figures corrected in doc/
+     - -
+     - 11, and four Integration sections brought to the current layouts
+       (d001)
+   * - layouts
+     - r024 and r027
+     - the same
+
 Release 2.2
 -----------
 
@@ -289,8 +340,8 @@ At the release these items were open:
 
 - The ``out_ready`` change of run r023 is not released. The equivalence
   checker could not relate the registers once their enables moved from the
-  clock gate into the data path (INCONCLUSIVE after 743 s, and again with a
-  3,000 s budget), and its sequential mode from reset was INCONCLUSIVE on a
+  clock gate into the data path (undecided after 743 s, and again with a
+  3,000 s budget), and its sequential mode from reset was undecided on a
   correct register-moving change as well. The module-by-module sequential
   proof (``make release-proof-2.0-sequential``) needs a module's ports to stay
   as they are, and that change added one. The gate enables from ``out_ready``
