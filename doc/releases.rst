@@ -11,9 +11,9 @@ exist in the repository that made the release, names another commit.
 Release 2.3
 -----------
 
-Release 2.3 changes no design file. The RTL, testbench, model, constraints,
-flow settings and both layouts are release 2.2's, and its layout is both
-footprints (``final compact-final``). It orders the hand-off set as chip
+Release 2.3 is commit ccd61fb, and its layout is both footprints (``final
+compact-final``). It changes no design file. The RTL, testbench, model,
+constraints, flow settings and both layouts are release 2.2's. It orders the hand-off set as chip
 integration reads it. The README now opens with the design, one picture and
 the targets of the three levels, and lists only the items that are still open.
 The history of every release, with its before-and-after table and the items
@@ -30,7 +30,10 @@ removed. The documents were read against the runs that they name (run d001).
 Eleven figures were corrected, and Integration's power, view and spare
 sections now give the current layouts' figures, from run s044. That run, a
 ``make signoff`` of release 2.2's last commit in a fresh clone, rebuilt both
-DEFs byte for byte and gave SIGNOFF PASS on all three levels.
+DEFs byte for byte and gave SIGNOFF PASS on all three levels. ``make signoff``
+from a clean checkout of release 2.3 did the same (run s045), with every
+figure of the three sign-off reports equal to s044's, and ``make
+release-layout RELEASE=2.3`` builds both footprints.
 
 .. list-table::
    :header-rows: 1
@@ -57,7 +60,10 @@ DEFs byte for byte and gave SIGNOFF PASS on all three levels.
        (d001)
    * - layouts
      - r024 and r027
-     - the same
+     - the same DEFs, byte for byte (s045)
+   * - sign-off from a clean checkout
+     - SIGNOFF PASS on three levels (s043, s044)
+     - SIGNOFF PASS on three levels, figures equal (s045)
 
 Release 2.2
 -----------
