@@ -456,8 +456,8 @@ The Liberty arcs include the block's on-chip variation derates of 5%. A top
 that applies its own derates to the block's arcs counts them twice.
 
 Release 2.3 changes no layout. ``make final`` and ``make compact-final``
-rebuild release 2.2's DEFs byte for byte, so every view of both footprints is
-the same as release 2.2's. The standard footprint's LEF, ``gmp_func.sdc`` and
+rebuild release 2.2's DEFs byte for byte (run s045), so every view of both
+footprints is the same as release 2.2's. The standard footprint's LEF, ``gmp_func.sdc`` and
 ``gmp_shift.sdc`` equal release 1.2's (runs v002, v004 and v005), and
 ``gmp_fast_func.sdc`` came with release 2.0. The compact footprint's LEF and
 SDC views equal release 2.1's (run v006). Each release's changes to the views

@@ -87,3 +87,4 @@ s043,2026-12-25,signoff (make signoff from a clean clone; both footprints; three
 b001,2026-12-25,Makefile split by purpose (rule database and dry runs of ten goals equal to 0ccdaa3's),,,,,,,,3f4538a
 s044,2026-12-25,signoff (make signoff from a clean clone of 0ccdaa3 on an empty build folder; both footprints; three levels),26.4,0.0,10.3,0,0,7766.5,51366,0ccdaa3
 d001,2026-12-25,documents read against the run records (11 figures corrected; Integration's power; views and spare sections brought to the current layouts),,,,,,,,8e944c7
+s045,2026-12-25,signoff (make signoff from a clean clone; both footprints; three levels; release 2.3),26.4,0.0,10.3,0,0,7766.5,51366,ccd61fb
