@@ -61,9 +61,9 @@ output_ns = [0.0, 0.470]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
-# register port on cfg_clk
+# register port on cfg_clk; cfg_rst_n is an asynchronous reset and stays out of this budget
 [[timing.port]]
-name = ["cfg_*"]
+name = ["cfg_req", "cfg_we", "cfg_addr*", "cfg_wdata*", "cfg_ack", "cfg_rdata*"]
 modes = ["func"]
 input_ns = [0.0, 2.25]
 output_ns = [0.0, 2.25]
