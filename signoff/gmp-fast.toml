@@ -56,6 +56,12 @@ modes = ["func"]
 reason = "asynchronous core reset, asserted and released through the core reset synchronizer"
 
 [[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous register-port reset, asserted and released through the register-port reset synchronizer"
+
+[[crossing]]
 scheme = "other"
 from = ["core_rst_n"]
 modes = ["shift"]
