@@ -253,32 +253,39 @@ recorded in ``refused``.
 To change layers:
 
 1. Write ``CONTROL`` with ``enable`` = 0. Admitted groups finish and are sent,
-   and the groups of the next layer wait in the list buffer.
-2. Read ``STATUS`` until ``idle`` is 1.
-3. Write the 64 ``SCALE`` entries of the next layer, and from release 1.2 its
+   and the groups of the next layer wait in the list buffer. This write must be
+   acknowledged before the next layer's first tile is completely loaded. A
+   group is admitted once its tile is loaded and ``enable`` is 1, and takes the
+   scales in force at that moment, and software cannot see when the last group
+   of the old layer was admitted.
+2. Read ``STATUS`` until ``idle`` is 1. The last read also gives the finished
+   layer's ``saturated``.
+3. Write ``CONTROL`` with ``clear`` = 1 and ``enable`` = 0.
+4. Write the 64 ``SCALE`` entries of the next layer, and from release 1.2 its
    ``ACTIVATION``.
-4. Read ``STATUS`` and check that ``refused`` is 0.
-5. Write ``CONTROL`` with ``enable`` = 1.
+5. Read ``STATUS`` and check that ``refused`` is 0.
+6. Write ``CONTROL`` with ``enable`` = 1.
 
-Both write ports keep accepting words during the change, so the MLP engine and
-neighbor search need not wait for it.
+Both write ports keep accepting words during the change. Neighbor search need
+not wait for it, and the MLP engine waits only for the acknowledge of step 1
+before it completes the next layer's first tile.
 
 Release 1.2 added ``ACTIVATION`` at address 0x48, and release 1.3 keeps it.
 Its bit 0, ``relu``, applies a ReLU to every result of the block (see
 Interface, section Result words), so the next layer's buffer no longer needs
 to apply it. Writes to it are taken or
-refused under the rule of the scale table, so step 4 above checks them as well.
+refused under the rule of the scale table, so step 5 above checks them as well.
 A core reset returns ``relu`` to 0. At start-up, and after a core reset alone,
 a layer with ReLU therefore needs ``ACTIVATION`` written before ``enable`` is
 set. Software that never writes 0x48 sees the block exactly as release 1.1.
 
 Release 1.4 adds ``saturated``, bit 14 of ``STATUS``, which is set when a
 result byte has been clipped to -128 or 127 since the last clear (see
-Interface, section Registers). To measure a layer's clipping, software writes
-``CONTROL`` with ``clear`` before the layer, runs it, and reads ``STATUS``
-after the last word of the layer has left the output port. The bit read 0 in
-release 1.3 and earlier, and nothing else changes at any port. Release 1.5
-carries the bit in its RTL with the same function in every cycle.
+Interface, section Registers). Step 2 of the layer change reads it after the
+last word of the layer has left the output port, and step 3 clears it for the
+next layer. The bit read 0 in release 1.3 and earlier, and nothing else changes
+at any port. Release 1.5 carries the bit in its RTL with the same function in
+every cycle.
 
 Throughput and latency
 ----------------------

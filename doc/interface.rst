@@ -169,8 +169,9 @@ Ports
 Every input of the streaming ports is sampled on the rising edge of ``core_clk``
 and every output changes only after that edge. A word moves on a valid/ready
 port at a rising edge where both valid and ready are high. Valid must not depend
-on ready. Once ``out_valid`` is high, ``out_data`` and ``out_last`` stay unchanged
-until the word is taken, or until a core reset takes effect.
+on ready. A producer on a write port may lower valid, or change its data, before
+the word is taken. Once ``out_valid`` is high, ``out_data`` and ``out_last`` stay
+unchanged until the word is taken, or until a core reset takes effect.
 
 Data format
 -----------
@@ -261,7 +262,10 @@ A tile slot is released when the last group of the tile it holds has been
 admitted and every admitted group of that tile has issued its final read.
 Feature words for the next tile of that slot are then accepted. The feature port
 accepts one word per cycle while loading. The list port accepts one word per
-cycle while the buffer has room.
+cycle while the buffer has room, and a group frees its four words when it is
+admitted. The list buffer thus holds at most 32 groups that are not yet
+admitted, and tile t is accepted only after every group of tile t - 2 has had
+its final read, so neither producer may wait for the other port's words.
 
 ``out_ready`` may stay low for any number of cycles. The reorder buffer holds
 three groups. When it is full, the block stops finishing slices, and the write
@@ -310,7 +314,8 @@ writes. Addresses not listed read 0 and ignore writes.
      - ``CONTROL``
      - RW
      - 0
-     - bit 0 ``enable``, bit 1 ``clear`` (write 1 to clear the counts, reads 0)
+     - bit 0 ``enable``, bit 1 ``clear`` (write 1 to clear the counts,
+       ``refused`` and ``saturated`` and to return ``LATENCY`` to 0x00FF, reads 0)
    * - 0x41
      - ``STATUS``
      - RO
@@ -382,7 +387,7 @@ writes. Addresses not listed read 0 and ignore writes.
    * - 13:8
      - ``list_groups``
      - 0
-     - complete groups waiting in the list buffer, 0 to 32
+     - complete groups in the list buffer that are not yet admitted, 0 to 32
    * - 14
      - ``saturated``
      - 0
@@ -391,7 +396,7 @@ writes. Addresses not listed read 0 and ignore writes.
    * - 19:16
      - ``in_flight``
      - 0
-     - groups admitted and not yet completely sent, 0 to G + 3
+     - groups admitted and not yet completely sent, 0 to G + 4
 
 ``enable`` controls group admission only. While it is 0, groups stay in the list
 buffer, admitted groups finish and are sent, and both write ports keep
@@ -407,13 +412,8 @@ allowed at any time.
 ``enable`` is 0 and ``idle`` is 1, and any other write is dropped, leaves
 ``relu`` unchanged and sets ``refused``.
 
-To change layers, software carries out these steps:
-
-1. Write ``CONTROL`` with ``enable`` = 0.
-2. Read ``STATUS`` until ``idle`` is 1.
-3. Write the ``SCALE`` entries of the next layer, and from release 1.2 its
-   ``ACTIVATION``.
-4. Write ``CONTROL`` with ``enable`` = 1.
+Software changes layers by the steps given in Integration, section Register
+port.
 
 A conflict cycle is a cycle in which two or more of the following want the same
 bank: the feature load, a centroid read, and each group slot that has a pending
@@ -434,10 +434,10 @@ the clipping of every slice of that group. The flag counts no values.
 Software that tunes a layer's scales clears it, runs the layer and reads it.
 
 The counts are 32 bits and wrap. ``LATENCY`` holds 0xFF as its minimum and 0 as
-its maximum until a slice has been written to the reorder buffer. The slice
-latency is the number of ``core_clk`` cycles from the cycle in which the centroid
-read of a slice is granted to the cycle in which the slice is written into the
-reorder buffer. It is fixed at 12 and is given in ``PARAMS``.
+its maximum until a slice has been written to the reorder buffer after a reset
+or a clear. The slice latency is the number of ``core_clk`` cycles from the cycle
+in which the centroid read of a slice is granted to the cycle in which the slice
+is written into the reorder buffer. It is fixed at 12 and is given in ``PARAMS``.
 
 Requests that meet
 ------------------
@@ -532,7 +532,8 @@ clears after a register port reset.
    * - register handshake
      - ``cfg_ack`` low; an access still requested when the reset ends is carried
        out then
-     - ``cfg_ack`` low; the request is ignored during the reset
+     - ``cfg_ack`` low; the request is ignored during the reset, and one still
+       high when the reset ends is carried out then
    * - ``cfg_rdata``
      - kept
      - kept

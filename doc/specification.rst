@@ -186,32 +186,35 @@ slice k, slice k + 1 starts with the mask of distinct neighbors. The centroid
 read of slice 7 is the group's final read. It frees the group slot and
 decrements the pending count of the group's tile slot.
 
-A group slot is free again before its group has been sent. Up to three groups
-that have finished reading can therefore wait in the reorder buffer while the
-group slots hold G further groups.
+A group slot is free again before its group has been sent. Up to four groups
+that have finished reading can therefore wait to be sent while the group slots
+hold G further groups, three in the reorder buffer's entries and one whose last
+word waits in its output register.
 
 Reorder buffer
 ~~~~~~~~~~~~~~
 
 The reorder buffer has three group slots of eight slice entries. The group with
 sequence number n uses slot n mod 3. Each entry (slot, slice) holds its data, a
-valid bit and a two-bit generation that advances each time the entry is sent.
-The buffer sends the slices of its head group in order and then moves to the
-next slot.
+valid bit and a two-bit generation. The buffer moves the slices of its head
+group in order into the output register, which drives the group output, and
+then goes on to the next slot. An entry moves when the output register is empty
+or its word is taken in that cycle, and its generation advances when it moves.
 
 Group n may be granted the centroid read of slice k only when entry
 (n mod 3, k) has generation floor(n / 3) mod 4, which is the case exactly when
-group n - 3 has sent slice k. An empty entry is not sufficient, because group
-n + 3 could then fill the entry before group n. The groups in flight that share
-one reorder slot are at most n, n + 3 and n + 6 for G up to 6. They expect
-distinct generations, and two bits suffice.
+group n - 3 has moved slice k into the output register. An empty entry is not
+sufficient, because group n + 3 could then fill the entry before group n. The
+groups that share one reorder slot and still expect an entry are at most n,
+n + 3 and n + 6 for G up to 6. They expect distinct generations, and two bits
+suffice.
 
 The buffer cannot deadlock. Let n be the oldest group not yet completely sent.
-Because every older group has sent all its slices, entry (n mod 3, k) has been
-sent floor(n / 3) times for each k and has the generation that group n expects.
+Because every older group has sent all its slices, entry (n mod 3, k) has moved
+floor(n / 3) times for each k and has the generation that group n expects.
 As the oldest group, n wins every finish arbitration that it enters. While n is
 unsent, groups n + 1 and n + 2 can finish at most their eight slices each,
-group n + 3 only the slices that n has already sent, and every later group
+group n + 3 only the slices that n has already moved, and every later group
 none, because it waits for a slice of a group that is sent after n. A younger
 slot can pass n in the bank priority only with fewer pending reads, and its
 count rises again only when it starts a new slice, so the younger groups take a
