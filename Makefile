@@ -64,7 +64,7 @@ TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # ports that the functional SDC bounds by set_max_delay alone, with no port delay
-BOUNDED_PORTS := core_rst_n scan_en test_mode scan_in* scan_out*
+BOUNDED_PORTS := core_rst_n cfg_rst_n scan_en test_mode scan_in* scan_out*
 
 # layout flow
 FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk) $(filter-out flow/config.mk,$(FLOW_CONFIG)) $(FLOW_TOOL_FILES))

@@ -405,6 +405,10 @@ port's ``cfg_clk`` side. What each does at the ports is given in Interface,
 section Resets. Inside the block each reset input passes through its own
 ``gmp_reset_sync``, two plain flip-flops that sample the input. The internal
 reset is thus both asserted and released on rising edges of its own clock.
+Because the synchronizer samples it, each reset input is timed as asynchronous
+in functional mode. The SDC bounds its path to the first stage by one period of
+its own clock from the pin (the ``core_clk`` period for ``core_rst_n``, 5 ns
+for ``cfg_rst_n``), with clock latency ignored and no hold check.
 Every port is gated by a reset that changes only on the port's own clock.
 ``feat_ready``, ``list_ready`` and ``out_valid`` are gated by the internal core
 reset, so no transfer completes after the edge on which it takes effect.
