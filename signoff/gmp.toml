@@ -49,6 +49,10 @@ what = "unread_input"
 names = ["cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]"]
 reason = "reserved bits of every register"
 
+[[retimed]]
+registers = ["u_feat_loader.tile"]
+reason = "the layout's copy of tile[0], made for its fanout, feeds tile[1], and the RTL names tile[0] by its output net tile_begin_slot, so the check leaves both unpaired; equiv proves the routed netlist equal to the synthesized one, and make equivalence proves that netlist equal to the RTL"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
