@@ -143,7 +143,7 @@ own-checks:
 	$(MAKE) --no-print-directory vt-classes
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/$(TOP).v
 	$(MAKE) --no-print-directory xcheck latency clock-report check-spares check-chains check-chains-fails
-	$(MAKE) --no-print-directory clock-branches tree-power tree-power-fails hold-compare-fails
+	$(MAKE) --no-print-directory clock-branches tree-power tree-power-fails hold-compare-fails power-verdict-fails
 
 # goals by purpose
 include mk/flow.mk mk/checks.mk mk/reports.mk mk/bench.mk mk/power.mk mk/views.mk mk/releases.mk \
