@@ -23,12 +23,13 @@ release-list-fails:
 
 # an earlier release's layout, rebuilt in its own clone: make release-layout RELEASE=1.2
 # A release made as a metal fix is built by its eco target on its base, and one with two
-# footprints by the goals of both.
+# footprints by the goals of both. The clone's goals name their footprint themselves, so
+# a caller's LAYOUT=compact, which sub-makes inherit, is set back for them.
 .PHONY: release-layout
 release-layout:
 	@test -n "$(RELEASE)" || { echo "release-layout: give RELEASE, one of $$(awk -F, 'NR > 1 { print $$1 }' $(RELEASE_LIST))"; false; }
 	$(call release_clone,$(RELEASE_BUILDS)/release-$(RELEASE),$(RELEASE))
-	$(MAKE) -C $(RELEASE_BUILDS)/release-$(RELEASE) $$(scripts/release_commit.sh $(RELEASE) layout) \
+	$(MAKE) -C $(RELEASE_BUILDS)/release-$(RELEASE) LAYOUT=standard $$(scripts/release_commit.sh $(RELEASE) layout) \
 	  > $(RELEASE_BUILDS)/release-$(RELEASE).log 2>&1 || (tail -20 $(RELEASE_BUILDS)/release-$(RELEASE).log; false)
 	ls -l $(RELEASE_BUILDS)/release-$(RELEASE)/build/$$(test "$$(scripts/release_commit.sh $(RELEASE) layout)" = eco && echo eco || echo flow)/final
 	test ! -d $(RELEASE_BUILDS)/release-$(RELEASE)/build/compact/final || ls -l $(RELEASE_BUILDS)/release-$(RELEASE)/build/compact/final

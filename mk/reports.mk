@@ -17,7 +17,7 @@ $(BUILD)/cts/clock.txt: $(BUILD)/cts/clones.txt scripts/clock_report.tcl
 BRANCH_DB ?= $(RESULTS)/4_cts.odb
 BRANCH_SPEF ?=
 BRANCH_OUT ?= $(BUILD)/cts/branches
-.PHONY: clock-branches clock-branches-fails
+.PHONY: clock-branches
 clock-branches:
 	mkdir -p $(BRANCH_OUT)
 	$(foreach corner,slow fast,\
