@@ -88,3 +88,8 @@ b001,2026-12-25,Makefile split by purpose (rule database and dry runs of ten goa
 s044,2026-12-25,signoff (make signoff from a clean clone of 0ccdaa3 on an empty build folder; both footprints; three levels),26.4,0.0,10.3,0,0,7766.5,51366,0ccdaa3
 d001,2026-12-25,documents read against the run records (11 figures corrected; Integration's power; views and spare sections brought to the current layouts),,,,,,,,8e944c7
 s045,2026-12-25,signoff (make signoff from a clean clone; both footprints; three levels; release 2.3),26.4,0.0,10.3,0,0,7766.5,51366,ccd61fb
+s046,2026-12-25,"signoff --only crossings,sdc,constrained,exceptions on r024 and r027 with the old SDCs, the new limits and the cfg_rst_n crossing (sdc fails on cfg_rst_n's input delay)",,,,,,,,c9bcfbc
+r028,2026-12-25,final (standard; reset constraints; banks +0 to +10 ps after their registers at FF; 2969 hold buffers; the flow's setup at 833 ps),14.7,0.0,13.5,1,0,8030.5,53527,32da1ed
+r029,2026-12-25,final (standard; reset constraints; memory clock window -10 to +0.5 ps at FF; 2016 hold buffers),14.9,0.0,10.4,2,0,8003.8,52878,636f55a
+r030,2026-12-25,final (compact; reset constraints; full load 16.985 mW over 16.94; trials t1-t3 at 16.985 to 17.034 mW),44.5,0.0,9.8,2,0,7763.5,51159,32da1ed
+s047,2026-12-25,signoff --record of r029 (gmp-fast and gmp: rtl fails on the unpaired tile registers) and r030 (gmp-compact: SIGNOFF PASS),14.9,0.0,10.4,2,0,8003.8,52878,636f55a
