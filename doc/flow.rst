@@ -56,8 +56,8 @@ layout, and their goal never starts the layout flow.
      - ``PRE_CTS_TCL`` (``clock_tree_before.tcl``, with the register copies
        of ``CLONE_TCL``, ``clone.tcl``, and buffers at the scan ports),
        ``POST_CTS_TCL`` (``clock_tree_after.tcl``, with the repairs and
-       ``shift_hold.tcl``, and on the compact footprint
-       ``clock_tree_even.tcl`` and ``memory_clocks.tcl``)
+       ``shift_hold.tcl`` and ``memory_clocks.tcl``, and on the compact
+       footprint ``clock_tree_even.tcl``)
      - ``cts/clones.txt``, the copies with their worst slack
    * - global routing
      - ``global-route``
@@ -440,8 +440,15 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - ``idle-power``
      - standard-cell power with no groups pending against full load at TT and
        SS, from the workload's activity at the grade's period (``GRADE``,
-       ``POWER_NETLIST``, ``POWER_DEF``, ``POWER_SPEF``)
+       ``POWER_NETLIST``, ``POWER_DEF``, ``POWER_SPEF``); a full-load miss
+       with a row in ``signoff/pending`` is printed as pending
+       (``scripts/power_verdict.sh``)
      - s045 (in own-checks)
+   * -
+     - ``power-verdict-fails``
+     - the verdict's failure on a listed row where idle fails too, and on a
+       listed row where nothing fails
+     - r028 (in own-checks)
    * -
      - ``idle-power-fails``, ``idle-power-full-fails``,
        ``idle-power-period-fails``
@@ -482,21 +489,21 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode,
        timing reports by mode and corner, power at each grade and the clone
        list, from the final layout as it stands
-     - v005, v006 (compact)
+     - v007
    * -
      - ``views-check``, ``views-check-fails``
      - LEF and Liberty in the timing tool at SS and FF, the netlist through the
        core reset run in the simulator, the GDS in the layout viewer, and the
        check's failure on a LEF without ``out_last``
-     - v004, v006 (compact)
+     - v007
    * -
      - ``footprint-check``, ``footprint-check-fails``
-     - the LEF and both SDC views compared byte for byte with those of an
+     - the LEF and the shift SDC compared byte for byte with those of an
        earlier release of the footprint (1.5 for the standard one, 2.1 for the
-       compact one) rebuilt in a clean clone, and the comparison's failure on a
-       LEF with ``out_last`` one grid step off
-     - ``footprint-check`` v005, v006 (compact), ``footprint-check-fails``
-       v006 (compact)
+       compact one) rebuilt in a clean clone, the functional SDC's difference
+       printed, and the comparison's failure on a LEF with ``out_last`` one
+       grid step off
+     - v007
    * - releases
      - ``release-layout``
      - an earlier release's layout rebuilt from its commit in

@@ -62,14 +62,11 @@ positions than on the standard footprint. The LEF, GDS, netlist, SPEF,
 Liberty, power report and clone list of the two footprints are different
 files and must not be mixed.
 
-Release 2.2 changes only the compact footprint's clock tree. Its LEF and both
-SDC views equal release 2.1's (``make compact-footprint-check``, run v006), so
-the floorplan of a cost-down SoC stands. Its Liberty views, netlist, SPEF, GDS,
-power report and clone list are written again from the new layout and replace
-release 2.1's: the mean ``core_clk`` arrival at the registers, from which the
-port delays count, is 241.0 ps at SS and 136.5 ps at FF (run s044; release 2.1:
-241.7 and 139.5 ps), and the port registers lie within 8.4 ps of it at SS
-(13.4 ps).
+The compact footprint's LEF and ``gmp_shift.sdc`` equal release 2.1's
+(``make compact-footprint-check``, run v007), so the floorplan of a cost-down
+SoC stands. The mean ``core_clk`` arrival at the port registers, from which the
+port delays count, is 247.0 ps at SS and 141.4 ps at FF on its layout (run
+s047), and the port registers lie within 11.4 ps of it at SS.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +87,7 @@ port delays count, is 241.0 ps at SS and 136.5 ps at FF (run s044; release 2.1:
 
 .. image:: images/layout_compact.png
 
-The picture shows the routed layout of run r027 with a box around each of its
+The picture shows the routed layout of run r030 with a box around each of its
 32 spare modules (``make compact-picture``).
 
 Pins by edge
@@ -324,10 +321,10 @@ gives. The NPU connects its grid to them on M9. The block uses M1 to M8 over its
 whole area, so no NPU wiring below M9 passes over it.
 
 The static drop inside the block, measured from its M9 pins as ideal sources,
-is given below (run s044, the sign-off command's analysis at a 0.7 V supply,
+is given below (run s047, the sign-off command's analysis at a 0.7 V supply,
 against a limit of 2% per rail). The drops of the levels add, so the NPU and
 chip grids up to the block's pins have the rest of the chip's budget. With a
-2% chip budget and the standard grade's worst rail that is 6.3 mV at 0.7 V.
+2% chip budget and the standard grade's worst rail that is 6.1 mV at 0.7 V.
 The figures are estimates, because the memories' power is taken as 3 mW for
 each feature bank and 2 mW for the list buffer at 943 ps, and 3.40 and 2.27 mW
 at 833 ps.
@@ -340,16 +337,16 @@ at 833 ps.
      - Standard footprint, 833 ps
      - Compact footprint, 943 ps
    * - VDD
-     - 7.70 mV, 1.10%
-     - 8.75 mV, 1.25%
-     - 8.73 mV, 1.25%
+     - 7.65 mV, 1.09%
+     - 8.68 mV, 1.24%
+     - 7.53 mV, 1.08%
    * - VSS
-     - 6.88 mV, 0.98%
-     - 7.81 mV, 1.12%
-     - 7.69 mV, 1.10%
+     - 7.93 mV, 1.13%
+     - 8.99 mV, 1.28%
+     - 6.41 mV, 0.92%
 
 The power figures below come from the project's idle-power check on each
-routed layout (run s044), with the sustained workload's activity at the
+routed layout (runs r029 and r030), with the sustained workload's activity at the
 grade's period in its full-load window and in its idle window, where no group
 is pending. Every register and memory clock is gated, so at idle the block
 takes mostly its clock tree above the gates and its leakage. The memory
@@ -365,32 +362,32 @@ figures.
      - Standard footprint, 833 ps
      - Compact footprint, 943 ps
    * - standard cells, full load, TT
-     - 17.099
-     - 19.350
-     - 16.763
+     - 17.529
+     - 19.832
+     - 16.985
    * - standard cells, idle, TT
-     - 0.868
-     - 0.975
-     - 0.848
+     - 1.041
+     - 1.163
+     - 0.916
    * - standard cells, full load, SS, 100 C
-     - 13.962
-     - 15.759
-     - 13.512
+     - 14.653
+     - 16.511
+     - 13.709
    * - standard cells, idle, SS, 100 C
-     - 1.086
-     - 1.171
-     - 0.942
+     - 1.486
+     - 1.584
+     - 1.005
    * - memories, full load, TT (estimate)
      - 19.287
      - 21.681
-     - 19.329
+     - 19.326
    * - memories, idle, TT (estimate)
      - 1.160
      - 1.160
      - 1.160
 
 On the full-load window at TT the sign-off command's power analysis gives
-62.7 mW at 943 ps and 70.9 mW at 833 ps on the standard footprint, of which
+63.1 mW at 943 ps and 71.4 mW at 833 ps on the standard footprint, of which
 45.7 mW and 51.7 mW are the memories: their typical views plus the assumed
 power above. The drop analysis takes the same figures, so if the two memory
 figures describe the same power, both the memory share and the drop are
@@ -462,13 +459,16 @@ compact footprint in ``build/compact/views``, with ``gmp_func.sdc`` and
 The Liberty arcs include the block's on-chip variation derates of 5%. A top
 that applies its own derates to the block's arcs counts them twice.
 
-Release 2.3 changes no layout. ``make final`` and ``make compact-final``
-rebuild release 2.2's DEFs byte for byte (run s045), so every view of both
-footprints is the same as release 2.2's. The standard footprint's LEF, ``gmp_func.sdc`` and
-``gmp_shift.sdc`` equal release 1.2's (runs v002, v004 and v005), and
-``gmp_fast_func.sdc`` came with release 2.0. The compact footprint's LEF and
-SDC views equal release 2.1's (run v006). Each release's changes to the views
-are listed in Releases.
+Both footprints were laid out again after release 2.3 (runs r029 and r030),
+so their GDS, netlist, SPEF, Liberty, power reports and clone lists are new.
+The standard footprint's LEF and ``gmp_shift.sdc`` equal release 1.5's, and the
+compact footprint's release 2.1's (``make footprint-check`` and ``make
+compact-footprint-check``, run v007). The functional SDCs differ from those
+releases' in the lines of ``cfg_rst_n`` alone, which is timed as an
+asynchronous reset: a maximum delay of one ``cfg_clk`` period from the pin and
+no hold check. The Liberty views therefore give ``cfg_rst_n``, as
+``core_rst_n``, a setup arc against its clock and no hold arc. Each release's
+changes to the views are listed in Releases.
 
 Spare cells and metal fixes
 ---------------------------
@@ -493,11 +493,11 @@ None is used in either layout.
    * - standard
      - 52 (13 columns, 780 spares)
      - 24.5 um, 45.5 um (833 ps)
-     - 19.2 um, 39.8 um (run r024)
+     - 19.1 um, 39.0 um (run r029)
    * - compact
      - 32 (8 columns, 480 spares)
      - 28.9 um, 49.9 um (943 ps)
-     - 23.9 um, 42.5 um (run r027)
+     - 23.8 um, 42.5 um (run r030)
 
 ``make check-spares`` holds a layout to these bounds. The Specification gives
 the module contents, the grid and the delay that a fix may add (sections Spare
