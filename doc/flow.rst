@@ -168,8 +168,8 @@ in ``build/releases``. Only ``make picture`` writes outside ``build/``, into
 ``doc/images``.
 
 ``NUM_CORES`` (8) fixes the threads of synthesis, of the flow and of every
-router session, so that a rebuild repeats exactly. Run s045 rebuilt the DEFs of
-runs r024 and r027 byte for byte. The flow's own make runs one job at a time
+router session, so that a rebuild repeats exactly. Run s048 rebuilt the DEFs of
+runs r029 and r030 byte for byte. The flow's own make runs one job at a time
 whatever ``-j`` the caller gives, because its steps are goals that must run in
 order.
 
@@ -193,8 +193,8 @@ the equivalence check. ``make all`` runs ``flow-ci`` alone.
 builds both footprints to GDS, runs ``own-checks``, ``compact-own-checks`` and
 ``release-list-fails``, and then the whole sign-off command on ``gmp``,
 ``gmp-fast`` and ``gmp-compact``, with the results in
-``build/signoff/full-LEVEL``. Run s045 took 67 min 41 s and gave SIGNOFF PASS
-on all three levels.
+``build/signoff/full-LEVEL``. Run s048 took 91 min beside other runs and gave
+SIGNOFF PASS on all three levels.
 
 ``own-checks`` holds the final layout to the targets that the sign-off command
 does not measure. It runs the hold census, power at each grade with the split
@@ -210,7 +210,7 @@ Make targets
 Every goal also runs on the compact footprint as ``compact-GOAL``, so the
 compact forms are listed for the main goals alone. The last column names the
 latest run record in ``runs/`` that names or ran the target. A goal in
-brackets after s045, such as (in own-checks), marks a target that run s045 ran
+brackets after s048, such as (in own-checks), marks a target that run s048 ran
 through a goal that its record names, and CI a target that ``make ci`` runs.
 
 .. list-table::
@@ -248,56 +248,56 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - ``final``, ``compact-final``
      - the routed layout of a footprint and its GDS, with every stage whose
        inputs changed
-     - s045 (in signoff)
+     - s048 (in signoff)
    * -
      - ``views``, ``compact-views``
      - the hand-off views of a footprint's final layout
-     - v005, v006 (compact)
+     - v007
    * -
      - ``views-check``
      - each view opened by the tool that uses it
-     - v004, v006 (compact)
+     - v007
    * -
      - ``own-checks``, ``compact-own-checks``
      - the project's own checks of a footprint's final layout
-     - s045
+     - s048
    * -
      - ``signoff``
      - both footprints from a clean clone to GDS, their own checks and the
        sign-off of all three levels
-     - s045
+     - s048
    * - flow stages
      - ``synth``
      - synthesis at the slow corner against the footprint's SDC
-     - s045 (in final)
+     - s048 (in final)
    * -
      - ``floorplan``
      - outline, macros, pins, scan swap, taps and power grid
-     - s045 (in final)
+     - s048 (in final)
    * -
      - ``place``
      - global placement, scan stitch, spares, repair and legalization, with
        the DEF, netlists and timing summary of the placed design
-     - s045 (in final)
+     - s048 (in final)
    * -
      - ``cts``
      - register copies, clock tree and the repairs after it, with the clone
        list
-     - s045 (in final)
+     - s048 (in final)
    * -
      - ``global-route``
      - global routing on M2 to M7 with its repair, and the edges over
        capacity by floorplan region
-     - s045 (in final)
+     - s048 (in final)
    * -
      - ``route``
      - detailed routing and fill cells
-     - s045 (in final)
+     - s048 (in final)
    * -
      - ``final``
      - final report at SS and FF on extracted parasitics, GDS, DEF, netlist,
        SPEF and the routed clone list
-     - s045 (in final)
+     - s048 (in final)
    * -
      - ``equivalence``
      - the placed netlist proved equal to the RTL through the synthesized
@@ -318,14 +318,14 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - ``clock-report``
      - insertion delay and skew over every register of the tree at SS, TT
        and FF, on the clock tree stage's database
-     - s045 (in own-checks)
+     - s048 (in own-checks)
    * -
      - ``clock-branches``
      - the tree by branch at SS and FF: gates with their leaves, memory clock
        pins against their launching registers, port and scan register groups
        against the reference of the port delays (``BRANCH_DB`` and
        ``BRANCH_SPEF`` for a routed database)
-     - s045 (in own-checks)
+     - s048 (in own-checks)
    * -
      - ``setup-classes``
      - setup paths of a routed layout by class at SS on a sign-off run's
@@ -350,7 +350,7 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - ``hold-census``
      - scan links and hold buffers at FF, the routed database in shift set
        against the flow's view after the tree and after global routing
-     - s045 (in own-checks)
+     - s048 (in own-checks)
    * -
      - ``grt-census``
      - hold buffers by class after global routing and its repair
@@ -374,7 +374,7 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
        ``SPARE_FROZEN``, ``SPARE_USED``), and the check's failure without
        four modules, on an unlisted spare that drives a gate and on an
        unlisted spare flip-flop
-     - ``check-spares`` s045 (in own-checks), the failing cases CI
+     - ``check-spares`` s048 (in own-checks), the failing cases CI
    * -
      - ``spare-wire``
      - the delay at SS that a fix adds through a spare gate and its wire, for
@@ -385,7 +385,7 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - scan chains of the routed layout traced against the stitch's chain
        report, and their failure on two swapped neighbours and on a chain
        that ends on a first synchronizer stage
-     - s045 (in own-checks)
+     - s048 (in own-checks)
    * -
      - ``spare-class-fails``, ``spare-class-report-fails``,
        ``spare-class-clone-fails``, ``spare-class-stitch-fails``,
@@ -399,17 +399,17 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - scan shift through every chain of a netlist (``SCAN_NETLIST``, the
        placed one by default), and its failure with one scan input of chain 5
        tied low
-     - ``scan-sim`` s045 (in own-checks) and CI, ``scan-sim-broken`` CI
+     - ``scan-sim`` s048 (in own-checks) and CI, ``scan-sim-broken`` CI
    * -
      - ``xcheck``, ``xcheck-fails``
      - four-state simulation of the RTL with no control output unknown after
        reset, and its failure without the reset of ``out_held``
-     - ``xcheck`` s045 (in own-checks) and CI, ``xcheck-fails`` CI
+     - ``xcheck`` s048 (in own-checks) and CI, ``xcheck-fails`` CI
    * -
      - ``latency``, ``latency-fails``
      - slice latency of every bench run by a probe bound into the block, and
        its failure with the reorder buffer written one cycle late
-     - ``latency`` s045 (in own-checks) and CI, ``latency-fails`` CI
+     - ``latency`` s048 (in own-checks) and CI, ``latency-fails`` CI
    * -
      - ``activation-mutants``
      - every mutant of the activation's lines caught by a bench run
@@ -428,13 +428,13 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - ``slvt-share``, ``slvt-share-fails``
      - share of SLVT cells against the specification's limit, taps, fill and
        decaps aside, and its failure on an SLVT-heavy DEF
-     - ``slvt-share`` s045 (in own-checks), ``slvt-share-fails`` none
+     - ``slvt-share`` s048 (in own-checks), ``slvt-share-fails`` none
        recorded
    * -
      - ``vt-classes``, ``vt-classes-fails``
      - cells and leakage at SS of each Vt by path class, and the split's
        failure on an unknown master and on an empty netlist
-     - ``vt-classes`` s045 (in own-checks), ``vt-classes-fails`` none
+     - ``vt-classes`` s048 (in own-checks), ``vt-classes-fails`` none
        recorded
    * -
      - ``idle-power``
@@ -443,12 +443,12 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
        ``POWER_NETLIST``, ``POWER_DEF``, ``POWER_SPEF``); a full-load miss
        with a row in ``signoff/pending`` is printed as pending
        (``scripts/power_verdict.sh``)
-     - s045 (in own-checks)
+     - s048 (in own-checks)
    * -
      - ``power-verdict-fails``
      - the verdict's failure on a listed row where idle fails too, and on a
        listed row where nothing fails
-     - r028 (in own-checks)
+     - s048 (in own-checks)
    * -
      - ``idle-power-fails``, ``idle-power-full-fails``,
        ``idle-power-period-fails``
@@ -463,22 +463,22 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
    * -
      - ``power-grades``
      - ``idle-power`` and ``power-classes`` at each grade of the footprint
-     - s045 (in own-checks)
+     - s048 (in own-checks)
    * -
      - ``power-classes``, ``power-classes-fails``
      - full-load power split by class from the power check's reports and the
        census, and the split's failure on a report that lost one hold buffer
-     - s045 (in own-checks)
+     - s048 (in own-checks)
    * -
      - ``tree-power``, ``tree-power-fails``
      - power at full load and idle by the clock tree's parts, and the split's
        failure on an idle report that lost one clock buffer
-     - s045 (in own-checks)
+     - s048 (in own-checks)
    * -
      - ``hold-compare-fails``
      - the comparison of two censuses failing on a table without the census
        columns
-     - s045 (in own-checks) and CI
+     - s048 (in own-checks) and CI
    * -
      - ``equivalence-fails``
      - the equivalence check failing on the placed netlist with the driver of
@@ -508,12 +508,12 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - ``release-layout``
      - an earlier release's layout rebuilt from its commit in
        ``releases.csv`` in a clone of its own (``RELEASE=N``)
-     - s045
+     - v007
    * -
      - ``release-list-fails``
      - the release list refusing a release whose tag names another commit and
        one that it does not name
-     - s045
+     - s048
    * -
      - ``hold-census-releases``
      - ``hold-census`` on release 1.4's base and on release 1.2, each rebuilt

@@ -94,3 +94,4 @@ r029,2026-12-25,final (standard; reset constraints; memory clock window -10 to +
 r030,2026-12-25,final (compact; reset constraints; full load 16.985 mW over 16.94; trials t1-t3 at 16.985 to 17.034 mW),44.5,0.0,9.8,2,0,7763.5,51159,32da1ed
 s047,2026-12-25,signoff --record of r029 (gmp-fast and gmp: rtl fails on the unpaired tile registers) and r030 (gmp-compact: SIGNOFF PASS),14.9,0.0,10.4,2,0,8003.8,52878,636f55a
 v007,2026-12-25,views of r029 and r030 (LEF and gmp_shift.sdc equal to releases 1.5's and 2.1's; gmp_func.sdc differs in the cfg_rst_n lines),,,,,,,,fa42c9a
+s048,2026-12-25,signoff (make signoff from a clean clone; both footprints; three levels; SIGNOFF PASS; compact full load pending),14.9,0.0,9.8,2,0,8003.8,52878,4d95646
