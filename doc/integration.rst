@@ -249,12 +249,14 @@ recorded in ``refused``.
 
 To change layers:
 
-1. Write ``CONTROL`` with ``enable`` = 0. Admitted groups finish and are sent,
-   and the groups of the next layer wait in the list buffer. This write must be
-   acknowledged before the next layer's first tile is completely loaded. A
-   group is admitted once its tile is loaded and ``enable`` is 1, and takes the
-   scales in force at that moment, and software cannot see when the last group
-   of the old layer was admitted.
+1. Write ``CONTROL`` with ``enable`` = 0 once ``STATUS`` shows the old layer's
+   last tile released, its slot's tile field holding that tile's number and
+   its loaded bit 0. A slot is released only after the last group of its tile
+   has been admitted, and groups are admitted in list order, so every group of
+   the old layer has then taken the old layer's scales. Admitted groups finish
+   and are sent, and the groups of the next layer wait in the list buffer. This
+   write must be acknowledged before the next layer's first tile is completely
+   loaded.
 2. Read ``STATUS`` until ``idle`` is 1. The last read also gives the finished
    layer's ``saturated``.
 3. Write ``CONTROL`` with ``clear`` = 1 and ``enable`` = 0.
