@@ -69,12 +69,6 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_after.tcl
 export CLONE_TCL = $(PROJECT_DIR)/flow/clone.tcl
 export FUNC_SDC = $(PROJECT_DIR)/constraints/gmp_fast_func.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-# Each bank's memory clock against its write-data registers at FF (flow/memory_clocks.tcl),
-# as on the compact footprint. Left to the tree builder, the banks came +0 to +10 ps after
-# their registers once the reset constraints changed (r028, against -9 to +4 ps in r024),
-# and the memory inputs took 1,943 hold buffers; within the window they take 1,015.
-export MEMORY_CLOCK_WINDOW_PS = -10 0.5
-export CLOCK_FIX_CORNER = fast
 
 # repair
 # The memory inputs need 50 ps of hold at every corner, so hold is repaired at both corners

@@ -1,22 +1,15 @@
-# hold from the scan inputs and the resets
+# hold from the scan inputs and the core reset
 # These inputs are timed in shift from the mean clock arrival, but the functional SDC
 # checks no hold from them. They are given that timing for one hold repair and lose it
 # again after it. A chain that begins on a cfg_clk register is reached from core_clk's
 # arrival, since both clocks run in step in shift, so the hold exception between the
-# two clocks is lifted for the repair as well. cfg_rst_n counts from cfg_clk's arrival,
-# as in the shift SDC.
+# two clocks is lifted for the repair as well.
 set shift_inputs [get_ports {scan_in* core_rst_n}]
 set arrival [at_mean_arrival core_clk]
-set cfg_reset [get_ports cfg_rst_n]
-set cfg_arrival [at_mean_arrival cfg_clk]
 unset_path_exceptions -hold -from $shift_inputs
-unset_path_exceptions -hold -from $cfg_reset
 unset_path_exceptions -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_input_delay -min 0 {*}$arrival $shift_inputs
-set_input_delay -min 0 {*}$cfg_arrival $cfg_reset
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 unset_input_delay -min -clock core_clk $shift_inputs
-unset_input_delay -min -clock cfg_clk $cfg_reset
 set_false_path -hold -from $shift_inputs
-set_false_path -hold -from $cfg_reset
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
