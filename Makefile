@@ -64,7 +64,7 @@ TECH_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # ports that the functional SDC bounds by set_max_delay alone, with no port delay
-BOUNDED_PORTS := core_rst_n cfg_rst_n scan_en test_mode scan_in* scan_out*
+BOUNDED_PORTS := core_rst_n scan_en test_mode scan_in* scan_out*
 
 # layout flow
 FLOW_FILES := $(sort $(wildcard flow/*.tcl flow/*.mk) $(filter-out flow/config.mk,$(FLOW_CONFIG)) $(FLOW_TOOL_FILES))
@@ -105,7 +105,7 @@ all: flow-ci
 ci:
 	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-signoff ci-flow
 
-ci-signoff:
+ci-signoff: eco-constraints
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 6 --out $(BUILD)/signoff/ci
 	signoff run signoff/$(TOP)-fast.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci-fast
 
@@ -128,7 +128,7 @@ compact-%:
 signoff:
 	rm -rf build/checkout
 	git clone --quiet . build/checkout
-	$(MAKE) -C build/checkout final compact-final
+	$(MAKE) -C build/checkout eco compact-eco
 	$(MAKE) -C build/checkout own-checks compact-own-checks release-list-fails
 	cd build/checkout && $(foreach level,$(ALL_LEVELS),\
 	  signoff run signoff/$(level).toml --out $(abspath build/signoff/full-$(level)) -j $(NUM_CORES) &&) true
@@ -143,8 +143,9 @@ own-checks:
 	$(MAKE) --no-print-directory vt-classes
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/$(TOP).v
 	$(MAKE) --no-print-directory xcheck latency clock-report check-spares check-chains check-chains-fails
-	$(MAKE) --no-print-directory clock-branches tree-power tree-power-fails hold-compare-fails power-verdict-fails
+	$(MAKE) --no-print-directory clock-branches tree-power tree-power-fails hold-compare-fails power-verdict-fails eco-fails
 
 # goals by purpose
+include eco/eco.mk
 include mk/flow.mk mk/checks.mk mk/reports.mk mk/bench.mk mk/power.mk mk/views.mk mk/releases.mk \
         mk/proofs.mk

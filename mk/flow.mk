@@ -16,8 +16,8 @@ $(BUILD)/stamps/final: $(BUILD)/route/done FORCE
 	@scripts/stamp.sh $@ $(RESULTS)/5_route.odb $(FLOW_FILES) -- $(ORFS)
 $(BUILD)/stamps/equivalence: $(BUILD)/place/$(TOP).def FORCE
 	@scripts/stamp.sh $@ $(BUILD)/place/$(TOP)_no_scan.v $(BUILD)/synth/$(TOP).v $(RTL) scripts/remove_port.tcl $(EQUIV_TOOL_FILES)
-$(BUILD)/stamps/early: $(BUILD)/place/$(TOP).def FORCE
-	@scripts/stamp.sh $@ $< $(SDC_FUNC) $(SDC_FAST) $(SDC_SHIFT) $(foreach level,$(LEVELS),signoff/$(level).toml signoff/$(level).limits.toml)
+$(BUILD)/stamps/early: $(BUILD)/place/$(TOP).def $(ECO_CONSTRAINTS)/done FORCE
+	@scripts/stamp.sh $@ $< $(ECO_SDC_FUNC) $(ECO_SDC_FAST) $(SDC_SHIFT) $(foreach level,$(LEVELS),signoff/$(level).toml signoff/$(level).limits.toml)
 $(BUILD)/stamps/check: $(BUILD)/place/$(TOP).def FORCE
 	@scripts/stamp.sh $@ $< scripts/check_floorplan.tcl $(sort flow/config.mk $(FLOW_CONFIG))
 
@@ -55,7 +55,7 @@ $(BUILD)/equivalence/done: $(BUILD)/stamps/equivalence
 	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/stages,$(BUILD)/place/$(TOP)_no_scan.v)
 	touch $@
 
-# constraints and taps on the placed design
+# constraints and taps on the placed design, with the sign-off constraints
 early: $(BUILD)/early/done
 $(BUILD)/early/done: $(BUILD)/stamps/early
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/early/$(level) &&) true

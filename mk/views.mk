@@ -2,10 +2,12 @@
 # The Liberty views are written one corner to a session, from an SDC without the driving
 # cells, which would otherwise add the input buffer's delay to every arc. The timing reports
 # take one mode and one corner a session, with the constraints as they are. The views read
-# the final layout as it stands and never start the layout flow, which make final runs.
-VIEWS ?= $(BUILD)/views
-VIEW_SOURCE ?= $(BUILD)/final
-VIEW_DB ?= $(RESULTS)/6_final.odb
+# the ECO's final layout as it stands and never start the layout flow, which make eco runs.
+# Their SDC views are the patched constraints.
+VIEWS ?= $(ECO)/views
+VIEW_SOURCE ?= $(ECO)/final
+VIEW_DB ?= $(ECO_RESULTS)/6_final.odb
+VIEW_CONSTRAINTS ?= $(ECO_CONSTRAINTS)
 FINAL_FILES := $(VIEW_DB) $(addprefix $(VIEW_SOURCE)/,$(TOP).def $(TOP).v $(TOP).spef clones_final.txt)
 VIEW_LOGS := $(VIEWS)/logs
 VIEW_SESSION = DATABASE=$(VIEW_DB) SPEF=$(abspath $(VIEWS)/$(TOP).spef) \
@@ -16,12 +18,12 @@ VIEW_PYTHON := $(or $(PYTHON_EXE),python3)
 .PHONY: views-check views-check-fails
 
 views: $(VIEWS)/done
-$(VIEWS)/done: $(FINAL_FILES) scripts/views.tcl scripts/view_timing.tcl $(foreach mode,$(VIEW_MODES),constraints/$(TOP)_$(mode).sdc)
+$(VIEWS)/done: $(FINAL_FILES) scripts/views.tcl scripts/view_timing.tcl $(foreach mode,$(VIEW_MODES),$(VIEW_CONSTRAINTS)/$(TOP)_$(mode).sdc)
 	rm -rf $(VIEWS) && mkdir -p $(VIEW_LOGS) $(VIEWS)/timing
 	cp $(VIEW_SOURCE)/$(TOP).gds $(VIEW_SOURCE)/$(TOP).v $(VIEW_SOURCE)/$(TOP).spef $(VIEWS)/
 	cp $(VIEW_SOURCE)/clones_final.txt $(VIEWS)/$(TOP)_clones.txt
-	$(foreach mode,$(VIEW_MODES),cp constraints/$(TOP)_$(mode).sdc $(VIEWS)/ &&) true
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(VIEW_LOGS)/$(TOP)_model.sdc
+	$(foreach mode,$(VIEW_MODES),cp $(VIEW_CONSTRAINTS)/$(TOP)_$(mode).sdc $(VIEWS)/ &&) true
+	grep -v '^set_driving_cell' $(VIEW_CONSTRAINTS)/$(TOP)_func.sdc > $(VIEW_LOGS)/$(TOP)_model.sdc
 # liberty at each corner, abstract with the slow one
 	$(foreach corner,slow fast,\
 	  $(VIEW_SESSION) SDC=$(abspath $(VIEW_LOGS)/$(TOP)_model.sdc) LIBS="$(LIBS_$(corner))" CORNER=$(corner) \
@@ -29,7 +31,7 @@ $(VIEWS)/done: $(FINAL_FILES) scripts/views.tcl scripts/view_timing.tcl $(foreac
 	grep -h 'arc through a memory' $(VIEW_LOGS)/liberty_*.log
 # setup and hold of each mode, the functional one at each grade of the footprint
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,\
-	  $(VIEW_SESSION) SDC=$(abspath constraints/$(TOP)_$(mode).sdc) LIBS="$(LIBS_$(corner))" MODE=$(mode) CORNER=$(corner) \
+	  $(VIEW_SESSION) SDC=$(abspath $(VIEW_CONSTRAINTS)/$(TOP)_$(mode).sdc) LIBS="$(LIBS_$(corner))" MODE=$(mode) CORNER=$(corner) \
 	    OUT=$(abspath $(VIEWS)/timing) $(PNR) scripts/view_timing.tcl > $(VIEW_LOGS)/timing_$(mode)_$(corner).log &&)) true
 	cat $(foreach mode,$(VIEW_MODES),$(foreach corner,slow fast,$(VIEWS)/timing/$(mode)_$(corner).txt))
 # power at full load and idle at each grade, from the project's own check on the final layout

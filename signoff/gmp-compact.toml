@@ -2,22 +2,23 @@ include = "signoff/gmp-compact.limits.toml"
 design = "design.json"
 patience = 3
 
-# the layout under judgement: -D layout=FOLDER for a trial build
+# the layout under judgement, release 2.3's with the ECO on it: -D layout=FOLDER for a trial
+# build
 [vars]
 layout = "build/compact"
 
 [files]
 synth = "$layout/synth/gmp.v"
-def = "$layout/final/gmp.def"
-gds = "$layout/final/gmp.gds"
+def = "$layout/eco/final/gmp.def"
+gds = "$layout/eco/final/gmp.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/gmp_func.sdc"]
+sdc = ["build/eco/constraints/gmp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/gmp_shift.sdc"]
+sdc = ["build/eco/constraints/gmp_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -101,3 +102,25 @@ reason = "test mode, held at 0 in functional operation"
 module = "gmp_rob"
 text = ["? entry_data[head_slot][head_slice] : '0"]
 reason = "the head slot wraps at 2, so the read at slot 3, which gives 0, is never reached"
+
+# The start is the netlist of release 2.3's routed layout as make final rebuilds it. The
+# ECO changes the functional constraints alone, so its DEF, netlist and parasitics equal the
+# start's byte for byte, which make eco requires. The command refuses a start that is the
+# final layout itself, so the start is the netlist, and the placement and wires rest on that
+# comparison.
+[frozen]
+start = "$layout/final/gmp.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "cfg_rst_n timed as an asynchronous reset into its synchronizer, bounded by one cfg_clk period from the pin with no hold check, on release 2.3's routed layout"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0

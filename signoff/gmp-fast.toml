@@ -2,22 +2,23 @@ include = "signoff/gmp-fast.limits.toml"
 design = "design_fast.json"
 patience = 3
 
-# the layout under judgement: -D layout=FOLDER for a trial build
+# the layout under judgement, release 2.3's with the ECO on it: -D layout=FOLDER for a trial
+# build
 [vars]
 layout = "build/flow"
 
 [files]
 synth = "$layout/synth/gmp.v"
-def = "$layout/final/gmp.def"
-gds = "$layout/final/gmp.gds"
+def = "$layout/eco/final/gmp.def"
+gds = "$layout/eco/final/gmp.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/gmp_fast_func.sdc"]
+sdc = ["build/eco/constraints/gmp_fast_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/gmp_shift.sdc"]
+sdc = ["build/eco/constraints/gmp_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -48,10 +49,6 @@ reason = "lockup latch where a scan chain passes from cfg_clk to core_clk flip-f
 what = "unread_input"
 names = ["cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]"]
 reason = "reserved bits of every register"
-
-[[retimed]]
-registers = ["u_feat_loader.tile"]
-reason = "the layout's copy of tile[0], made for its fanout, feeds tile[1], and the RTL names tile[0] by its output net tile_begin_slot, so the check leaves both unpaired; equiv proves the routed netlist equal to the synthesized one, and make equivalence proves that netlist equal to the RTL"
 
 [[crossing]]
 scheme = "reset"
@@ -117,3 +114,24 @@ figure = "die_height_um"
 min = 129.599
 max = 129.601
 
+# The start is the netlist of release 2.3's routed layout as make final rebuilds it. The
+# ECO changes the functional constraints alone, so its DEF, netlist and parasitics equal the
+# start's byte for byte, which make eco requires. The command refuses a start that is the
+# final layout itself, so the start is the netlist, and the placement and wires rest on that
+# comparison.
+[frozen]
+start = "$layout/final/gmp.v"
+keep = ["ports", "netlist", "clock_tree", "logic"]
+reason = "cfg_rst_n timed as an asynchronous reset into its synchronizer, bounded by one cfg_clk period from the pin with no hold check, on release 2.3's routed layout"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
