@@ -29,6 +29,7 @@ OTHER_FLOW_CONFIG := flow/compact/config.mk
 # that overlap is allowed by name and depth. No row fits between the banks.
 KEEPOUT_OVERLAPS := bank[5].u_bank.u_sram.u_ram bank[6].u_bank.u_sram.u_ram 0.034
 SDC_FLOW := $(SDC_FAST)
+CLOCK_SKEW_LIMIT_PS :=
 LEVELS := $(TOP) $(TOP)-fast
 GRADES := standard fast
 VIEW_MODES := func fast_func shift
@@ -38,6 +39,8 @@ FLOW_CONFIG := flow/compact/config.mk
 OTHER_FLOW_CONFIG := flow/config.mk
 KEEPOUT_OVERLAPS :=
 SDC_FLOW := $(SDC_FUNC)
+# skew over every core_clk register at SS on the tree database (Specification, Clock tree)
+CLOCK_SKEW_LIMIT_PS := 33.3
 LEVELS := $(TOP)-compact
 GRADES := standard
 VIEW_MODES := func shift
@@ -142,8 +145,9 @@ own-checks:
 	$(MAKE) --no-print-directory slvt-share SLVT_DEF=$(BUILD)/final/$(TOP).def
 	$(MAKE) --no-print-directory vt-classes
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(BUILD)/final/$(TOP).v
-	$(MAKE) --no-print-directory xcheck latency clock-report check-spares check-chains check-chains-fails
-	$(MAKE) --no-print-directory clock-branches tree-power tree-power-fails hold-compare-fails power-verdict-fails eco-fails
+	$(MAKE) --no-print-directory xcheck latency clock-report $(if $(CLOCK_SKEW_LIMIT_PS),clock-report-fails) check-spares check-chains \
+	  check-chains-fails
+	$(MAKE) --no-print-directory clock-branches tree-power tree-power-fails hold-compare-fails eco-fails
 
 # goals by purpose
 include eco/eco.mk

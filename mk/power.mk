@@ -1,4 +1,4 @@
-.PHONY: slvt-share slvt-share-fails idle-power idle-power-fails idle-power-gate-open power-verdict-fails
+.PHONY: slvt-share slvt-share-fails idle-power idle-power-fails idle-power-gate-open
 
 # speed grades of the one layout
 # The workload runs at the grade's period, so the windows and the activity follow its clock,
@@ -112,8 +112,6 @@ POWER_SPEF ?=
 # full-load bound holds at TT.
 IDLE_LIMIT_PCT_typical := 8
 IDLE_LIMIT_PCT_slow := 12
-# the row of signoff/pending under which a full-load miss of a layout stands
-POWER_PENDING_KEY = $(if $(filter compact,$(LAYOUT)),compact-idle-power)
 
 # $(1) work folder, $(2) log with the FIGURE lines of the windows
 define power_activity
@@ -144,8 +142,7 @@ idle-power: $(POWER_NETLIST)
 	$(call power_activity,$(POWER_DIR)/netlist,$(POWER_DIR)/rtl.log)
 # both corners are reported before either verdict stops the run
 	$(call power_report,$(POWER_DIR)/netlist,typical); typical=$$?; \
-	  $(call power_report,$(POWER_DIR)/netlist,slow) && \
-	  scripts/power_verdict.sh $$typical '$(POWER_PENDING_KEY)' $(POWER_DIR)/netlist/power_typical.log signoff/pending
+	  $(call power_report,$(POWER_DIR)/netlist,slow) && test $$typical -eq 0
 # what the clock gates cut off at idle, as a report beside the figure
 	python3 scripts/idle_split.py $(POWER_NETLIST) $(POWER_DIR)/netlist/idle_instances_typical.txt | tee $(POWER_DIR)/netlist/split.txt
 
@@ -172,12 +169,6 @@ idle-power-fails: $(POWER_NETLIST)
 	! $(call power_report,$(POWER_DIR)/busy,typical)
 	! $(call power_report,$(POWER_DIR)/busy,slow)
 	grep -x 'idle power: FAIL' $(POWER_DIR)/busy/power_typical.log $(POWER_DIR)/busy/power_slow.log
-
-# the verdict must fail on a listed row where idle fails too, and on a listed row where
-# nothing fails
-power-verdict-fails:
-	! scripts/power_verdict.sh 1 compact-idle-power tests/cases/power_idle_and_full_fail.log tests/cases/power_pending.txt
-	! scripts/power_verdict.sh 0 compact-idle-power tests/cases/power_idle_and_full_fail.log tests/cases/power_pending.txt
 
 # the full-load bound must fail when it lies 1 uW below the figure that make idle-power
 # measured at the grade

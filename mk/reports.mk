@@ -1,5 +1,23 @@
-# insertion delay and skew over every register of the tree, gated ones included
+# insertion delay and skew over every register of the tree, gated ones included, with the
+# footprint's bound on skew at SS where it has one
+# $(1) the report at SS
+clock_skew_check = awk -v limit=$(CLOCK_SKEW_LIMIT_PS) '/^core_clk, every register / { found = 1; skew = $$NF } \
+  END { if (!found) { print "clock skew: no line of every core_clk register in $(1)"; exit 1 } \
+  verdict = skew <= limit ? "PASS" : "FAIL"; \
+  printf "clock skew: %.1f ps at SS, bound %.1f ps: %s\n", skew, limit, verdict; exit verdict != "PASS" }' $(1)
+
+.PHONY: clock-report clock-report-fails
 clock-report: $(BUILD)/cts/clock.txt
+	$(if $(CLOCK_SKEW_LIMIT_PS),$(call clock_skew_check,$(BUILD)/cts/clock_slow.txt))
+
+# the bound must fail on the report of a tree that misses it, and on a report without the
+# line of every register
+clock-report-fails:
+	$(if $(CLOCK_SKEW_LIMIT_PS),,$(error clock-report-fails: the $(LAYOUT) footprint has no skew bound))
+	! $(call clock_skew_check,tests/cases/clock_skew_over.txt)
+	mkdir -p $(BUILD)/cts
+	grep -v '^core_clk, every register ' tests/cases/clock_skew_over.txt > $(BUILD)/cts/clock_no_line.txt
+	! $(call clock_skew_check,$(BUILD)/cts/clock_no_line.txt)
 $(BUILD)/cts/clock.txt: $(BUILD)/cts/clones.txt scripts/clock_report.tcl
 	$(foreach corner,slow typical fast,\
 	  DATABASE=$(RESULTS)/4_cts.odb SDC=$(abspath $(SDC_FLOW)) CORNER=$(corner) \
