@@ -3,11 +3,11 @@
 # make compact-final rebuild its two routed databases. The patch in eco/ is applied to a copy
 # of the constraints. Each footprint's ECO stage times its routed database under the patched
 # functional SDC, then runs the flow's final steps on that database.
-ECO_CONSTRAINTS := build/eco/constraints
+ECO := $(BUILD)/eco
+ECO_CONSTRAINTS := $(ECO)/constraints
 ECO_SDC_FUNC := $(ECO_CONSTRAINTS)/$(TOP)_func.sdc
 ECO_SDC_FAST := $(ECO_CONSTRAINTS)/$(TOP)_fast_func.sdc
 ECO_SDC_FLOW := $(ECO_CONSTRAINTS)/$(notdir $(SDC_FLOW))
-ECO := $(BUILD)/eco
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/eco
 ECO_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/eco
 ECO_LOGS := $(ORFS_WORK)/logs/asap7/$(TOP)/eco
@@ -15,10 +15,11 @@ ORFS_ECO := $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
 
 .PHONY: eco-constraints eco eco-timing eco-fails
 
-# patched copy of the constraints
-build/eco/stamps/constraints: FORCE
+# patched copy of the constraints, one for each footprint, so that the two builds never
+# write one folder at once
+$(ECO)/stamps/constraints: FORCE
 	@scripts/stamp.sh $@ $(sort $(wildcard constraints/*.sdc)) eco/constraints.patch
-$(ECO_CONSTRAINTS)/done: build/eco/stamps/constraints
+$(ECO_CONSTRAINTS)/done: $(ECO)/stamps/constraints
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp constraints/*.sdc $(@D)/
 	patch -s -d $(dir $(@D)) -p1 --no-backup-if-mismatch < eco/constraints.patch

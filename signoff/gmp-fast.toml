@@ -14,11 +14,11 @@ gds = "$layout/eco/final/gmp.gds"
 
 [[mode]]
 name = "func"
-sdc = ["build/eco/constraints/gmp_fast_func.sdc"]
+sdc = ["$layout/eco/constraints/gmp_fast_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["build/eco/constraints/gmp_shift.sdc"]
+sdc = ["$layout/eco/constraints/gmp_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
