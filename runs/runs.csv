@@ -95,3 +95,6 @@ r030,2026-12-25,final (compact; reset constraints; full load 16.985 mW over 16.9
 s047,2026-12-25,signoff --record of r029 (gmp-fast and gmp: rtl fails on the unpaired tile registers) and r030 (gmp-compact: SIGNOFF PASS),14.9,0.0,10.4,2,0,8003.8,52878,636f55a
 v007,2026-12-25,views of r029 and r030 (LEF and gmp_shift.sdc equal to releases 1.5's and 2.1's; gmp_func.sdc differs in the cfg_rst_n lines),,,,,,,,fa42c9a
 s048,2026-12-25,signoff (make signoff from a clean clone; both footprints; three levels; SIGNOFF PASS; compact full load pending),14.9,0.0,9.8,2,0,8003.8,52878,4d95646
+r031,2026-12-25,"final and ECO (release 2.3's layouts rebuilt, DEFs aa28b2d2 and a0c8ecd7; cfg_rst_n constraints as an ECO; compact 39.8 ps setup, 16.763 mW, skew 27.7 ps)",26.4,0.0,14.2,3,0,7963.2,52815,fabc394
+s049,2026-12-25,signoff --record of the ECO (gmp-compact; gmp; gmp-fast: SIGNOFF PASS; 29 checks with frozen),26.4,0.0,10.3,3,0,7963.2,52815,fabc394
+v008,2026-12-25,views of the ECO (LEF and gmp_shift.sdc equal to releases 1.5's and 2.1's; Liberty without the cfg_rst_n hold arc),,,,,,,,fabc394
