@@ -629,8 +629,7 @@ runs (by their plusargs) or flow runs that cover it.
        most 409, all at most 2,278; the first run states the cause of the rest.
      - run m003 (cause of each class, banks 0 to 3 left open); ``make
        compact-grt-census`` on r027: 1,214, 577 (over, attributed in run
-       r027), 340 and 2,141; ``make compact-hold-census`` on r030: 1,204, 528,
-       373 and 2,121
+       r027), 340 and 2,141
    * - Y-2
      - serious
      - Meeting memory-input hold by the clock alone needs the memory clock 23
@@ -655,8 +654,7 @@ runs (by their plusargs) or flow runs that cover it.
        every-register figure against r024 by the same report; each record
        names the script and stage; the README's comparison is corrected.
      - run m003 (r024 33.3 ps, r026 45.0 ps by ``make clock-report`` on the
-       tree step's database at SS); r027: 27.7 ps; r030: 37.5 ps, over, in
-       ``signoff/pending`` (runs/r028.rst)
+       tree step's database at SS); r027: 27.7 ps
    * - Y-4
      - serious
      - The draft power bounds were release 2.1's own figures, while recovering
@@ -665,9 +663,7 @@ runs (by their plusargs) or flow runs that cover it.
      - Power bounds stay release 2.1's (16.94 mW, 8% at TT, 12% at SS), with
        the change given by class and each buffer added above the gates counted.
      - ``make compact-tree-power`` (runs m003 and r027); run r027: every tree
-       with a tighter skew limit came to 17.02 to 17.35 mW and was dropped;
-       run r030: 16.985 mW, over, in ``signoff/pending`` after three trials
-       (runs/r028.rst)
+       with a tighter skew limit came to 17.02 to 17.35 mW and was dropped
    * - Y-5
      - minor
      - The +8.9 ps worst hold at FF is ``cfg_wdata[0]`` into the register port,

@@ -22,8 +22,10 @@ many loads are copied from placed timing. After the tree the ``cfg_clk`` tree
 is delayed to the latency of ``core_clk``, and hold and setup are repaired.
 Global routing on M2 to M7 and its repair come next, then detailed routing with
 fill cells. The final stage reports setup and hold at SS and FF on extracted
-parasitics and writes the GDS. The hand-off views are written from the final
-layout, and their goal never starts the layout flow.
+parasitics and writes the GDS. The ECO stage carries the functional
+constraints of ``cfg_rst_n`` onto that routed layout (section ECO). The
+hand-off views are written from the ECO's final layout, and their goal never
+starts the layout flow.
 
 .. list-table::
    :header-rows: 1
@@ -56,8 +58,8 @@ layout, and their goal never starts the layout flow.
      - ``PRE_CTS_TCL`` (``clock_tree_before.tcl``, with the register copies
        of ``CLONE_TCL``, ``clone.tcl``, and buffers at the scan ports),
        ``POST_CTS_TCL`` (``clock_tree_after.tcl``, with the repairs and
-       ``shift_hold.tcl`` and ``memory_clocks.tcl``, and on the compact
-       footprint ``clock_tree_even.tcl``)
+       ``shift_hold.tcl``, and on the compact footprint
+       ``clock_tree_even.tcl`` and ``memory_clocks.tcl``)
      - ``cts/clones.txt``, the copies with their worst slack
    * - global routing
      - ``global-route``
@@ -77,11 +79,17 @@ layout, and their goal never starts the layout flow.
        clone list)
      - ``final/gmp.gds`` with the DEF, netlist, SPEF, ``final_summary.txt``
        and ``clones_final.txt``
+   * - ECO
+     - ``eco``
+     - ``PRE_FINAL_REPORT_TCL`` and ``POST_FINAL_REPORT_TCL`` again, on the
+       routed database with the patched SDC
+     - ``eco/timing/`` with the reset's timing at SS and FF, ``eco/final/``
+       with the same files as ``final/``
    * - views
      - ``views``
      - none (``scripts/views.tcl`` and ``scripts/view_timing.tcl`` read the
-       final database)
-     - ``views/``
+       ECO's final database)
+     - ``eco/views/``
 
 Every layout stage estimates clock wires on M5 through ``LAYER_PARASITICS_FILE``
 (``flow/parasitics.tcl``). Each layout stage ends with ``scripts/check_logs.sh``
@@ -96,9 +104,11 @@ what follows from those (macro rows, pin spans, spare columns and the clock
 tree settings). It reads ``tools/flow.mk`` last, for the router's own spelling
 of the tree builder's limit on skew. The constraints are in ``constraints/``,
 one SDC for each mode: ``gmp_func.sdc`` (``core_clk`` at 943 ps),
-``gmp_fast_func.sdc`` (833 ps) and ``gmp_shift.sdc`` (scan shift). The
-project's own scripts in ``scripts/`` write each stage's DEF and reports, the
-checks and the views. The floorplan, spare and chain checks and the pictures
+``gmp_fast_func.sdc`` (833 ps) and ``gmp_shift.sdc`` (scan shift). They are
+the constraints that the layouts were built against. The sign-off runs and the
+hand-off views read the copy in ``eco/constraints`` of each build folder, with
+the ECO's patch applied. The project's own scripts in ``scripts/`` write each
+stage's DEF and reports, the checks and the views. The floorplan, spare and chain checks and the pictures
 run in OpenROAD itself. The document Tools, in ``tools/``, gives the version of
 each tool and the steps that it runs, and ``tools/tools.mk`` holds the
 programs and their recipes. The outline, the floorplan and the spare grid are
@@ -138,6 +148,55 @@ grades, so it is synthesized, built and repaired at the fast grade's period.
      - ``func``, ``fast_func``, ``shift``
      - ``func``, ``shift``
 
+ECO
+---
+
+The layouts are those of release 2.3. Its RTL, constraints and layout scripts
+stay as they are, so ``make final`` and ``make compact-final`` rebuild its two
+routed databases. The functional SDCs then changed in the lines of
+``cfg_rst_n`` alone, which is timed as an asynchronous reset: a maximum delay
+of one ``cfg_clk`` period from the pin to its synchronizer and no hold check.
+That change is the patch ``eco/constraints.patch``, and ``eco/eco.mk`` holds
+the goals that apply it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - What it does
+   * - patched constraints (``eco-constraints``)
+     - copies ``constraints/`` to ``eco/constraints`` of the build folder and
+       applies the patch there
+   * - reset timing (``eco-timing``)
+     - times the routed database with the final SPEF under the patched SDC of
+       the footprint, one session at SS and one at FF
+       (``eco/reset_timing.tcl``). It fails unless ``cfg_rst_n`` meets its
+       bound, no hold check starts at it, and every other setup and hold
+       check is met.
+   * - stage SDC
+     - the routed database's SDC, as the flow wrote it, with its two port
+       delays of ``cfg_rst_n`` replaced by the patch's two exceptions
+       (``eco/stage_sdc.tcl``), so that every other port keeps the reference
+       pin that the flow chose
+   * - final steps (``eco``)
+     - the flow's final report and GDS on the routed database with that SDC,
+       in the flow variant ``eco``. The goal fails unless the DEF, netlist
+       and SPEF equal those of ``final/`` byte for byte.
+   * - failing cases (``eco-fails``)
+     - the reset timing with release 2.3's SDC (a hold check from
+       ``cfg_rst_n``) and with the bound cut to 50 ps, and the stage SDC on
+       an SDC without the port delays
+
+Each level's sign-off configuration judges the ECO's DEF and GDS with the
+patched SDCs. Its ``[frozen]`` table starts from the frozen layout's netlist,
+``final/gmp.v``, and keeps ports, netlist, clock tree and logic, with goals of
+no cell added, removed or resized. The command refuses a start that is the
+final layout itself, so placement and wires rest on the byte comparison of the
+ECO goal. The project's own checks (``own-checks``) read the frozen layout in
+``final/``, which the ECO leaves as it is, with the constraints that it was
+built against.
+
 Stamps and results
 ------------------
 
@@ -158,7 +217,9 @@ the clock tree cover the SDC as well. A change of a hook or of
 standard footprint's stamps leave out ``flow/compact/config.mk``, so a change
 there redoes only the compact footprint. The equivalence check, the early
 sign-off run and the floorplan check have stamps of their own on the placed
-design.
+design. The ECO's steps have stamps of their own in ``eco/stamps/`` of the
+build folder, on the routed database, its SDC, the patched SDC and their
+scripts, and the patched copy on the constraints and the patch.
 
 Results go to ``build/``, which is never committed. Each footprint has its own
 folder, so both can be built side by side, and the work of
@@ -168,8 +229,8 @@ in ``build/releases``. Only ``make picture`` writes outside ``build/``, into
 ``doc/images``.
 
 ``NUM_CORES`` (8) fixes the threads of synthesis, of the flow and of every
-router session, so that a rebuild repeats exactly. Run s048 rebuilt the DEFs of
-runs r029 and r030 byte for byte. The flow's own make runs one job at a time
+router session, so that a rebuild repeats exactly. Run s050 rebuilt the DEFs of
+runs r024 and r027 byte for byte. The flow's own make runs one job at a time
 whatever ``-j`` the caller gives, because its steps are goals that must run in
 order.
 
@@ -190,8 +251,8 @@ the equivalence check. ``make all`` runs ``flow-ci`` alone.
 
 ``make signoff`` runs outside CI. It clones the repository into
 ``build/checkout``, so only committed work is signed off. In the clone it
-builds both footprints to GDS, runs ``own-checks``, ``compact-own-checks`` and
-``release-list-fails``, and then the whole sign-off command on ``gmp``,
+builds both footprints to GDS with the ECO on each, runs ``own-checks``,
+``compact-own-checks`` and ``release-list-fails``, and then the whole sign-off command on ``gmp``,
 ``gmp-fast`` and ``gmp-compact``, with the results in
 ``build/signoff/full-LEVEL``. Run s048 took 91 min beside other runs and gave
 SIGNOFF PASS on all three levels.
@@ -199,10 +260,11 @@ SIGNOFF PASS on all three levels.
 ``own-checks`` holds the final layout to the targets that the sign-off command
 does not measure. It runs the hold census, power at each grade with the split
 by class, the SLVT share, the Vt classes, the scan shift on the final netlist,
-the four-state reset run, the slice latency, the clock report, the spare and
-chain checks, the clock tree by branch and the power by the tree's parts, with
-the failing cases of the power split, the chain check, the tree split and the
-census comparison.
+the four-state reset run, the slice latency, the clock report with the
+compact footprint's bound on skew, the spare and chain checks, the clock tree
+by branch and the power by the tree's parts, with the failing cases of the
+power split, the skew bound, the chain check, the tree split, the census
+comparison and the ECO's steps.
 
 Make targets
 ------------
@@ -210,7 +272,7 @@ Make targets
 Every goal also runs on the compact footprint as ``compact-GOAL``, so the
 compact forms are listed for the main goals alone. The last column names the
 latest run record in ``runs/`` that names or ran the target. A goal in
-brackets after s048, such as (in own-checks), marks a target that run s048 ran
+brackets after s050, such as (in own-checks), marks a target that run s050 ran
 through a goal that its record names, and CI a target that ``make ci`` runs.
 
 .. list-table::
@@ -248,56 +310,61 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - ``final``, ``compact-final``
      - the routed layout of a footprint and its GDS, with every stage whose
        inputs changed
-     - s048 (in signoff)
+     - s050 (in signoff)
+   * -
+     - ``eco``, ``compact-eco``
+     - the ECO on a footprint's routed layout, with the patched constraints,
+       the reset timing and the final steps
+     - s050 (in signoff)
    * -
      - ``views``, ``compact-views``
-     - the hand-off views of a footprint's final layout
-     - v007
+     - the hand-off views of a footprint's ECO layout
+     - v008
    * -
      - ``views-check``
      - each view opened by the tool that uses it
-     - v007
+     - v008
    * -
      - ``own-checks``, ``compact-own-checks``
      - the project's own checks of a footprint's final layout
-     - s048
+     - s050
    * -
      - ``signoff``
-     - both footprints from a clean clone to GDS, their own checks and the
-       sign-off of all three levels
-     - s048
+     - both footprints from a clean clone to GDS with the ECO, their own
+       checks and the sign-off of all three levels
+     - s050
    * - flow stages
      - ``synth``
      - synthesis at the slow corner against the footprint's SDC
-     - s048 (in final)
+     - s050 (in final)
    * -
      - ``floorplan``
      - outline, macros, pins, scan swap, taps and power grid
-     - s048 (in final)
+     - s050 (in final)
    * -
      - ``place``
      - global placement, scan stitch, spares, repair and legalization, with
        the DEF, netlists and timing summary of the placed design
-     - s048 (in final)
+     - s050 (in final)
    * -
      - ``cts``
      - register copies, clock tree and the repairs after it, with the clone
        list
-     - s048 (in final)
+     - s050 (in final)
    * -
      - ``global-route``
      - global routing on M2 to M7 with its repair, and the edges over
        capacity by floorplan region
-     - s048 (in final)
+     - s050 (in final)
    * -
      - ``route``
      - detailed routing and fill cells
-     - s048 (in final)
+     - s050 (in final)
    * -
      - ``final``
      - final report at SS and FF on extracted parasitics, GDS, DEF, netlist,
        SPEF and the routed clone list
-     - s048 (in final)
+     - s050 (in final)
    * -
      - ``equivalence``
      - the placed netlist proved equal to the RTL through the synthesized
@@ -317,15 +384,23 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
    * - reports on a layout
      - ``clock-report``
      - insertion delay and skew over every register of the tree at SS, TT
-       and FF, on the clock tree stage's database
-     - s048 (in own-checks)
+       and FF, on the clock tree stage's database, with the footprint's bound
+       on skew at SS (``CLOCK_SKEW_LIMIT_PS``, 33.3 ps on the compact
+       footprint, none on the standard one)
+     - s050 (in own-checks)
+   * -
+     - ``clock-report-fails``
+     - the skew bound failing on run r030's report
+       (``tests/cases/clock_skew_over.txt``) and on a report without the line
+       of every register
+     - s050 (in own-checks, compact)
    * -
      - ``clock-branches``
      - the tree by branch at SS and FF: gates with their leaves, memory clock
        pins against their launching registers, port and scan register groups
        against the reference of the port delays (``BRANCH_DB`` and
        ``BRANCH_SPEF`` for a routed database)
-     - s048 (in own-checks)
+     - s050 (in own-checks)
    * -
      - ``setup-classes``
      - setup paths of a routed layout by class at SS on a sign-off run's
@@ -350,7 +425,7 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - ``hold-census``
      - scan links and hold buffers at FF, the routed database in shift set
        against the flow's view after the tree and after global routing
-     - s048 (in own-checks)
+     - s050 (in own-checks)
    * -
      - ``grt-census``
      - hold buffers by class after global routing and its repair
@@ -374,7 +449,7 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
        ``SPARE_FROZEN``, ``SPARE_USED``), and the check's failure without
        four modules, on an unlisted spare that drives a gate and on an
        unlisted spare flip-flop
-     - ``check-spares`` s048 (in own-checks), the failing cases CI
+     - ``check-spares`` s050 (in own-checks), the failing cases CI
    * -
      - ``spare-wire``
      - the delay at SS that a fix adds through a spare gate and its wire, for
@@ -385,7 +460,7 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - scan chains of the routed layout traced against the stitch's chain
        report, and their failure on two swapped neighbours and on a chain
        that ends on a first synchronizer stage
-     - s048 (in own-checks)
+     - s050 (in own-checks)
    * -
      - ``spare-class-fails``, ``spare-class-report-fails``,
        ``spare-class-clone-fails``, ``spare-class-stitch-fails``,
@@ -399,17 +474,17 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - scan shift through every chain of a netlist (``SCAN_NETLIST``, the
        placed one by default), and its failure with one scan input of chain 5
        tied low
-     - ``scan-sim`` s048 (in own-checks) and CI, ``scan-sim-broken`` CI
+     - ``scan-sim`` s050 (in own-checks) and CI, ``scan-sim-broken`` CI
    * -
      - ``xcheck``, ``xcheck-fails``
      - four-state simulation of the RTL with no control output unknown after
        reset, and its failure without the reset of ``out_held``
-     - ``xcheck`` s048 (in own-checks) and CI, ``xcheck-fails`` CI
+     - ``xcheck`` s050 (in own-checks) and CI, ``xcheck-fails`` CI
    * -
      - ``latency``, ``latency-fails``
      - slice latency of every bench run by a probe bound into the block, and
        its failure with the reorder buffer written one cycle late
-     - ``latency`` s048 (in own-checks) and CI, ``latency-fails`` CI
+     - ``latency`` s050 (in own-checks) and CI, ``latency-fails`` CI
    * -
      - ``activation-mutants``
      - every mutant of the activation's lines caught by a bench run
@@ -428,27 +503,20 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - ``slvt-share``, ``slvt-share-fails``
      - share of SLVT cells against the specification's limit, taps, fill and
        decaps aside, and its failure on an SLVT-heavy DEF
-     - ``slvt-share`` s048 (in own-checks), ``slvt-share-fails`` none
+     - ``slvt-share`` s050 (in own-checks), ``slvt-share-fails`` none
        recorded
    * -
      - ``vt-classes``, ``vt-classes-fails``
      - cells and leakage at SS of each Vt by path class, and the split's
        failure on an unknown master and on an empty netlist
-     - ``vt-classes`` s048 (in own-checks), ``vt-classes-fails`` none
+     - ``vt-classes`` s050 (in own-checks), ``vt-classes-fails`` none
        recorded
    * -
      - ``idle-power``
      - standard-cell power with no groups pending against full load at TT and
        SS, from the workload's activity at the grade's period (``GRADE``,
-       ``POWER_NETLIST``, ``POWER_DEF``, ``POWER_SPEF``); a full-load miss
-       with a row in ``signoff/pending`` is printed as pending
-       (``scripts/power_verdict.sh``)
-     - s048 (in own-checks)
-   * -
-     - ``power-verdict-fails``
-     - the verdict's failure on a listed row where idle fails too, and on a
-       listed row where nothing fails
-     - s048 (in own-checks)
+       ``POWER_NETLIST``, ``POWER_DEF``, ``POWER_SPEF``)
+     - s050 (in own-checks)
    * -
      - ``idle-power-fails``, ``idle-power-full-fails``,
        ``idle-power-period-fails``
@@ -463,22 +531,22 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
    * -
      - ``power-grades``
      - ``idle-power`` and ``power-classes`` at each grade of the footprint
-     - s048 (in own-checks)
+     - s050 (in own-checks)
    * -
      - ``power-classes``, ``power-classes-fails``
      - full-load power split by class from the power check's reports and the
        census, and the split's failure on a report that lost one hold buffer
-     - s048 (in own-checks)
+     - s050 (in own-checks)
    * -
      - ``tree-power``, ``tree-power-fails``
      - power at full load and idle by the clock tree's parts, and the split's
        failure on an idle report that lost one clock buffer
-     - s048 (in own-checks)
+     - s050 (in own-checks)
    * -
      - ``hold-compare-fails``
      - the comparison of two censuses failing on a table without the census
        columns
-     - s048 (in own-checks) and CI
+     - s050 (in own-checks) and CI
    * -
      - ``equivalence-fails``
      - the equivalence check failing on the placed netlist with the driver of
@@ -488,14 +556,14 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - ``views``
      - GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode,
        timing reports by mode and corner, power at each grade and the clone
-       list, from the final layout as it stands
-     - v007
+       list, from the ECO's final layout as it stands, with the patched SDCs
+     - v008
    * -
      - ``views-check``, ``views-check-fails``
      - LEF and Liberty in the timing tool at SS and FF, the netlist through the
        core reset run in the simulator, the GDS in the layout viewer, and the
        check's failure on a LEF without ``out_last``
-     - v007
+     - v008
    * -
      - ``footprint-check``, ``footprint-check-fails``
      - the LEF and the shift SDC compared byte for byte with those of an
@@ -503,17 +571,17 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
        compact one) rebuilt in a clean clone, the functional SDC's difference
        printed, and the comparison's failure on a LEF with ``out_last`` one
        grid step off
-     - v007
+     - v008
    * - releases
      - ``release-layout``
      - an earlier release's layout rebuilt from its commit in
        ``releases.csv`` in a clone of its own (``RELEASE=N``)
-     - v007
+     - v008
    * -
      - ``release-list-fails``
      - the release list refusing a release whose tag names another commit and
        one that it does not name
-     - s048
+     - s050
    * -
      - ``hold-census-releases``
      - ``hold-census`` on release 1.4's base and on release 1.2, each rebuilt
@@ -575,7 +643,8 @@ cases are in ``mk/checks.mk``, the simulation checks and the mutants in
 ``mk/bench.mk``, and power and Vt with their failing cases in ``mk/power.mk``.
 The hand-off views, their checks and the footprint comparison are in
 ``mk/views.mk``, the release list, the release clones and the release layouts
-in ``mk/releases.mk``, and the release proofs in ``mk/proofs.mk``.
+in ``mk/releases.mk``, and the release proofs in ``mk/proofs.mk``. The ECO's
+goals are in ``eco/eco.mk``, beside its patch and scripts.
 
 A change of the Makefile that should leave every rule as it is can be shown
 with ``scripts/makefile_compare.sh BEFORE AFTER WORK``. It reads both commits

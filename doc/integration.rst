@@ -40,19 +40,19 @@ an SoC takes the views of one footprint only.
      - 204.336 x 129.600
      - 943 ps
      - ``gmp_func.sdc``
-     - ``build/flow/views`` (``make views``)
+     - ``build/flow/eco/views`` (``make views``)
    * - 1.2 GHz SoC
      - standard
      - 204.336 x 129.600
      - 833 ps
      - ``gmp_fast_func.sdc``
-     - ``build/flow/views`` (``make views``)
+     - ``build/flow/eco/views`` (``make views``)
    * - cost-down SoC
      - compact
      - 190.512 x 120.960
      - 943 ps
      - ``gmp_func.sdc``
-     - ``build/compact/views`` (``make compact-views``)
+     - ``build/compact/eco/views`` (``make compact-views``)
 
 The compact footprint is signed off at 943 ps alone and has no fast-grade
 SDC. Its die is 23,044.3 um2, 13% under the standard one. Every port keeps its
@@ -62,11 +62,11 @@ positions than on the standard footprint. The LEF, GDS, netlist, SPEF,
 Liberty, power report and clone list of the two footprints are different
 files and must not be mixed.
 
-The compact footprint's LEF and ``gmp_shift.sdc`` equal release 2.1's
-(``make compact-footprint-check``, run v007), so the floorplan of a cost-down
-SoC stands. The mean ``core_clk`` arrival at the port registers, from which the
-port delays count, is 247.0 ps at SS and 141.4 ps at FF on its layout (run
-s047), and the port registers lie within 11.4 ps of it at SS.
+The compact footprint's LEF and ``gmp_shift.sdc`` equal release 2.1's (``make
+compact-footprint-check``), so the floorplan of a cost-down SoC stands. The
+mean ``core_clk`` arrival at the registers, from which the port delays count,
+is 241.0 ps at SS and 136.5 ps at FF on its layout, and the port registers lie
+within 8.8 ps of it at SS (run s049).
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +87,7 @@ s047), and the port registers lie within 11.4 ps of it at SS.
 
 .. image:: images/layout_compact.png
 
-The picture shows the routed layout of run r030 with a box around each of its
+The picture shows the routed layout of run r027 with a box around each of its
 32 spare modules (``make compact-picture``).
 
 Pins by edge
@@ -323,10 +323,10 @@ gives. The NPU connects its grid to them on M9. The block uses M1 to M8 over its
 whole area, so no NPU wiring below M9 passes over it.
 
 The static drop inside the block, measured from its M9 pins as ideal sources,
-is given below (run s047, the sign-off command's analysis at a 0.7 V supply,
+is given below (run s049, the sign-off command's analysis at a 0.7 V supply,
 against a limit of 2% per rail). The drops of the levels add, so the NPU and
 chip grids up to the block's pins have the rest of the chip's budget. With a
-2% chip budget and the standard grade's worst rail that is 6.1 mV at 0.7 V.
+2% chip budget and the standard grade's worst rail that is 6.3 mV at 0.7 V.
 The figures are estimates, because the memories' power is taken as 3 mW for
 each feature bank and 2 mW for the list buffer at 943 ps, and 3.40 and 2.27 mW
 at 833 ps.
@@ -339,16 +339,16 @@ at 833 ps.
      - Standard footprint, 833 ps
      - Compact footprint, 943 ps
    * - VDD
-     - 7.65 mV, 1.09%
-     - 8.68 mV, 1.24%
-     - 7.53 mV, 1.08%
+     - 7.70 mV, 1.10%
+     - 8.75 mV, 1.25%
+     - 8.73 mV, 1.25%
    * - VSS
-     - 7.93 mV, 1.13%
-     - 8.99 mV, 1.28%
-     - 6.41 mV, 0.92%
+     - 6.88 mV, 0.98%
+     - 7.81 mV, 1.12%
+     - 7.69 mV, 1.10%
 
 The power figures below come from the project's idle-power check on each
-routed layout (runs r029 and r030), with the sustained workload's activity at the
+routed layout (run v008), with the sustained workload's activity at the
 grade's period in its full-load window and in its idle window, where no group
 is pending. Every register and memory clock is gated, so at idle the block
 takes mostly its clock tree above the gates and its leakage. The memory
@@ -364,32 +364,32 @@ figures.
      - Standard footprint, 833 ps
      - Compact footprint, 943 ps
    * - standard cells, full load, TT
-     - 17.529
-     - 19.832
-     - 16.985
+     - 17.099
+     - 19.350
+     - 16.763
    * - standard cells, idle, TT
-     - 1.041
-     - 1.163
-     - 0.916
+     - 0.868
+     - 0.975
+     - 0.848
    * - standard cells, full load, SS, 100 C
-     - 14.653
-     - 16.511
-     - 13.709
+     - 13.962
+     - 15.759
+     - 13.512
    * - standard cells, idle, SS, 100 C
-     - 1.486
-     - 1.584
-     - 1.005
+     - 1.086
+     - 1.171
+     - 0.942
    * - memories, full load, TT (estimate)
      - 19.287
      - 21.681
-     - 19.326
+     - 19.329
    * - memories, idle, TT (estimate)
      - 1.160
      - 1.160
      - 1.160
 
 On the full-load window at TT the sign-off command's power analysis gives
-63.1 mW at 943 ps and 71.4 mW at 833 ps on the standard footprint, of which
+62.7 mW at 943 ps and 70.9 mW at 833 ps on the standard footprint, of which
 45.7 mW and 51.7 mW are the memories: their typical views plus the assumed
 power above. The drop analysis takes the same figures, so if the two memory
 figures describe the same power, both the memory share and the drop are
@@ -409,12 +409,13 @@ since their budget of 380 ps assumes abutment.
 Hand-off views
 --------------
 
-``make views`` writes the views of the routed layout into ``build/flow/views``,
-and ``make views-check`` opens each of them once in the tool that consumes it.
-Both read the layout that ``make final`` built, and neither is committed.
-``make compact-views`` and ``make compact-views-check`` do the same for the
-compact footprint in ``build/compact/views``, with ``gmp_func.sdc`` and
-``gmp_shift.sdc`` as its SDC files.
+``make views`` writes the views of the routed layout into
+``build/flow/eco/views``, and ``make views-check`` opens each of them once in
+the tool that consumes it. Both read the layout that ``make eco`` finished,
+and neither is committed. ``make compact-views`` and ``make
+compact-views-check`` do the same for the compact footprint in
+``build/compact/eco/views``, with ``gmp_func.sdc`` and ``gmp_shift.sdc`` as its
+SDC files.
 
 .. list-table::
    :header-rows: 1
@@ -461,16 +462,17 @@ compact footprint in ``build/compact/views``, with ``gmp_func.sdc`` and
 The Liberty arcs include the block's on-chip variation derates of 5%. A top
 that applies its own derates to the block's arcs counts them twice.
 
-Both footprints were laid out again after release 2.3 (runs r029 and r030),
-so their GDS, netlist, SPEF, Liberty, power reports and clone lists are new.
-The standard footprint's LEF and ``gmp_shift.sdc`` equal release 1.5's, and the
-compact footprint's release 2.1's (``make footprint-check`` and ``make
-compact-footprint-check``, run v007). The functional SDCs differ from those
-releases' in the lines of ``cfg_rst_n`` alone, which is timed as an
-asynchronous reset: a maximum delay of one ``cfg_clk`` period from the pin and
-no hold check. The Liberty views therefore give ``cfg_rst_n``, as
-``core_rst_n``, a setup arc against its clock and no hold arc. Each release's
-changes to the views are listed in Releases.
+The layouts of both footprints are release 2.3's, with an ECO that times
+``cfg_rst_n`` as an asynchronous reset (Flow, section ECO). Their DEF,
+netlist, SPEF and clone list are release 2.3's byte for byte, and so are the
+power reports' figures. The standard footprint's LEF and ``gmp_shift.sdc``
+equal release 1.5's, and the compact footprint's those of release 2.1 (``make
+footprint-check`` and ``make compact-footprint-check``, run v008). The
+functional SDCs differ from those releases' in the lines of ``cfg_rst_n``
+alone: a maximum delay of one ``cfg_clk`` period from the pin and no hold
+check. The Liberty views therefore give ``cfg_rst_n``, as ``core_rst_n``, a
+setup arc against its clock and no hold arc. Each release's changes to the
+views are listed in Releases.
 
 Spare cells and metal fixes
 ---------------------------
@@ -495,11 +497,11 @@ None is used in either layout.
    * - standard
      - 52 (13 columns, 780 spares)
      - 24.5 um, 45.5 um (833 ps)
-     - 19.1 um, 39.0 um (run r029)
+     - 19.2 um, 39.8 um (run r024)
    * - compact
      - 32 (8 columns, 480 spares)
      - 28.9 um, 49.9 um (943 ps)
-     - 23.8 um, 42.5 um (run r030)
+     - 23.9 um, 42.5 um (run r027)
 
 ``make check-spares`` holds a layout to these bounds. The Specification gives
 the module contents, the grid and the delay that a fix may add (sections Spare

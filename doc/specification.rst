@@ -610,7 +610,7 @@ west of their grid points.
 
 A module thus holds 15 spares and 2 tie cells in two rows of about 3.8 um.
 The 52 modules add 780 spares and 104 tie cells, 884 cells in all or 1.67% of
-the 52,878 cells of the routed design (run r029), and 105.4 um2 of cell area.
+the 52,815 cells of the routed design (run r024), and 105.4 um2 of cell area.
 The count follows from one module for each grid cell, so that every region of
 the core can take one fix of each class at once, and a field of up to four
 bits can take the flip-flops of the four modules nearest to the register
@@ -690,16 +690,15 @@ fix does. Of the grids that leave at least release 1.5's 6.1 um, thirteen
 columns of two rows in each band take the fewest modules. Twelve columns leave 5.9 um, and three rows in
 each band need nine columns, 54 modules. The 20 modules over release 1.5's 32
 add 340 cells and 40.5 um2 of cell area. Their inputs and clock pins are tied,
-so they add leakage alone. The routed design measures 19.1 um at worst to a
-module and 19.0 um to a spare flip-flop (run r029).
+so they add leakage alone. The routed design measures 19.2 um at worst to a
+module and 19.3 um to a spare flip-flop (run r024).
 
 A flip-flop inside the bank row can be up to half the row's height, 21 um, from
 its edge, so its bound is 24.5 + 21 = 45.5 um. A fix there adds up to 141.3 ps
 with x1 drivers and 142.1 ps with the module's ``buf`` on the return leg
 (make spare-wire), 58 ps more than the 83.3 ps allowed elsewhere, so it must
-land on a path with that slack at 833 ps. The routed design measures 39.0 um
-to a module and 39.5 um to a spare flip-flop at worst in the bank row (run
-r029).
+land on a path with that slack at 833 ps. The routed design measures 39.8 um
+at worst in the bank row (run r024).
 
 .. list-table::
    :header-rows: 1
@@ -1093,7 +1092,7 @@ in y, the core is 186.192 x 116.640 um (21,717 um2, 1.596 to 1), and the die,
 with the margin of 2.16 um, is 190.512 x 120.960 um (23,044.3 um2), 13% under
 the standard die. The netlist synthesized at 943 ps takes 13,006.5 um2 with
 scan and macros, 59.9% of the core, and the routed design 63.1% in release 2.1
-(run r026) and 62.9% in release 2.2 (run r027) and in run r030.
+(run r026) and 62.9% in release 2.2 (run r027).
 
 Floorplan
 ~~~~~~~~~
@@ -1238,19 +1237,19 @@ the sign-off run.
    :header-rows: 1
 
    * - Static drop
-     - VDD, run r030 (s047)
-     - VSS, run r030
      - VDD, release 2.2 (run s040)
      - VSS, release 2.2
+     - VDD, release 2.1 (run s036)
+     - VSS, release 2.1
    * - worst on the rail
-     - 1.08% (7.53 mV, at bank 7)
-     - 0.92% (6.41 mV, at bank 5)
      - 1.25% (8.73 mV, at a clock buffer)
      - 1.10% (7.69 mV, at the same buffer)
+     - 1.08% (7.53 mV, at bank 7)
+     - 0.95% (6.62 mV, at a clock buffer)
    * - list buffer
-     - 0.66% (4.59 mV)
-     - 0.64% (4.49 mV)
      - 0.65% (4.57 mV)
+     - 0.64% (4.47 mV)
+     - 0.65% (4.58 mV)
      - 0.64% (4.47 mV)
 
 Spare grid
@@ -1267,10 +1266,10 @@ P_y is at most 18.9 um. Eight columns give P_x = 23.3 um and a worst distance
 of 21.1 um before legalization, which leaves 7.8 um. The grid has 8 columns and
 4 rows, 32 modules of the standard footprint's contents, 480 spares and 64 tie
 cells. In the south band the modules of column 0 stand west of their grid
-points, clear of the list buffer's keep-out. The routed design measures 23.8 um
-to a module and 24.0 um to a spare flip-flop, and 42.5 and 42.6 um in the bank
-row (run r030), none used. The failing cases of the spare check name modules
-of this grid.
+points, clear of the list buffer's keep-out. The routed design measures 23.9 um
+to a module and to a spare flip-flop, and 42.5 and 43.2 um in the bank row, in
+release 2.1 (run r026) and again in release 2.2 (run r027), none used. The
+failing cases of the spare check name modules of this grid.
 
 Clock tree
 ~~~~~~~~~~
@@ -1281,8 +1280,8 @@ along the west-east axis: the scheduler, banks 0 and 1, the list buffer and
 the feature loader 14 to 25 ps later than on the standard tree, the
 requantizer and the scale table 4 to 13 ps earlier (run m003). Release 2.2
 plans the tree for the compact floorplan in ``flow/compact/config.mk``, each
-setting beside the trial that set it (run r027). The standard footprint runs
-the last of these steps alone, with the same window (run r029).
+setting beside the trial that set it (run r027); the standard footprint runs
+none of these steps.
 
 - The builder gets a limit of 40 ps, under which it keeps its own balanced
   tree, and leaves of at most 32 sinks, where the standard tree has up to 36.
@@ -1308,42 +1307,39 @@ the last of these steps alone, with the same window (run r029).
    * - Tree, by the scripts of run m003
      - Release 2.1 (r026)
      - Release 2.2 (r027)
-     - Compact now (r030)
-     - Standard now (r029)
+     - Standard (r024)
    * - every ``core_clk`` register at SS, clock report on the tree database
      - 258.0 to 303.0 ps; 45.0 ps
      - 262.6 to 290.3 ps; 27.7 ps
-     - 268.7 to 306.3 ps; 37.5 ps
-     - 257.8 to 280.4 ps; 22.7 ps
+     - 257.4 to 290.6 ps; 33.3 ps
    * - memory clock pins from their write-data registers at FF, tree
-       database
-     - -10.7 to +12.9 ps (bank 5)
-     - -8.1 to -1.6 ps, list buffer +1.7 ps
-     - -8.9 to +1.1 ps, list buffer +0.4 ps
-     - -10.2 to -2.0 ps, list buffer +2.0 ps
+       database; routed
+     - -10.7 to +12.9 ps (bank 5); -10.5 to +7.4 ps
+     - -8.1 to -1.6 ps, list buffer +1.7 ps; -8.0 to +1.5 ps
+     - -9.4 to +3.5 ps; -8.9 to +1.7 ps
    * - feature and list ports: spread at FF; mean from the port-delay reference
      - 28.9 and 32.0 ps; +21.3 and +25.6 ps
      - 10.7 and 13.8 ps; +5.2 and +15.9 ps
-     - 8.4 and 5.8 ps; +8.0 and +11.8 ps
-     - 8.2 and 3.2 ps; +13.2 and +14.5 ps
+     - 6.9 and 12.0 ps; +11.8 and +15.6 ps
    * - cells above the gates (of them put in by the steps above); below them
      - 64; 657
      - 77 (17); 664
-     - 107 (6); 589
-     - 113 (4); 760
+     - 83; 702
    * - hold buffers: memory inputs, functional, mixed, scan inputs (all)
      - 1,442, 742, 13, 449 (2,646)
      - 1,214, 577, 10, 340 (2,141)
-     - 1,204, 528, 16, 373 (2,121)
-     - 1,015, 537, 23, 441 (2,016)
+     - 1,255, 545, 24, 409 (2,233)
 
-Run r030 came from the constraints of ``cfg_rst_n`` alone, with the settings
-of release 2.2, and its tree differs from r027's through the new placement.
-The builder balanced it more closely by its own figure (23.0 against 33.3 ps)
-with chains of single-fanout buffers in the trunk, and the clock report reads
-37.5 ps, over release 2.2's bound of 33.3 ps. The list port's spread, 13.8 ps
-in r027, where the list buffer's input gate hangs one repeater deeper than its
-control gate, is 5.8 ps on r030, within the target of 11.7 ps.
+The memory-input buffers now stand at 124 to 144 on each bank, where release
+2.1 had 125 to 342 and release 2.0's standard layout 64 to 253. The list port
+still spreads over 13.8 ps at FF, its data registers 14 ps after its pointer
+registers, since the list buffer's input gate hangs one repeater deeper than
+its control gate; the target of 11.7 ps is not met (by the same script the
+standard layout reads 12.0 ps).
+
+The compact tree's skew over every ``core_clk`` register at SS, by the clock
+report on the tree database, must stay at or under 33.3 ps, the standard
+tree's figure. ``make compact-clock-report`` holds the layout to it.
 
 Power and Vt mix
 ~~~~~~~~~~~~~~~~
@@ -1351,8 +1347,8 @@ Power and Vt mix
 Full-load standard-cell power at TT must stay at or under 16.94 mW, the figure
 of release 1.5's layout (16.939 mW, run r021), whose netlist was synthesized
 and repaired at 943 ps as the compact one is, so that area is not bought with
-power. The standard footprint, synthesized at 833 ps, reads 17.529 mW at
-943 ps (run r029). Idle must stay within 8% of full load at TT and 12% at SS, and SLVT
+power. The standard footprint, synthesized at 833 ps, reads 17.099 mW at
+943 ps. Idle must stay within 8% of full load at TT and 12% at SS, and SLVT
 within 32% of the cells. The workload runs at 943 ps and the analysis reads
 ``gmp_func.sdc``.
 
@@ -1360,30 +1356,25 @@ within 32% of the cells. The workload runs at 943 ps and the analysis reads
    :header-rows: 1
 
    * - Standard cells, 943 ps
-     - Compact footprint now (run r030)
      - Compact footprint, release 2.2 (run r027)
      - Compact footprint, release 2.1 (run r026)
-     - Standard footprint now (run r029)
+     - Standard footprint (run r024)
    * - full load, TT
-     - 16.985 mW, over the bound
      - 16.763 mW
      - 16.822 mW
-     - 17.529 mW
+     - 17.099 mW
    * - idle, TT
-     - 0.916 mW (5.4%)
      - 0.848 mW (5.1%)
      - 0.881 mW (5.2%)
-     - 1.041 mW (5.9%)
+     - 0.868 mW (5.1%)
    * - idle, SS
-     - 1.005 mW of 13.709 mW (7.3%)
      - 0.942 mW of 13.512 mW (7.0%)
      - 0.985 mW of 13.587 mW (7.2%)
-     - 1.486 mW of 14.653 mW (10.1%)
+     - 7.8%
    * - SLVT, LVT, RVT
-     - 2.8%, 9.3%, 87.9% of 51,159
      - 2.8%, 8.2%, 89.0% of 51,366
      - 3.2%, 8.2%, 88.6% of 51,833
-     - 11.3% SLVT of 52,878
+     - 5.5% SLVT of 52,815
 
 By path class the SLVT cells of release 2.2 are 780 in the requantizer, 273 in
 the scheduler, 130 on memory inputs, 61 in the register file, 154 in other
@@ -1393,11 +1384,7 @@ tree's parts (``make compact-tree-power``), the tree above the gates takes
 0.424 mW at full load and at idle (77 cells, release 2.1: 0.390 mW for 64), the
 tree below them 3.668 mW at full load (22%), the registers 8.735 mW, and the
 hold buffers 0.160 mW at full load and 0.223 mW at idle, where the write
-ports' data toggle (release 2.1: 0.226 and 0.294 mW). On run r030 the tree
-above the gates takes 0.513 mW (107 cells) and the tree below them 3.756 mW,
-0.18 mW more than on r027 in all. Three trials of the tree settings did not
-bring the full load under the bound (runs/r028.rst), so the miss stands in
-``signoff/pending``.
+ports' data toggle (release 2.1: 0.226 and 0.294 mW).
 
 Sizes and margins
 -----------------

@@ -144,5 +144,14 @@ layout:
 
 The compact power check on the frozen layout is given in run v008.
 
+The own checks read the frozen layout with the constraints that it was built
+against. The compact clock report at SS was run once by hand under the
+patched SDC, with ``cfg_rst_n`` among the bounded ports, on the same tree
+database. It differs from the report of ``make compact-clock-report`` in one
+line, the ``cfg_clk`` registers on port paths (72 with a spread of 2.5 ps
+against 73 with 4.5 ps), since the synchronizer's first stage no longer
+counts as a port register. Every ``core_clk`` line, the skew of 27.7 ps among
+them, is the same. No other own check was run under the patched SDC.
+
 Not run here: the sign-off of the ECO (runs s049 and s050) and its views
 (run v008).
