@@ -254,7 +254,7 @@ the equivalence check. ``make all`` runs ``flow-ci`` alone.
 builds both footprints to GDS with the ECO on each, runs ``own-checks``,
 ``compact-own-checks`` and ``release-list-fails``, and then the whole sign-off command on ``gmp``,
 ``gmp-fast`` and ``gmp-compact``, with the results in
-``build/signoff/full-LEVEL``. Run s048 took 91 min beside other runs and gave
+``build/signoff/full-LEVEL``. Run s050 took 75 min beside other runs and gave
 SIGNOFF PASS on all three levels.
 
 ``own-checks`` holds the final layout to the targets that the sign-off command

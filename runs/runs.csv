@@ -98,3 +98,4 @@ s048,2026-12-25,signoff (make signoff from a clean clone; both footprints; three
 r031,2026-12-25,"final and ECO (release 2.3's layouts rebuilt, DEFs aa28b2d2 and a0c8ecd7; cfg_rst_n constraints as an ECO; compact 39.8 ps setup, 16.763 mW, skew 27.7 ps)",26.4,0.0,14.2,3,0,7963.2,52815,fabc394
 s049,2026-12-25,signoff --record of the ECO (gmp-compact; gmp; gmp-fast: SIGNOFF PASS; 29 checks with frozen),26.4,0.0,10.3,3,0,7963.2,52815,fabc394
 v008,2026-12-25,views of the ECO (LEF and gmp_shift.sdc equal to releases 1.5's and 2.1's; Liberty without the cfg_rst_n hold arc),,,,,,,,fabc394
+s050,2026-12-25,signoff (make signoff from a clean clone of the ECO; both footprints; three levels; SIGNOFF PASS; no pending rows),26.4,0.0,10.3,3,0,7963.2,52815,a86361e
