@@ -253,10 +253,16 @@ To change layers:
    last tile released, its slot's tile field holding that tile's number and
    its loaded bit 0. A slot is released only after the last group of its tile
    has been admitted, and groups are admitted in list order, so every group of
-   the old layer has then taken the old layer's scales. Admitted groups finish
-   and are sent, and the groups of the next layer wait in the list buffer. This
-   write must be acknowledged before the next layer's first tile is completely
-   loaded.
+   the old layer has then taken the old layer's scales. From a core reset
+   until tile 0 (or tile 1) is loaded, its slot already reads so. Where the
+   old layer's last tile is the first or second tile after a core reset,
+   software therefore first waits until ``TILES`` has counted that tile or a
+   ``STATUS`` read has shown it loaded. ``TILES`` counts from the core reset
+   or the last clear, and a tile of the next layer loaded before the clear of
+   step 3 still reads as loaded in step 5, because no group is admitted from
+   step 1 to step 6. Admitted groups finish and are sent, and the groups of
+   the next layer wait in the list buffer. This write must be acknowledged
+   before the next layer's first tile is completely loaded.
 2. Read ``STATUS`` until ``idle`` is 1. The last read also gives the finished
    layer's ``saturated``.
 3. Write ``CONTROL`` with ``clear`` = 1 and ``enable`` = 0.

@@ -99,3 +99,4 @@ r031,2026-12-25,"final and ECO (release 2.3's layouts rebuilt, DEFs aa28b2d2 and
 s049,2026-12-25,signoff --record of the ECO (gmp-compact; gmp; gmp-fast: SIGNOFF PASS; 29 checks with frozen),26.4,0.0,10.3,3,0,7963.2,52815,fabc394
 v008,2026-12-25,views of the ECO (LEF and gmp_shift.sdc equal to releases 1.5's and 2.1's; Liberty without the cfg_rst_n hold arc),,,,,,,,fabc394
 s050,2026-12-25,signoff (make signoff from a clean clone of the ECO; both footprints; three levels; SIGNOFF PASS; no pending rows),26.4,0.0,10.3,3,0,7963.2,52815,a86361e
+f001,2026-12-25,"RTL simulation of the layer change after a core reset (step 1 by slot alone: 11 and 5 groups with the next layer's scales; TILES alone: hung; TILES or a loaded read: no miss in 54 runs)",,,,,,,,62dc793
