@@ -221,5 +221,10 @@ run_power_sim = $(SIM_EXE) sim -f $(1)/files.f $(BENCH_FILES) tb/gmp_power_tb.sv
 run_bench = $(SIM_EXE) sim --top gmp_tb --timescale 1ns/1ps \
   $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(1) $(BENCH_FILES) $(2) -Itb $(3)
 
+# a run of the port bench on RTL
+# $(1) RTL files in the order of design.json, $(2) plusargs
+run_port_bench = $(SIM_EXE) sim --top gmp_port_tb --timescale 1ns/1ps \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(1) $(filter-out tb/%,$(BENCH_FILES)) $(PORT_BENCH) -Itb $(2)
+
 # the router's commands and settings that the flow's hooks and configurations read
 FLOW_TOOL_FILES := tools/clock_tree.tcl tools/flow.mk
