@@ -113,6 +113,7 @@ ci-signoff: eco-constraints
 	signoff run signoff/$(TOP)-fast.toml --only lock,design,bench -j 6 --out $(BUILD)/signoff/ci-fast
 
 ci-flow: flow-ci compact-flow-ci hold-compare-fails equivalence-fails scan-sim scan-sim-broken xcheck xcheck-fails latency latency-fails activation-mutants \
+         port-bench port-bench-fails port-mutants port-mutants-fails \
          saturation-probe saturation-probe-fails saturation-mutants
 
 flow-ci: synth floorplan place equivalence early check-floorplan check-floorplan-fails spare-checks

@@ -245,9 +245,9 @@ synthesis and placement and runs on the placed design the equivalence check,
 the sign-off command's early run for each level, the floorplan and scan check
 with its failing cases and the spare checks with theirs (``flow-ci`` and
 ``compact-flow-ci``). It also runs the scan shift simulation, the four-state
-reset run, the slice-latency runs, the activation mutants, the saturation probe
-and the flag's mutants, and the failing cases of the census comparison and of
-the equivalence check. ``make all`` runs ``flow-ci`` alone.
+reset run, the slice-latency runs, the activation mutants, the port bench and
+its mutants, the saturation probe and the flag's mutants, and the failing cases
+of the census comparison and of the equivalence check. ``make all`` runs ``flow-ci`` alone.
 
 ``make signoff`` runs outside CI. It clones the repository into
 ``build/checkout``, so only committed work is signed off. In the clone it
@@ -489,6 +489,18 @@ through a goal that its record names, and CI a target that ``make ci`` runs.
      - ``activation-mutants``
      - every mutant of the activation's lines caught by a bench run
      - CI
+   * -
+     - ``port-bench``, ``port-bench-fails``
+     - the port bench (``tests/gmp_port_tb.sv``) on the RTL at 943 and 833 ps:
+       core resets at a tile's last feature word, and ``STATUS`` reads across
+       a group's admission and the next group's fetch; and the failure of
+       each sweep's reach check when the sweep ends early
+     - CI, run t001
+   * -
+     - ``port-mutants``, ``port-mutants-fails``
+     - every fault in ``tests/cases/port_mutants`` caught by a run of the port
+       bench, and the harness's failure on a change that no run can see
+     - CI, run t001
    * -
      - ``saturation-probe``, ``saturation-probe-fails``
      - the saturation flag's next state in every cycle, and the probe's

@@ -94,6 +94,74 @@ activation-mutants:
 	echo "$$survivors of $(words $(ACTIVATION_MUTANTS)) activation mutants survived"; \
 	test $$survivors -eq 0
 
+# The port bench: a core reset that meets a tile's last feature word, and STATUS reads
+# across the admission of a group and the fetch of the next, at both grades' periods.
+PORT_BENCH := tests/gmp_port_tb.sv
+PORT_RUNS := +test=tile_end_reset +test=list_groups
+PORT_PERIODS := 0.943 0.833
+PORT_DIR := $(BUILD)/port
+.PHONY: port-bench port-bench-fails port-mutants port-mutants-fails
+
+port-bench:
+	rm -rf $(PORT_DIR)/rtl && mkdir -p $(PORT_DIR)/rtl
+	@failed=0; \
+	for run in $(PORT_RUNS); do \
+	  for period in $(PORT_PERIODS); do \
+	    log=$(PORT_DIR)/rtl/$$(echo $$run | tr -d +=)_$$period.log; \
+	    if $(call run_port_bench,$(DESIGN_RTL),$$run +period_ns=$$period) > $$log 2>&1 && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	      echo "$$(echo $$run | tr -d +) at $$period ns: $$(grep -v 'BENCH PASS' $$log | tail -1)"; \
+	    else \
+	      echo "$$(echo $$run | tr -d +) at $$period ns: failed, see $$log"; tail -5 $$log; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$failed
+
+# Each sweep's reach check must fail when the sweep ends early: at 1 word ahead of a tile's
+# end no reset meets the last word, and at 6 cycles ahead the sweep ends 5 cycles past the
+# last read that found the first group waiting.
+port-bench-fails:
+	rm -rf $(PORT_DIR)/fails_reach && mkdir -p $(PORT_DIR)/fails_reach
+	! $(call run_port_bench,$(DESIGN_RTL),+test=tile_end_reset +last_ahead=1) > $(PORT_DIR)/fails_reach/tile_end_reset.log 2>&1
+	grep "no core reset took effect in the cycle after a tile's last feature word" $(PORT_DIR)/fails_reach/tile_end_reset.log
+	! $(call run_port_bench,$(DESIGN_RTL),+test=list_groups +last_ahead=6) > $(PORT_DIR)/fails_reach/list_groups.log 2>&1
+	grep 'the sweep must reach 8 cycles beyond' $(PORT_DIR)/fails_reach/list_groups.log
+
+# Each fault must fail a run of the port bench, which passes on rtl/ (port-bench). The
+# harness prints the run that caught each and its reason.
+PORT_MUTANTS ?= $(sort $(wildcard tests/cases/port_mutants/*.patch))
+
+port-mutants: port-bench
+	@test -n "$(PORT_MUTANTS)" || { echo "no mutant patches given"; exit 1; }
+	rm -rf $(PORT_DIR)/mutants && mkdir -p $(PORT_DIR)/mutants
+	@survivors=0; \
+	for patch in $(PORT_MUTANTS); do \
+	  name=$$(basename $$patch .patch); \
+	  dir=$(PORT_DIR)/mutants/$$name; \
+	  mkdir -p $$dir && cp -r rtl $$dir/ && patch -s -d $$dir -p1 < $$patch || exit 1; \
+	  caught=""; \
+	  for run in $(PORT_RUNS); do \
+	    log=$$dir/$$(echo $$run | tr -d +=).log; \
+	    if ! { $(call run_port_bench,$(addprefix $$dir/,$(DESIGN_RTL)),$$run) > $$log 2>&1 && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; }; then \
+	      caught=$$(echo $$run | tr -d +); break; \
+	    fi; \
+	  done; \
+	  if [ -n "$$caught" ]; then \
+	    echo "$$name: caught by $$caught: $$(grep -m1 -B1 'BENCH FAIL' $$log | head -1)"; \
+	  else \
+	    echo "$$name: survived"; survivors=$$((survivors + 1)); \
+	  fi; \
+	done; \
+	echo "$$survivors of $(words $(PORT_MUTANTS)) port mutants survived"; \
+	test $$survivors -eq 0
+
+# the harness must fail on a change that no run can see
+port-mutants-fails:
+	mkdir -p $(PORT_DIR)
+	! $(MAKE) --no-print-directory port-mutants PORT_MUTANTS=tests/cases/saturation_unseen.patch \
+	  PORT_DIR=$(PORT_DIR)/fails > $(PORT_DIR)/fails.log 2>&1
+	grep -x 'saturation_unseen: survived' $(PORT_DIR)/fails.log
+
 # the saturation flag's probe, bound into the RTL, checks the flag's next state in every cycle
 # and counts the clears that meet a clipped slice's write
 SATURATION_PROBE := tb/gmp_saturation_probe.sv
