@@ -100,3 +100,4 @@ s049,2026-12-25,signoff --record of the ECO (gmp-compact; gmp; gmp-fast: SIGNOFF
 v008,2026-12-25,views of the ECO (LEF and gmp_shift.sdc equal to releases 1.5's and 2.1's; Liberty without the cfg_rst_n hold arc),,,,,,,,fabc394
 s050,2026-12-25,signoff (make signoff from a clean clone of the ECO; both footprints; three levels; SIGNOFF PASS; no pending rows),26.4,0.0,10.3,3,0,7963.2,52815,a86361e
 f001,2026-12-25,"RTL simulation of the layer change after a core reset (step 1 by slot alone: 11 and 5 groups with the next layer's scales; TILES alone: hung; TILES or a loaded read: no miss in 54 runs)",,,,,,,,62dc793
+t001,2026-12-26,"port bench and its mutants (tile_end_reset and list_groups pass at 943 and 833 ps; both faults caught; reach checks and harness seen failing)",,,,,,,,d757ad0
